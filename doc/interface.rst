@@ -1,0 +1,530 @@
+Rancagua-BIT interface
+======================
+
+Rancagua-BIT (`rancagua_bit`) connects the programmable fabric to the SoC's NoC. The fabric side is a
+bank of 448 input and 328 output pins on `fabric_clk`, grouped in 8-bit lanes. The NoC side is a
+128-bit AXI4 manager port, two AXI4-Stream ports in each direction and 32 interrupt lines on
+`bus_clk`. A 32-bit AHB-Lite slave on `fabric_clk` holds the pin map and the status registers.
+This note gives everything that is visible at the ports and registers. Internal structure is in
+the plan.
+
+Clocks and resets
+-----------------
+
+============== ===== ======================================================================
+Port           Dir   Meaning
+============== ===== ======================================================================
+bus_clk        in    NoC clock, 850 MHz
+bus_rst_n      in    asynchronous active-low reset of the NoC side
+fabric_clk     in    fabric clock, 100 to 500 MHz, asynchronous to `bus_clk`; also HCLK
+fabric_rst_n   in    asynchronous active-low reset of the fabric edge
+ahb_hresetn    in    AHB-Lite HRESETn, asserted and released synchronously to `fabric_clk`
+============== ===== ======================================================================
+
+`bus_rst_n` and `fabric_rst_n` may assert at any time. Each is synchronized in its own domain
+(assertion asynchronous, release after two flops). `ahb_hresetn` is sampled at `fabric_clk`
+edges like any AHB-Lite input.
+
+We call the *fabric side* the edge pipelines and the fabric half of every FIFO. The fabric side is
+held in reset while any of these holds:
+
+- `fabric_rst_n` is low,
+- `ahb_hresetn` is low,
+- CTRL.EDGE_EN is 0 (it is cleared by `ahb_hresetn`),
+- STATUS.BUS_RESET is 1 (see the bus reset below).
+
+Every internal fabric-side reset lasts at least 16 `fabric_clk` cycles, because the tile stretches
+it. The *bus side* is everything on `bus_clk` and is reset by `bus_rst_n` alone. The AHB-Lite slave
+and the configuration registers are reset by `ahb_hresetn` alone.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+=============== ==========================================================================
+Reset           Minimum low time
+=============== ==========================================================================
+bus_rst_n       8 `fabric_clk` cycles and 8 `bus_clk` cycles, whichever is longer
+fabric_rst_n    8 `fabric_clk` cycles and 8 `bus_clk` cycles, whichever is longer
+ahb_hresetn     1 `fabric_clk` cycle (one sampled low edge)
+=============== ==========================================================================
+
+Both clocks must run during `bus_rst_n` and `fabric_rst_n`. A reset shorter than its minimum
+leaves the FIFOs in an undefined state.
+
+Fabric edge
+-----------
+
+Pins and lanes
+~~~~~~~~~~~~~~
+
+======================= ===== ==================================================
+Port                    Dir   Meaning
+======================= ===== ==================================================
+fabric_in[447:0]        in    56 inbound lanes; lane s is pins 8s+7 to 8s
+fabric_out[327:0]       out   41 outbound lanes; lane s is pins 8s+7 to 8s
+======================= ===== ==================================================
+
+Every pin is sampled or driven by a flop at the pin on the rising edge of `fabric_clk`. The
+tile works on *logical* vectors `lin[447:0]` and `lout[327:0]`, also in lanes of 8 bits. The pin
+map decides which physical lane (slot) carries each logical lane, and the inversion registers
+invert single pins.
+
+Pin map
+~~~~~~~
+
+P is the number of positions per lane, 8 in this design. For a direction with N lanes, lane
+number l has the window start
+
+  w(l) = min(max(l - P/2, 0), N - P)
+
+Inbound (N = 56), logical lane l reads slot w(l) + MAP_IN[l], with MAP_IN[l] in 0 to P-1.
+Outbound (N = 41), slot s is driven by logical lane w(s) + MAP_OUT[s]. The reset value of every
+field is the identity, l - w(l), so that after reset logical lane l is slot l in both
+directions. Two logical lanes may read one slot, and two slots may show one logical lane; the
+tile does not check the map.
+
+Each pin has an inversion bit: INV_IN[i] for `fabric_in[i]` and INV_OUT[i] for `fabric_out[i]`,
+indexed by pin, not by logical bit. With bit b of lane l:
+
+- inbound: lin[8l+b] = fabric_in[8s+b] XOR INV_IN[8s+b], with s = w(l) + MAP_IN[l],
+- outbound: fabric_out[8s+b] = lout[8l+b] XOR INV_OUT[8s+b], with l = w(s) + MAP_OUT[s].
+
+Pipeline latency
+~~~~~~~~~~~~~~~~
+
+The pin flop and a retiming flop behind the map give two cycles in each direction. A value on
+`fabric_in` in cycle t is seen by the tile's logic in cycle t+2. A value that the logic puts out
+in cycle t is on `fabric_out` in cycle t+2. The flow-control rules below count in cycles at the
+pins and already include these flops.
+
+While the fabric side is in reset, every `fabric_out` pin shows its inversion bit (logical 0).
+The forcing is asynchronous on `fabric_rst_n`: the pins change when the reset asserts, without a
+clock edge. For the other causes it takes effect at the next `fabric_clk` edge. Inbound pins are
+ignored while the fabric side is in reset, and a pin whose inversion bit is 1 reads as logical 0
+in the first cycles after release even if the pin flop held 0 during the reset.
+
+Logical lane table
+~~~~~~~~~~~~~~~~~~
+
+The channels are packed into lanes across lane boundaries. Fields are listed with their logical
+bit range. Addresses are in 16-byte beats (address bits 31 to 4). Lengths are beats minus one.
+
+Inbound, `lin` (448 bits, lanes 0 to 55):
+
+=============== ============ ===========================================================
+Bits            Channel      Field
+=============== ============ ===========================================================
+31:0            irq          interrupt requests, level, active high
+32              control      BRST_ACK, acknowledge of STATUS.BUS_RESET
+33              wresp        WRESP_READY, the fabric accepts write responses
+34              wreq         WREQ_VALID
+62:35           wreq         WREQ_ADDR, address bits 31:4
+73:63           wreq         WREQ_LEN, beats minus one (1 to 2048 beats)
+76:74           wreq         WREQ_PROT, AXI4 AxPROT
+77              rreq         RREQ_VALID
+105:78          rreq         RREQ_ADDR, address bits 31:4
+116:106         rreq         RREQ_LEN, beats minus one
+119:117         rreq         RREQ_PROT
+120             wdata        WD_VALID
+248:121         wdata        WD_DATA, 128 bits, byte 0 in bits 128:121
+264:249         wdata        WD_STRB, one strobe per byte
+265             rdata        RD_READY, the fabric accepts read data
+266             tx0          TX0_VALID (stream to `m_axis0`)
+330:267         tx0          TX0_DATA, 64 bits
+338:331         tx0          TX0_KEEP
+339             tx0          TX0_LAST
+355:340         tx0          TX0_USER, 16 bits
+356             tx1          TX1_VALID (stream to `m_axis1`)
+420:357         tx1          TX1_DATA
+428:421         tx1          TX1_KEEP
+429             tx1          TX1_LAST
+445:430         tx1          TX1_USER
+446             rx0          RX0_READY, the fabric accepts stream `s_axis0`
+447             rx1          RX1_READY, the fabric accepts stream `s_axis1`
+=============== ============ ===========================================================
+
+Outbound, `lout` (328 bits, lanes 0 to 40):
+
+=============== ============ ===========================================================
+Bits            Channel      Field
+=============== ============ ===========================================================
+7:0             status       STATUS[7:0], as in the register
+8               wresp        WR_VALID, one write response
+10:9            wresp        WR_RESP, worst BRESP of the request
+11              wreq         WREQ_READY
+12              rreq         RREQ_READY
+13              wdata        WD_READY
+14              rdata        RD_VALID
+142:15          rdata        RD_DATA, 128 bits
+144:143         rdata        RD_RESP, RRESP of this beat
+145             rdata        RD_LAST, last beat of a read request
+146             rx0          RX0_VALID (stream from `s_axis0`)
+210:147         rx0          RX0_DATA
+218:211         rx0          RX0_KEEP
+219             rx0          RX0_LAST
+235:220         rx0          RX0_USER
+236             rx1          RX1_VALID (stream from `s_axis1`)
+300:237         rx1          RX1_DATA
+308:301         rx1          RX1_KEEP
+309             rx1          RX1_LAST
+325:310         rx1          RX1_USER
+326             tx0          TX0_READY
+327             tx1          TX1_READY
+=============== ============ ===========================================================
+
+Flow control across the edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+There is no handshake at the edge. A beat is one cycle with its VALID bit high, and it is
+transferred in that cycle. READY bits are credits in time, and both rules below are stated at the
+pins, in logical values.
+
+Fabric to tile (wreq, rreq, wdata, tx0, tx1). The fabric chooses a fixed delay D from 0 to 4
+cycles. It may present a beat in cycle t only if the channel's READY was 1 in cycle t - D. The
+tile accepts every beat so presented. It keeps READY at 1 only while the FIFO behind the channel
+has at least R = 12 free entries, which covers every beat that earlier READY cycles can still
+bring for any D up to 4. The plan derives R.
+
+Tile to fabric (rdata, wresp, rx0, rx1). The tile presents a beat in cycle t only if the channel's
+READY on `fabric_in` was 1 in cycle t - 4. The fabric must accept every beat presented, so it
+keeps READY high only while it has room for the beats that the next four cycles can bring.
+
+BRST_ACK and the irq bits are levels with no flow control.
+
+Read requests and read data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read request asks for RREQ_LEN + 1 consecutive beats starting at beat address RREQ_ADDR. The
+tile returns the beats on the rdata channel in request order and, within a request, in address
+order. RD_RESP is the RRESP of that beat from the NoC. RD_LAST is 1 on the last beat of each
+request. Addresses wrap at the top of the 4 GB space.
+
+Write requests, write data and write responses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write request covers WREQ_LEN + 1 beats from WREQ_ADDR. Its data is the next WREQ_LEN + 1 beats
+of the wdata channel, in order, so data beats are paired with requests by count alone. Data may
+be sent before, with or after its request. WD_STRB selects the bytes written. The tile returns one
+write response per write request, in request order, with WR_RESP the worst BRESP of the bursts
+that made up the request. Worst is the largest code: DECERR (3) over SLVERR (2) over EXOKAY (1)
+over OKAY (0).
+
+Requests on one address
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Requests that are outstanding together have no order at the target, even on one address. A read
+and a write, two writes or two reads of one address may reach the memory in either order,
+because the tile spreads them over AXI IDs. Where order matters, the fabric must wait for the
+earlier request's response (RD_LAST beat or write response) before it sends the later request.
+Read data and write responses themselves always return in request order.
+
+Streams
+~~~~~~~
+
+tx0 and tx1 carry AXI4-Stream beats from the fabric to `m_axis0` and `m_axis1`, and `s_axis0` and
+`s_axis1` arrive at the fabric as rx0 and rx1. Every field (DATA, KEEP, LAST, USER) passes
+unchanged, one fabric beat for one AXI4-Stream beat, in order. The tile does not merge, split or
+check packets, except across a reset (below).
+
+Status lane
+~~~~~~~~~~~
+
+STATUS[7:0] is driven on `lout[7:0]` in every cycle in which the fabric side is out of reset,
+with the register's meaning.
+
+AXI4 manager port
+-----------------
+
+========================= ===== ========== =================================================
+Port                      Dir   Width      Meaning
+========================= ===== ========== =================================================
+m_axi_awvalid             out   1
+m_axi_awready             in    1
+m_axi_awid                out   4
+m_axi_awaddr              out   [31:4]     beat address; AWADDR[3:0] is 0 at the NoC
+m_axi_awlen               out   [3:0]      beats minus one; AWLEN[7:4] is 0 at the NoC
+m_axi_awprot              out   3
+m_axi_wvalid              out   1
+m_axi_wready              in    1
+m_axi_wdata               out   128
+m_axi_wstrb               out   16
+m_axi_wlast               out   1
+m_axi_bvalid              in    1
+m_axi_bready              out   1
+m_axi_bid                 in    4
+m_axi_bresp               in    2
+m_axi_arvalid             out   1
+m_axi_arready             in    1
+m_axi_arid                out   4
+m_axi_araddr              out   [31:4]     beat address
+m_axi_arlen               out   [3:0]      beats minus one
+m_axi_arprot              out   3
+m_axi_rvalid              in    1
+m_axi_rready              out   1
+m_axi_rid                 in    4
+m_axi_rdata               in    128
+m_axi_rresp               in    2
+m_axi_rlast               in    1
+========================= ===== ========== =================================================
+
+The port follows AXI4 with the signals that would be constant left off. At the NoC they take
+these values: AxSIZE 4 (16 bytes), AxBURST INCR, AxLOCK 0, AxCACHE 0, AxQOS 0, AxADDR[3:0] 0 and
+AxLEN[7:4] 0.
+
+Bursts
+~~~~~~
+
+Each fabric request is split into bursts in address order. A burst has at most 16 beats and
+never crosses a 4 KB boundary, so its length is the smallest of the beats left, 16, and the beats
+to the next 4 KB boundary. AxPROT is the request's PROT.
+
+IDs
+~~~
+
+A burst is issued on the ID that has the fewest bursts outstanding in its direction, the lowest
+such ID on a tie, and no ID has more than 4 bursts outstanding in one direction. At most 64 read
+bursts and 64 write bursts are outstanding. A read burst is outstanding from its AR handshake to
+its RLAST beat. A write burst is outstanding from its AW handshake to its B response. Read data
+of different IDs may return in any order and interleaved beat by beat; within one ID it must
+return in AR order, as AXI4 requires. B responses of different IDs may return in any order.
+
+Write data
+~~~~~~~~~~
+
+W beats are sent in AW order. The first W beat of a burst is never sent before that burst's AW
+handshake. WLAST is 1 on the last beat of each burst.
+
+Ready and valid
+~~~~~~~~~~~~~~~
+
+RREADY and BREADY are 1 in every cycle in which the bus side is out of reset: the tile keeps room
+for every beat and response of the bursts it has issued. AWVALID, WVALID and ARVALID are held,
+with their payloads, until their handshakes. The tile takes AWREADY, WREADY and ARREADY with the
+timing budget of a registered input, so the NoC endpoint may drive them from its own register.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+The tile does not retry. RRESP is passed per beat to RD_RESP. BRESP of every burst is combined
+into the request's WR_RESP. STATUS.RD_ERR and STATUS.WR_ERR record that an error was seen.
+
+Throughput
+~~~~~~~~~~
+
+With `fabric_clk` at 500 MHz and `bus_clk` at 850 MHz, the tile sustains one 128-bit read beat
+and one 128-bit write beat per fabric cycle at the same time, when:
+
+- the fabric presents requests and data as the credit rules allow, and keeps RD_READY and
+  WRESP_READY at 1,
+- the NoC accepts AR, AW and W at one per bus cycle and returns a beat per bus cycle,
+- the read latency, from AR handshake to the first R beat of the burst, is at most 96 bus cycles,
+  and the write latency, from the last W beat to its B response, is at most 96 bus cycles.
+
+Read data may return out of order across IDs within that latency. With single-beat reads at this
+rate, up to 64 read bursts are outstanding.
+
+AXI4-Stream ports
+-----------------
+
+========================= ===== ======= =================================================
+Port                      Dir   Width   Meaning
+========================= ===== ======= =================================================
+m_axis0_tvalid            out   1       stream from tx0 to the NoC
+m_axis0_tready            in    1
+m_axis0_tdata             out   64
+m_axis0_tkeep             out   8
+m_axis0_tlast             out   1
+m_axis0_tuser             out   16
+m_axis1_*                 out/in        the same for tx1
+s_axis0_tvalid            in    1       stream from the NoC to rx0
+s_axis0_tready            out   1
+s_axis0_tdata             in    64
+s_axis0_tkeep             in    8
+s_axis0_tlast             in    1
+s_axis0_tuser             in    16
+s_axis1_*                 in/out        the same for rx1
+========================= ===== ======= =================================================
+
+`m_axis` TVALID is held with its payload until the handshake. `s_axis` TREADY comes from a
+register and the tile keeps room for a beat in flight.
+
+Interrupts
+----------
+
+============ ===== ======= ====================================================
+Port         Dir   Width   Meaning
+============ ===== ======= ====================================================
+irq          out   32      level interrupts to the interrupt controller, bus_clk
+============ ===== ======= ====================================================
+
+irq[i] is lin[i] AND IRQ_ENABLE[i], taken in the fabric domain and synchronized to `bus_clk` by two
+flops. A change at the pins reaches `irq` within 3 `fabric_clk` cycles plus 4 `bus_clk` cycles.
+A pulse shorter than 2 `fabric_clk` cycles plus 2 `bus_clk` cycles may be missed. The interrupt
+controller clears the source through the fabric design.
+
+AHB-Lite slave
+--------------
+
+============= ===== ======= =============================================================
+Port          Dir   Width   Meaning
+============= ===== ======= =============================================================
+ahb_hsel      in    1       HSEL
+ahb_haddr     in    12      HADDR, byte address in the tile's 4 KB region
+ahb_htrans    in    2       HTRANS; IDLE and BUSY are answered OKAY with no wait
+ahb_hwrite    in    1       HWRITE
+ahb_hsize     in    3       HSIZE; only 2 (word) is supported
+ahb_hwdata    in    32      HWDATA
+ahb_hready    in    1       HREADY of the bus, the end of the previous transfer
+ahb_hreadyout out   1       HREADYOUT
+ahb_hresp     out   1       HRESP, 1 for ERROR
+ahb_hrdata    out   32      HRDATA
+============= ===== ======= =============================================================
+
+The clock is `fabric_clk`. HBURST, HPROT and HMASTLOCK are not used and are not ports. A transfer
+is taken when HSEL, HREADY and HTRANS[1] are 1 at a clock edge.
+
+Timing of a transfer:
+
+- A write finishes with no wait state. The register takes HWDATA at the end of the data phase.
+- A read finishes with no wait state, with HRDATA loaded at the end of its address phase.
+- A read whose address phase is the data phase of a write (to any register) takes exactly one
+  wait state and returns the value after that write.
+- Every read returns the value after every earlier write.
+- ERROR is the two-cycle AHB-Lite response: HREADYOUT 0 with HRESP 1, then HREADYOUT 1 with
+  HRESP 1. A transfer answered with ERROR changes nothing.
+
+A transfer gets ERROR when HSIZE is not 2, when HADDR[1:0] is not 0, when the address is not in
+the register map, or when it writes a MAP or INV register while CTRL.EDGE_EN is 1.
+
+The slave takes an address phase in the first cycle after `ahb_hresetn` rises.
+
+Register map
+~~~~~~~~~~~~
+
+========= ============ ===== ========= ===================================================
+Address   Name         Type  Reset     Fields
+========= ============ ===== ========= ===================================================
+0x000     ID           RO    52424954  identifies the tile ("RBIT")
+0x004     CTRL         RW    0         bit 0 EDGE_EN, other bits read 0
+0x008     STATUS       mix   see below sticky and live status
+0x00C     IRQ_ENABLE   RW    0         one enable per interrupt
+0x010     IRQ_RAW      RO    0         lin[31:0] as the edge sees it, before the enables
+0x100     MAP_IN0      RW    identity  MAP_IN fields of lanes 0 to 7
+...       ...
+0x118     MAP_IN6      RW    identity  lanes 48 to 55
+0x140     MAP_OUT0     RW    identity  MAP_OUT fields of slots 0 to 7
+...       ...
+0x154     MAP_OUT5     RW    identity  slot 40 in bits 3:0; bits 31:4 read 0
+0x200     INV_IN0      RW    0         INV_IN[31:0]
+...       ...
+0x234     INV_IN13     RW    0         INV_IN[447:416]
+0x280     INV_OUT0     RW    0         INV_OUT[31:0]
+...       ...
+0x2A8     INV_OUT10    RW    0         INV_OUT[327:320] in bits 7:0; bits 31:8 read 0
+========= ============ ===== ========= ===================================================
+
+MAP registers hold eight 4-bit fields, lane k of a register in bits 4k+3 to 4k. With P = 8 a field
+holds 0 to 7: bit 3 is not stored and reads 0. A write to an ID, STATUS live bit or IRQ_RAW is
+ignored and answered OKAY. The identity values of MAP_IN0 to MAP_IN6 are 0x44443210,
+0x44444444 (MAP_IN1 to MAP_IN5) and 0x76544444; of MAP_OUT0 to MAP_OUT5 they are 0x44443210,
+0x44444444 (MAP_OUT1 to MAP_OUT4) and 0x00000007.
+
+The pin map and the inversion bits can change only while CTRL.EDGE_EN is 0, which holds the
+fabric side in reset. To change the map, software clears EDGE_EN, writes the MAP and INV
+registers, and sets EDGE_EN again.
+
+STATUS
+~~~~~~
+
+===== ============ ============================================================================
+Bit   Name         Meaning
+===== ============ ============================================================================
+0     BUS_RESET    sticky: set while the bus side is in reset; cleared by BRST_ACK or a write of 1
+1     RD_ERR       sticky: a read beat with RRESP other than OKAY reached the fabric; write 1 to clear
+2     WR_ERR       sticky: a write response other than OKAY reached the fabric; write 1 to clear
+3     IRQ_ANY      live: some bit of lin[31:0] AND IRQ_ENABLE is 1
+4     RD_BUSY      live: read bursts are outstanding on the AXI4 port
+5     WR_BUSY      live: write bursts are outstanding on the AXI4 port
+6     DRAIN        live: the bus side is completing transactions of an earlier fabric reset
+7     BUS_LIVE     live: the bus side is out of reset and open to the fabric
+===== ============ ============================================================================
+
+RD_ERR and WR_ERR are cleared by `ahb_hresetn`. BUS_RESET is set in every cycle in which the
+bus side, as synchronized to `fabric_clk`, is in reset, and `ahb_hresetn` does not clear it. It is
+cleared when BUS_LIVE is 1 and either lin[32] (BRST_ACK, seen by the logic while the rest of the
+fabric side is held) is 1 or software writes 1 to it. After power-up it is therefore 1 until the
+fabric or software acknowledges the first bus reset. Live bits from the bus side are synchronized
+to `fabric_clk` and lag it by up to 3 fabric cycles.
+
+Resets alone
+------------
+
+No port accepts a transfer while the logic behind it is in reset. Every VALID and READY output of
+the AXI4 and AXI4-Stream ports is 0 while `bus_rst_n` is low, and falls asynchronously when it
+asserts. Every `fabric_out` pin shows logical 0 while the fabric side is in reset.
+
+Fabric side reset with the bus side live
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This covers `fabric_rst_n`, `ahb_hresetn` and a clear of EDGE_EN alike.
+
+- Every FIFO between the sides is emptied. Requests, data and beats in them are lost.
+- Every write burst whose AW handshake is done is completed on the AXI4 port, with its remaining
+  W beats sent with WSTRB 0 and WDATA 0. Bursts not yet issued are dropped.
+- R beats and B responses of bursts issued before the reset are accepted and dropped.
+- STATUS.DRAIN is 1 from the reset until every burst issued before it has completed. Until then
+  no new AR or AW is issued, although the fabric may already fill the request FIFOs. The time is
+  bounded by the NoC's response latency.
+- An `m_axis` beat that was offered keeps TVALID and its payload until its handshake. If the last
+  beat sent on that stream had TLAST 0, the tile then sends one null beat: TKEEP 0, TLAST 1,
+  TDATA 0 and TUSER 0. After that the stream is idle until the fabric sends again.
+- On `s_axis`, TREADY is 0 while the fabric side is in reset. If a packet was open on that port
+  at the reset (a beat with TLAST 0 was the last taken), its remaining beats, up to and including
+  its TLAST beat, are accepted after the fabric side returns and dropped. The fabric sees only
+  whole packets.
+- The interrupt lines fall to 0 within 4 `bus_clk` cycles after the fabric side enters reset.
+
+Bus reset with the fabric side live
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Transactions in flight are abandoned. The NoC endpoint is reset by the same `bus_rst_n`.
+- STATUS.BUS_RESET is set, which holds the fabric side in reset: all FIFOs are emptied, every
+  READY and VALID on `fabric_out` is 0, and inbound beats are ignored. Requests that were not
+  answered get no response.
+- The status lane is driven during this reset: `lout[7:0]` shows STATUS with BUS_RESET = 1 while
+  the rest of `fabric_out` is held at logical 0.
+- The fabric design sends its last old beat, then raises BRST_ACK. The tile clears BUS_RESET when
+  it sees BRST_ACK while BUS_LIVE is 1, and the fabric side then leaves reset. Beats that were
+  already on their way before BRST_ACK are therefore never taken as new data.
+
+The status lane exception applies to `lout[7:0]` only: they follow STATUS whenever the fabric side
+is held in reset by BUS_RESET alone, and show 0 in every other reset.
+
+AHB-Lite reset
+~~~~~~~~~~~~~~
+
+`ahb_hresetn` resets the slave and every register, clears EDGE_EN and so holds the fabric side in
+reset until software sets EDGE_EN again. The pin map returns to the identity and the inversion
+bits to 0.
+
+Reset of both sides
+~~~~~~~~~~~~~~~~~~~
+
+When both resets overlap, the tile leaves reset with every FIFO empty, no burst outstanding,
+BUS_RESET set and the map unchanged. The first transfer after the resets end is taken normally,
+once BUS_RESET is cleared.
+
+Scan and test ports
+-------------------
+
+============ ===== ======= =============================================================
+Port         Dir   Width   Meaning
+============ ===== ======= =============================================================
+scan_en      in    1       shift enable of all chains; also the clock gates' test enable
+test_mode    in    1       1 in test: the reset ports drive the logic directly
+scan_in      in    16      chain inputs; chains 0 to 7 on `bus_clk`, 8 to 15 on `fabric_clk`
+scan_out     out   16      chain outputs
+============ ===== ======= =============================================================
+
+In functional use `scan_en` and `test_mode` are 0. Scan chains are stitched in the layout. The
+RTL drives `scan_out` to 0.
