@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+They worked concrete cases through it and reported the faults they could show. A second reading
+of the plan against the requirements added the cases from R10 on. Each row gives the failing case,
+what the plan now does, and the bench run or script that shows the fix. Bench runs are named by
+their `+test=` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With READY of AR, AW, W or `m_axis` taken into a port register, a beat transferred at the
+       end of cycle k is seen as taken only in cycle k+1, so it is sent twice or lost. Dropping
+       VALID instead breaks AXI4 and halves the rate.
+     - serious
+     - READY drives the load enables of the output register and a one-entry skid register
+       directly, within 671 ps.
+     - `random` runs with random READY stalls and a checker of lost, doubled or withdrawn beats
+   * - R2
+     - With registered address-phase inputs, a read of STATUS completes with data chosen before
+       its address was seen, or every IDLE gets a wait state, which AHB-Lite forbids.
+     - serious
+     - HSEL, HTRANS, HWRITE, HSIZE, HADDR and HREADY feed HREADYOUT and HRDATA directly, within
+       1,040 ps.
+     - `ahb`: back-to-back transfers, IDLE between, zero-wait OKAY on IDLE
+   * - R3
+     - `fabric_rst_n` falls just before a `bus_clk` edge. An asynchronous partner reset gives the
+       write-data FIFO's read side a mix of old and reset values, and a stale word leaves with
+       its old strobes.
+     - serious
+     - A reset enters the other domain through two flops, on assertion too. Both pointers are
+       held at zero until both sides are out of reset, and the resets are long enough for the
+       flush to cross both ways.
+     - `reset_sweep`: each reset at every cycle offset of a transfer between the clocks
+   * - R4
+     - A configuration reset during traffic returns the map and inversion to reset values. The
+       edge reads neighbouring pins and the engines issue writes with live strobes.
+     - serious
+     - The fabric side stays in reset while `ahb_hresetn` is low and until software sets
+       EDGE_EN again.
+     - `fabric_reset`: configuration reset and EDGE_EN clear in mid-traffic, no AXI4 transaction
+       until the edge is enabled
+   * - R5
+     - An AHB-Lite transfer in the first cycle after HRESETn rises is missed by a slave behind a
+       two-flop reset synchronizer, and a dropped write is answered OKAY.
+     - serious
+     - `ahb_hresetn` is released synchronously, timed as an AHB-Lite input and used directly.
+     - `ahb`: write and read-back in the first cycle after the reset
+   * - R6
+     - A fabric reset during an `m_axis0` packet with TREADY low withdraws TVALID, or leaves the
+       packet open so that the next one is appended. Toward the fabric a packet tail arrives
+       without its head.
+     - serious
+     - `m_axis` holds TVALID to its handshake and closes an open packet with a null beat.
+       Toward the fabric the rest of an open packet is dropped up to its TLAST.
+     - `fabric_reset` and `streams` with stream checkers on both sides
+   * - R7
+     - `bus_rst_n` falls while AWVALID is high. With synchronous resets AWVALID stays high until
+       the next edge, or for good with the clock stopped.
+     - moderate
+     - VALID and READY outputs are gated by the reset synchronizer output, whose assertion is
+       asynchronous.
+     - `bus_reset`, and the four-state simulation of control outputs after reset
+   * - R8
+     - Port registers were budgeted only within the 80 ps skew, but sign-off holds them to 30 ps
+       about their mean. Interrupt registers 75 ps late meet 80 ps and miss the port check.
+     - moderate
+     - Each clock's port registers stay within 29 ps of their mean at every corner and mode.
+     - the project's clock script and the sign-off clocks check
+   * - R9
+     - The planned 770 fabric signals were too few for the channels, and channel-aligned lanes
+       would need 832.
+     - moderate
+     - Channels are packed across lane boundaries into 448 inbound and 328 outbound signals.
+     - the interface note's lane table, and `random` with every pin exercised through a
+       non-identity map
+   * - R10
+     - The neighbours are balanced to 350 ps of insertion, but the tile times its ports from its
+       own mean arrival. At a mean of 250 ps the READY inputs lose 100 of their 671 ps and
+       short output paths fail hold in the neighbour, with sign-off clean.
+     - serious
+     - The trees are built for a port-register mean of at least 300 ps at SS, as near 350 ps as
+       the cap allows, and the port paths are re-timed against an external clock of 350 ps.
+     - the project's clock script (after the clock tree)
+   * - R11
+     - After a bus reset of minimum length the FIFOs reopen while old write beats are still
+       crossing the edge. They are stored and taken as the first data of the next write, so
+       every later write is shifted.
+     - serious
+     - BUS_RESET holds the fabric side in reset until the fabric acknowledges it with BRST_ACK,
+       sent after its last old beat.
+     - `bus_reset`: beats in flight before BRST_ACK are never taken
+   * - R12
+     - Two writes to one address leave on different IDs, and the NoC may perform them in either
+       order. The fabric port has no ID, so its user expects request order.
+     - moderate
+     - The interface note states that outstanding requests have no order at the target, even
+       on one address, and that the fabric waits for a response where order matters. The NoC
+       model reorders the accesses.
+     - `workload` and `random`, whose NoC model performs accesses out of order across IDs
+   * - R13
+     - An inverted VALID bit reads as 1 after an edge reset, because the capture flop is cleared
+       to 0 and the XOR behind it gives 1, so a false request follows. An outbound pin flop
+       cleared to 0 shows an inverted VALID as active.
+     - serious
+     - During an edge reset each capture flop loads its own inversion bit. Outbound pins show
+       their inversion bit, forced asynchronously on `fabric_rst_n`.
+     - `edge_invert`
+   * - R14
+     - A read in the data phase of a write to the same register returns the old value, because
+       HWDATA is captured at its pin and the register changes a cycle later.
+     - serious
+     - Such a read takes exactly one wait state and returns the forwarded HWDATA.
+     - `ahb`: write then read of every writable register back to back

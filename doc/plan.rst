@@ -1,0 +1,231 @@
+Rancagua-BIT plan
+=================
+
+Rancagua-BIT is the boundary interface tile between the SoC's programmable fabric and its NoC. It
+is one flat hard block, `rancagua_bit`, in ASAP7, with 18 two-port register-file macros. The fabric
+side runs on `fabric_clk` (up to 500 MHz) and the NoC side on `bus_clk` (850 MHz). Every transfer
+between the two clocks goes through a dual-clock FIFO. The ports and registers are specified in
+the interface note (*Rancagua-BIT interface*). This note is the implementation plan: units, sizes,
+floorplan, clocking, power and test, with the budgets derived.
+
+We build the tile flat. It is itself the SoC's hardened partition, and a second level would add
+budgets on several hundred internal nets for no gain. The late change to the read response path
+also runs from the response loop to an AHB-Lite status register, which a partition boundary would
+cut.
+
+Clocks and modes
+----------------
+
+============== ========================== ============ =========== ======================
+Clock          Port                       Period func  Period shift Uncertainty setup/hold
+============== ========================== ============ =========== ======================
+bus_clk        `bus_clk`, south edge      1,176 ps     10 ns       35 / 8 ps
+fabric_clk     `fabric_clk`, north edge   2,000 ps     10 ns       60 / 8 ps
+============== ========================== ============ =========== ======================
+
+Timing holds at SS (0.63 V, 100 C) for setup and hold, and at FF for hold, with 5% OCV on cells
+and nets and 10% on the macros, whose view is typical only. In `shift` both clocks run at 100 MHz,
+`scan_en` and `test_mode` are 1, and the clock gates are open.
+
+Resets
+------
+
+There are three resets and two reset domains on the fabric clock.
+
+- `bus_rst_n` resets the bus side: engines, reorder buffer, port logic, the bus half of every
+  FIFO and the interrupt outputs.
+- `edge_rst` resets the edge pipelines. It is `fabric_rst_n` (synchronized), `ahb_hresetn` or a
+  cleared EDGE_EN.
+- `fside_rst` resets the fabric half of every FIFO and the channel logic. It is `edge_rst` or
+  STATUS.BUS_RESET, stretched to 16 fabric cycles.
+- `ahb_hresetn` resets the AHB-Lite slave and the configuration. It is timed as an AHB-Lite input
+  and used directly, so that an address phase in the first cycle after it is taken.
+
+Each side learns of the other's reset through a two-flop synchronizer, on assertion as well as on
+release, so a reset never reaches live logic between clock edges. The FIFOs then hold both
+pointers at zero until both sides are out of reset.
+
+Minimum reset length. A side in reset must stay there until the other side has seen it and its
+flushed pointer has come back. The other side needs up to 3 of its cycles to see the reset, and
+the zero pointer needs up to 3 of the resetting side's cycles to cross back. Eight cycles of each
+clock cover 3 + 3 with margin, so the external resets must be low for 8 cycles of both clocks.
+The internal fabric-side causes (EDGE_EN, `ahb_hresetn`, BUS_RESET) can be one cycle long, so the
+tile stretches `fside_rst` to 16 fabric cycles, which is more than 8 bus cycles because the bus
+clock is the faster one.
+
+Ordinary flops use synchronous resets because ASAP7 has no scan flop with an asynchronous reset.
+The reset synchronizers use the kit's asynchronous-reset flop. Their outputs gate every VALID and
+READY output directly, so these fall when the reset asserts.
+
+Units and data flow
+-------------------
+
+================== ======== ===================================================================
+Unit               Clock    Job
+================== ======== ===================================================================
+rbit_edge          fabric   capture and retiming flops, inversion, pin muxes
+rbit_fabric_ports  fabric   lane packing, credit READY, tile-to-fabric pops, status lane
+rbit_ahb_regs      fabric   AHB-Lite slave, pin map, inversion, interrupt enables, status
+rbit_async_fifo    both     dual-clock FIFO on one to three register files, Gray pointers
+rbit_read_path     bus      read splitter, tags and IDs, request table, reorder buffer
+rbit_write_path    bus      write splitter, AW and W issue, B collection, in-order responses
+rbit_stream_tx/rx  bus      AXI4-Stream port logic and its reset rules
+rbit_irq           both     interrupt enables, synchronization, interrupt outputs
+================== ======== ===================================================================
+
+Fabric requests enter on `fabric_in`, cross in the request FIFOs, and are split by the engines into
+AXI4 bursts of at most 16 beats that never cross a 4 KB boundary. Read data returns through the
+reorder buffer in request order. Write responses return in request order from a 64-entry
+completion record.
+
+Read tags and IDs. A burst is issued when a request-table tag is free, an ID has fewer than four
+bursts outstanding, and the reorder buffer has free slots for all its beats. The slots are a run
+of the circular buffer in issue order. The ID is the one with the fewest bursts outstanding, so 64
+bursts can be outstanding over the 16 IDs. Each ID keeps a four-deep queue of {tag, base slot,
+length}. The request table holds the rest of the burst and is read when its beats arrive.
+
+Response loop. Cycle 0 is the cycle in which a beat sits in the R port register.
+
+===== =====================================================================================
+Cycle Step
+===== =====================================================================================
+0     R port register holds RID, RDATA, RRESP and RLAST
+1     slot = base + count of the head entry of queue[RID]; count updated; popped on RLAST
+2     beat written into the reorder buffer at the slot; RRESP and request-last into flops
+3     head slot valid and a read-data FIFO credit: the reorder buffer is read at the head
+4     register-file data (218 ps typical) captured in the output register
+5     beat written into the read-data FIFO
+6     write pointer published in Gray code to the fabric side
+===== =====================================================================================
+
+A beat that completes the head reaches the fabric-bound FIFO five cycles after the port
+register, inside the seven that the credit loop allows. Credits are taken in cycle 3, so beats in
+cycles 3 to 5 are counted against the FIFO's free entries.
+
+Throughput
+~~~~~~~~~~
+
+One beat per 2 ns fabric cycle is 0.588 beats per bus cycle. For reads the binding resource is
+the tag, held from issue to RLAST:
+
+- With single-beat reads, 64 tags cover 64 / 0.588 = 108 bus cycles from AR issue to RLAST.
+  The tile's own part is the AR register and the R port register, so the NoC may take 96 cycles.
+- The reorder-buffer slot is held from issue to drain, about 6 cycles more than the tag. With the
+  latency at 96 cycles, 0.588 x 102 = 60 slots of 128 are used, and 16-beat bursts need 8 bursts
+  in flight for the same latency, so the slots are never the limit within 96 cycles.
+- Writes hold an ID slot from the AW handshake to B. Single-beat writes at 96 cycles of B latency
+  hold about 59 of the 64.
+
+The interface note states the 96-cycle range in which one beat per fabric cycle holds in each
+direction. The bench's workload runs inside it with responses out of order across IDs.
+
+Fabric edge
+-----------
+
+The edge carries 448 inbound and 328 outbound signals, 56 and 41 lanes of 8 bits. Channels are
+packed into lanes across channel boundaries, and the field widths are chosen so that every pin is
+read or driven (the interface note's lane table). The lane order follows the floorplan columns
+from west to east.
+
+Credit depth R. The tile decides READY in cycle c; it is on the pins in cycle c+2. The fabric
+answers after D cycles (at most 4), and the beat reaches the FIFO write port 2 cycles after the
+pins. A READY given in cycle c can therefore bring a beat that is written up to 8 cycles later.
+When the tile decides in cycle c, the grants of cycles c-8 to c-1 may still be in flight, plus
+the one being decided, 9 beats in all. The FIFO's free count can lag the write pointer by up to
+3 cycles in the implementation, so R = 9 + 3 = 12.
+
+Tile to fabric, the tile pops a FIFO in the cycle in which it sees READY, which left the pins 2
+cycles earlier, and the beat is on the pins 2 cycles later. A beat on `fabric_out` in cycle t
+thus always had READY on `fabric_in` in cycle t-4.
+
+Pin muxes. Each lane can be placed at one of P adjacent slots of its direction, so no mux input
+travels more than P lane widths. P is the sizing parameter, planned at 8 and allowed from 4 to 12.
+It is fixed from the cell count of the first synthesis (see Sizes).
+
+Memories
+--------
+
+=================== =================== ===== ============== ============================
+Memory              Macro               Count Write / read   Bits used
+=================== =================== ===== ============== ============================
+Read-request FIFO   fakeregfile_32x46   1     fabric / bus   42: address, length, PROT
+Write-request FIFO  fakeregfile_32x46   1     fabric / bus   42
+Write-data FIFO     fakeregfile_64x64   3     fabric / bus   144: data and strobes
+Read-data FIFO      fakeregfile_64x64   2     bus / fabric   128; RRESP and last in flops
+Stream FIFOs        fakeregfile_64x64   4 x 2 per direction  89: data, keep, last, user
+Request table       fakeregfile_64x64   1     bus / bus      one entry per read burst
+Reorder buffer      fakeregfile_128x64  2     bus / bus      128; RRESP and last in flops
+=================== =================== ===== ============== ============================
+
+The macros' area is 2 x 102.1 + 14 x 234.1 + 2 x 280.9 = 4,043 um2. The logic never lets a
+read and a write of one address in one cycle depend on the macro.
+
+Floorplan
+---------
+
+The die is a 4:1 rectangle with the fabric edge as its long north side, at 53% starting
+utilization (synthesized and scan-replaced cells, taps and macros over the core). The outline is
+fixed at RTL freeze from the measured area. Until then the flow sizes it from the netlist.
+
+- North band, along the whole edge: capture flops, inversion, pin muxes and retiming flops, in
+  lane order.
+- Middle band: the 18 macros in one row, in columns that follow the data flow. West to east:
+  AHB-Lite registers and interrupts (no macro), write path (two request FIFOs, write data), read
+  path (request table, reorder buffer, read data), then the four stream FIFOs. The macros span
+  146 um. Pins are on each macro's west edge, so each pair faces its pins into a shared channel
+  (west macro MY, east macro R0).
+- South band: port registers, engines and the response loop, each channel's pins under its
+  column.
+- Macros keep a halo for the hold buffers that their 50 ps hold needs, and free area is kept
+  beside the request table and the AHB-Lite status register for the late change.
+
+Clocking
+--------
+
+Both trees start at the centre pins and run along the long axis as a trunk with short branches
+north and south. The limits are 350 ps of insertion delay and 80 ps of skew on both clocks at
+every corner, with register-file clock pins balanced with the flops.
+
+The NoC endpoint and the fabric edge are balanced to 350 ps. A port path of the tile is timed
+against the mean arrival at its port registers, so a tile tree that arrives earlier than 350 ps
+takes margin from the neighbour's paths: at a mean of 250 ps, an input launched at 350 ps with
+470 ps of budget is captured 100 ps early and the READY inputs lose 100 of their 671 ps. We
+therefore build each tree so that the port registers' mean arrival is as close to 350 ps as the
+cap allows, at least 300 ps at SS, and keep the port registers within 29 ps of their mean at every
+corner and mode. The project's clock script measures insertion, skew, the port-register mean and
+spread, and re-times the port paths against an external clock of 350 ps latency.
+
+Power
+-----
+
+The grid uses M1 and M2 rails, M5 and M6 straps (M5 crosses the macros' M4 pins), and an M8 and
+M9 mesh that forms the block's power pins. M7 carries signals, and signals route on M2 to M7.
+Static IR drop stays within 3% per rail at the workload's power plus 2 mW per macro (36 mW for
+the 18, an estimate from the requirements).
+
+Test
+----
+
+Full scan: every flop except the synchronizer and reset-synchronizer stages is a scan flop, in 16
+chains, 8 per clock, stitched by location. No chain mixes clocks or ends on a synchronizer's first
+stage. `test_mode` routes the reset ports straight to the logic. Clock gates are ICG cells behind
+`rbit_clock_gate`, with their test enable on `scan_en`. Cells are at most 35% SLVT and the rest
+LVT, with flops and clock buffers LVT.
+
+Sizes
+-----
+
+The requirements plan about 48,000 placed cells. The first synthesis gives the count, and P is
+then set within 4 to 12. The figures of that synthesis and the choice of P are recorded here when
+they are measured.
+
+Verification
+------------
+
+The interface note is the specification that the bench is written from. The bench is
+self-checking at the top level, with a transaction-level reference model that predicts every
+output, a NoC model that reorders responses and accesses across IDs, and protocol checkers on
+every port. Its workload run prints the throughput figures (read and write beats per fabric cycle
+in percent, and the most read bursts outstanding), and gives the activity for power.
+
+The read ordering rules are model-checked in Murphi (*Rancagua-BIT ordering models*).
