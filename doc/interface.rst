@@ -281,9 +281,12 @@ to the next 4 KB boundary. AxPROT is the request's PROT.
 IDs
 ~~~
 
-A burst is issued on the ID that has the fewest bursts outstanding in its direction, the lowest
-such ID on a tie, and no ID has more than 4 bursts outstanding in one direction. At most 64 read
-bursts and 64 write bursts are outstanding. A read burst is outstanding from its AR handshake to
+No ID has more than 4 bursts outstanding in one direction, and at most 64 read bursts and 64
+write bursts are outstanding. The ID is chosen when a burst is queued for issue, as the ID with
+the fewest bursts in its direction that are queued or outstanding, the lowest such ID on a tie.
+The tile counts a burst from that choice until up to 3 cycles after its RLAST beat or B response,
+so the choice seen at the port can differ from a count taken at the handshakes. The fabric may
+rely only on the bounds. A read burst is outstanding from its AR handshake to
 its RLAST beat. A write burst is outstanding from its AW handshake to its B response. Read data
 of different IDs may return in any order and interleaved beat by beat; within one ID it must
 return in AR order, as AXI4 requires. B responses of different IDs may return in any order.
@@ -469,8 +472,10 @@ Fabric side reset with the bus side live
 This covers `fabric_rst_n`, `ahb_hresetn` and a clear of EDGE_EN alike.
 
 - Every FIFO between the sides is emptied. Requests, data and beats in them are lost.
-- Every write burst whose AW handshake is done is completed on the AXI4 port, with its remaining
-  W beats sent with WSTRB 0 and WDATA 0. Bursts not yet issued are dropped.
+- Every write burst whose AW is offered or done is completed on the AXI4 port. W beats that the
+  bus side had already taken from the write-data FIFO when it saw the reset (at most the offered
+  beat and one held behind it) are sent with their data, and the rest of the burst with WSTRB 0
+  and WDATA 0. An AW that was not yet offered, and every later burst, is dropped.
 - R beats and B responses of bursts issued before the reset are accepted and dropped.
 - STATUS.DRAIN is 1 from the reset until every burst issued before it has completed. Until then
   no new AR or AW is issued, although the fabric may already fill the request FIFOs. The time is
