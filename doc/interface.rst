@@ -487,7 +487,8 @@ This covers `fabric_rst_n`, `ahb_hresetn` and a clear of EDGE_EN alike.
   at the reset (a beat with TLAST 0 was the last taken), its remaining beats, up to and including
   its TLAST beat, are accepted after the fabric side returns and dropped. The fabric sees only
   whole packets.
-- The interrupt lines fall to 0 within 4 `bus_clk` cycles after the fabric side enters reset.
+- The interrupt lines fall to 0 within 2 `fabric_clk` cycles plus 4 `bus_clk` cycles after the
+  fabric side enters reset.
 
 Bus reset with the fabric side live
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
