@@ -430,7 +430,7 @@ MAP registers hold eight 4-bit fields, lane k of a register in bits 4k+3 to 4k. 
 holds 0 to 7: bit 3 is not stored and reads 0. A write to an ID, STATUS live bit or IRQ_RAW is
 ignored and answered OKAY. The identity values of MAP_IN0 to MAP_IN6 are 0x44443210,
 0x44444444 (MAP_IN1 to MAP_IN5) and 0x76544444; of MAP_OUT0 to MAP_OUT5 they are 0x44443210,
-0x44444444 (MAP_OUT1 to MAP_OUT4) and 0x00000007.
+0x44444444 (MAP_OUT1 to MAP_OUT3), 0x65444444 and 0x00000007.
 
 The pin map and the inversion bits can change only while CTRL.EDGE_EN is 0, which holds the
 fabric side in reset. To change the map, software clears EDGE_EN, writes the MAP and INV
