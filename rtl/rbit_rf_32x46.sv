@@ -10,13 +10,13 @@ module rbit_rf_32x46 (
   output logic [45:0] rd_data
 );
 
-  // Byte masks are unused: every write replaces the whole word
+  // The mask follows the write enable, so every write replaces the whole word without tie cells
   fakeregfile_32x46 u_macro (
     .wclk      (wr_clk),
     .wen_in    (wr_en),
     .waddr_in  (wr_addr),
     .wdata_in  (wr_data),
-    .wmask_in  ({46{1'b1}}),
+    .wmask_in  ({46{wr_en}}),
     .rclk      (rd_clk),
     .ren_in    (rd_en),
     .raddr_in  (rd_addr),

@@ -1,0 +1,21 @@
+# Rancagua-BIT: RTL to placed design, sign-off and models
+SHELL := /bin/bash
+BUILD ?= build
+CONFIG := signoff/rancagua_bit.toml
+
+.PHONY: test model early signoff-early
+
+# CI TEST COMMAND
+test:
+	signoff run $(CONFIG) --only lock,design,bench
+
+# FLOW STAGES
+-include flow/Makefile.flow
+
+# MODELS
+model:
+	$(MAKE) -f model/model.mk
+
+# EARLY SIGN-OFF ON THE PLACED DATABASE
+early: $(BUILD)/rancagua_bit/3_place.odb
+	signoff run $(CONFIG) --early $<
