@@ -14,7 +14,8 @@ test:
 
 # MODELS
 model:
-	$(MAKE) -f model/model.mk
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) -f model/model.mk model
 
 # EARLY SIGN-OFF ON THE PLACED DATABASE
 early: $(BUILD)/rancagua_bit/3_place.odb

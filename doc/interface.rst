@@ -471,7 +471,8 @@ Fabric side reset with the bus side live
 
 This covers `fabric_rst_n`, `ahb_hresetn` and a clear of EDGE_EN alike.
 
-- Every FIFO between the sides is emptied. Requests, data and beats in them are lost.
+- Every FIFO between the sides is emptied. Requests, data and beats in them are lost, and the
+  fabric receives no read beat or write response of a request sent before the reset.
 - Every write burst whose AW is offered or done is completed on the AXI4 port. W beats that the
   bus side had already taken from the write-data FIFO when it saw the reset (at most the offered
   beat and one held behind it) are sent with their data, and the rest of the burst with WSTRB 0

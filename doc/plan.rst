@@ -228,4 +228,4 @@ output, a NoC model that reorders responses and accesses across IDs, and protoco
 every port. Its workload run prints the throughput figures (read and write beats per fabric cycle
 in percent, and the most read bursts outstanding), and gives the activity for power.
 
-The read ordering rules are model-checked in Murphi (*Rancagua-BIT ordering models*).
+The read ordering rules are model-checked in Murphi (*Read path models*).
