@@ -99,7 +99,9 @@ pins and already include these flops.
 
 While the fabric side is in reset, every `fabric_out` pin shows its inversion bit (logical 0).
 The forcing is asynchronous on `fabric_rst_n`: the pins change when the reset asserts, without a
-clock edge. For the other causes it takes effect at the next `fabric_clk` edge. Inbound pins are
+clock edge. For the other causes the pins are at logical 0 from the second `fabric_clk` edge after
+the cause (the end of the data phase that clears EDGE_EN, or the edge that samples `ahb_hresetn`
+low). Inbound pins are
 ignored while the fabric side is in reset, and a pin whose inversion bit is 1 reads as logical 0
 in the first cycles after release even if the pin flop held 0 during the reset.
 
@@ -479,7 +481,9 @@ This covers `fabric_rst_n`, `ahb_hresetn` and a clear of EDGE_EN alike.
   and WDATA 0. An AW that was not yet offered, and every later burst, is dropped.
 - R beats and B responses of bursts issued before the reset are accepted and dropped.
 - STATUS.DRAIN is 1 from the reset until every burst issued before it has completed. Until then
-  no new AR or AW is issued, although the fabric may already fill the request FIFOs. The time is
+  no new AR or AW is issued, although the fabric may already fill the request FIFOs. Reads and
+  writes drain together: no new AR is issued while an old write burst is outstanding, nor a new
+  AW while an old read burst is outstanding. The time is
   bounded by the NoC's response latency.
 - An `m_axis` beat that was offered keeps TVALID and its payload until its handshake. If the last
   beat sent on that stream had TLAST 0, the tile then sends one null beat: TKEEP 0, TLAST 1,

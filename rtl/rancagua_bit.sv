@@ -199,6 +199,15 @@ module rancagua_bit (
   // Independent live bits, each from a register of the bus side
   assign bus_status = {wr_drain, rd_drain, wr_busy, rd_busy};
 
+  // DRAIN
+  // After a fabric-side reset neither path issues again until the old bursts of both
+  // have completed, since the fabric can no longer order a new read after an old write
+  logic read_hold;
+  logic write_hold;
+
+  assign read_hold  = fabric_down | wr_drain;
+  assign write_hold = fabric_down | rd_drain;
+
   rbit_sync #(
     .WIDTH (4)
   ) u_bus_status_sync (
@@ -585,7 +594,7 @@ module rancagua_bit (
     .bus_clk         (bus_clk),
     .bus_rst         (bus_rst),
     .bus_rst_n_async (bus_rst_n_async),
-    .fabric_down     (fabric_down),
+    .fabric_down     (read_hold),
     .scan_en         (scan_en),
     .rreq_valid      (rreq_valid),
     .rreq_data       (rreq_data),
@@ -615,7 +624,7 @@ module rancagua_bit (
     .bus_clk         (bus_clk),
     .bus_rst         (bus_rst),
     .bus_rst_n_async (bus_rst_n_async),
-    .fabric_down     (fabric_down),
+    .fabric_down     (write_hold),
     .scan_en         (scan_en),
     .wreq_valid      (wreq_valid),
     .wreq_data       (wreq_data),
