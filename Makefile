@@ -12,6 +12,9 @@ test:
 # FLOW STAGES
 -include flow/Makefile.flow
 
+# PROJECT CHECKS
+include scripts/checks.mk
+
 # MODELS
 model:
 	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
