@@ -62,13 +62,34 @@
   ],
   "bench": {
     "top": "rbit_tb",
-    "files": [],
+    "files": [
+      "tb/rbit_tb_pkg.sv",
+      "tb/rbit_valid_check.sv",
+      "tb/rbit_fabric.sv",
+      "tb/rbit_noc_axi.sv",
+      "tb/rbit_axis_sink.sv",
+      "tb/rbit_axis_source.sv",
+      "tb/rbit_ahb_master.sv",
+      "tb/rbit_model.sv",
+      "tb/rbit_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 6,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=errors +seed=3",
+      "+test=ahb +seed=4",
+      "+test=streams +seed=5",
+      "+test=irq +seed=6",
+      "+test=fabric_reset +seed=7",
+      "+test=bus_reset +seed=8",
+      "+test=reset_sweep +seed=9",
+      "+test=edge_invert +seed=10",
+      "+test=slow +seed=11 +fabric_ns=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -33,8 +33,9 @@ held in reset while any of these holds:
 - CTRL.EDGE_EN is 0 (it is cleared by `ahb_hresetn`),
 - STATUS.BUS_RESET is 1 (see the bus reset below).
 
-Every internal fabric-side reset lasts at least 16 `fabric_clk` cycles, because the tile stretches
-it. The *bus side* is everything on `bus_clk` and is reset by `bus_rst_n` alone. The AHB-Lite slave
+The tile stretches every fabric-side reset: the fabric side leaves reset 16 `fabric_clk` cycles
+after the last of its causes has ended, and only then does it accept beats, raise READY or
+forward interrupts. The *bus side* is everything on `bus_clk` and is reset by `bus_rst_n` alone. The AHB-Lite slave
 and the configuration registers are reset by `ahb_hresetn` alone.
 
 Minimum reset lengths
@@ -485,9 +486,13 @@ This covers `fabric_rst_n`, `ahb_hresetn` and a clear of EDGE_EN alike.
   writes drain together: no new AR is issued while an old write burst is outstanding, nor a new
   AW while an old read burst is outstanding. The time is
   bounded by the NoC's response latency.
-- An `m_axis` beat that was offered keeps TVALID and its payload until its handshake. If the last
-  beat sent on that stream had TLAST 0, the tile then sends one null beat: TKEEP 0, TLAST 1,
-  TDATA 0 and TUSER 0. After that the stream is idle until the fabric sends again.
+- An `m_axis` beat that was offered keeps TVALID and its payload until its handshake, and a beat
+  already held behind it is sent after it. If the last beat sent on that stream then had TLAST 0,
+  the tile sends one null beat: TKEEP 0, TLAST 1, TDATA 0 and TUSER 0. After that the stream is
+  idle until the fabric sends again.
+- An AR that is offered keeps ARVALID until its handshake and is drained like the other old
+  bursts. An AR that was not yet offered, and every later read burst of the old requests, is
+  dropped.
 - On `s_axis`, TREADY is 0 while the fabric side is in reset. If a packet was open on that port
   at the reset (a beat with TLAST 0 was the last taken), its remaining beats, up to and including
   its TLAST beat, are accepted after the fabric side returns and dropped. The fabric sees only
