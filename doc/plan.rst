@@ -215,9 +215,28 @@ LVT, with flops and clock buffers LVT.
 Sizes
 -----
 
-The requirements plan about 48,000 placed cells. The first synthesis gives the count, and P is
-then set within 4 to 12. The figures of that synthesis and the choice of P are recorded here when
-they are measured.
+The requirements plan about 48,000 placed cells, and P moves the count most. The first full
+synthesis at P = 8 (ORFS, LVT and SLVT at SS, flat) gave these figures:
+
+======================================= ===============
+Figure                                  P = 8
+======================================= ===============
+synthesized cells, macros included      42,453
+flops                                   8,827
+clock gates                             76
+standard-cell area after scan swap      6,313 um2
+placed cells (after repair)             42,905
+======================================= ===============
+
+The clock trees, hold repair and timing repair still add cells, usually a few thousand at this
+size, which brings the placed count near the planned 48,000. A unit synthesis of the edge and
+the registers alone gave 1,635 um2 at P = 4, 1,714 at P = 6, 1,858 at P = 8 and 2,256 at P = 12,
+so P = 12 would add about 400 um2 and P = 4 would save about 220 um2. We keep P = 8. Throughput
+does not depend on P.
+
+The locked limits give a planned size of 96,000 cells, twice the requirements' figure. The
+synthesized count of 42,453 is well within either bound, and the pending list records the
+difference.
 
 Verification
 ------------
