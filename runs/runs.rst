@@ -1,0 +1,57 @@
+Runs
+====
+
+Every run of the flow and of the sign-off command on the full design. Times are slack at SS with
+5% OCV and the locked uncertainties. Placement runs use ideal clocks and estimated wire
+parasitics, so hold, overflow and DRC are not measured there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS bus / fabric (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - place-1
+     - RTL of 1544b09, flow before 2e96a27
+     - detailed placement
+     - +227.9 / +159.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 43,854
+     - 6,382
+   * - place-2
+     - 048347f
+     - detailed placement
+     - +252.0 / +113.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 42,905
+     - 6,367
+   * - bench-1
+     - 8df9af8
+     - signoff lock, design, bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+Records
+-------
+
+- `place-1.rst`: first placement of the full netlist.
+- `place-2.rst`: placement after the register-file masks were tied to the write enable.
+- `bench-1.rst`: first run of the bench under the sign-off command.

@@ -1,0 +1,63 @@
+# Rancagua-BIT
+
+Rancagua-BIT (`rancagua_bit`) is the boundary interface tile between the SoC's programmable
+fabric and its NoC: one flat ASAP7 hard block with 18 register-file macros. On the north edge,
+448 inbound and 328 outbound fabric pins pass through capture and retiming flops, per-pin
+inversion and pin muxes that place each 8-bit lane at one of eight positions. Behind them, nine
+dual-clock FIFOs cross from `fabric_clk` (up to 500 MHz) to `bus_clk` (850 MHz), where a
+transaction engine drives a 128-bit AXI4 manager port with 16 IDs, a 128-beat reorder buffer
+returns read data in request order, and four AXI4-Stream ports and 32 interrupts leave on the
+south edge. A 32-bit AHB-Lite slave on the west edge holds the pin map and status.
+
+![placed layout](runs/layout.png)
+
+## Status
+
+The design is **not signed off**. The full-size trial netlist is placed at the real clocks; clock
+trees, routing, GDS and the full sign-off run are the next stages. Figures below come from run
+place-2 on commit 048347f and run bench-1 on 8df9af8 (see `runs/runs.rst`).
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| bus_clk setup at SS, 5% OCV | 850 MHz (1,176 ps), 35 ps uncertainty | WNS +252.0 ps, ideal clocks, placed | place-2 | open until routed |
+| fabric_clk setup at SS, 5% OCV | 500 MHz (2,000 ps), 60 ps uncertainty | WNS +113.3 ps, ideal clocks, placed | place-2 | open until routed |
+| hold at SS and FF | 8 ps uncertainty | not run | | open |
+| clock insertion and skew | at most 350 ps and 80 ps | not run (no tree yet) | | open |
+| SLVT share | at most 35% of cells | 5.7% | place-2 | met so far |
+| outline | 4:1 at 53% starting utilization | 286.20 x 71.55 um, 53.1% | place-2 | met, not yet frozen |
+| pin edges | fabric north, AXI4, streams, irq south, AHB-Lite west | all pins on their edges | place-2 | met |
+| routing layers | signals to M7, M8 and M9 for power | grid to M9 built, signal pins on M4 and M5; not routed | place-2 | open |
+| static IR drop | at most 3% per rail | not run | | open |
+| read and write rate | 100% of fabric cycles | 100% and 100% | bench-1 | open: the run failed other checks |
+| reads outstanding | 64 | 64 | bench-1 | open: the run failed other checks |
+| size | about 48,000 placed cells | 42,453 synthesized, 42,905 placed before trees and hold repair | place-2 | on plan |
+| sign-off | SIGNOFF PASS | not run in full | | open |
+
+Open items with their figures stand in `signoff/pending`. The locked limits give a planned size
+of 96,000 cells, twice the requirements' figure; that row stays pending because the locked file
+can't be mended here.
+
+## Documents
+
+- `doc/plan.rst`: the plan, with the floorplan, clocking, budgets and sizes.
+- `doc/interface.rst`: ports, lanes, flow control, registers and reset behaviour.
+- `doc/design_review.rst`: the review findings and what covers each.
+- `doc/model.rst`: the Murphi models of the read ordering rules.
+- `runs/`: the table of runs and a record of each run that decided something.
+
+## Tools
+
+The project needs the tools of this machine: Yosys with read_slang, OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Icarus Verilog, KLayout, and the
+`signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as
+signed off. `make model` also needs Debian's rumur, which it installs.
+
+## Use
+
+    make test        # the test command: signoff's lock, design and bench checks
+    make synth       # ORFS synthesis
+    make place       # the project's own stages through detailed placement
+    make early       # signoff's early checks on the placed database
+    make model       # the Murphi models (outside CI)
+
+`build/` holds every result and is rebuilt from committed files.
