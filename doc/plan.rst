@@ -179,6 +179,28 @@ fixed at RTL freeze from the measured area. Until then the flow sizes it from th
 - Macros keep a halo for the hold buffers that their 50 ps hold needs, and free area is kept
   beside the request table and the AHB-Lite status register for the late change.
 
+The first full netlist sized the die as follows (run place-2). The outline is frozen at RTL
+freeze from the frozen netlist's figures.
+
+=================================== =========================================
+Figure                              Value
+=================================== =========================================
+standard cells after scan swap      6,313 um2
+macros                              4,043 um2
+taps                                about 100 um2
+core at 53% starting utilization    284.04 x 69.39 um (19,710 um2)
+die                                 286.20 x 71.55 um (4:1)
+macro row                           bottoms at y = 21.6 um, tops at 49.6 to 55.2 um
+south band                          21.6 um deep
+north band                          16.4 um deep over the tallest macro
+channel between a macro pair        12.0 um (request table and write data: 18.0 um)
+AHB-Lite and interrupt column       24.0 um at the west end, no macro
+pins                                778 north, 772 south on M5, 121 west on M4
+=================================== =========================================
+
+The columns run west to east as AHB-Lite (0 to 25 um), write path (25 to 95 um), read path (95
+to 170 um) and streams (170 to 286 um). The last macro stands flush with the east core edge.
+
 Clocking
 --------
 
