@@ -7,7 +7,7 @@ CONFIG := signoff/rancagua_bit.toml
 
 # CI TEST COMMAND
 test:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # FLOW STAGES
 -include flow/Makefile.flow

@@ -75,7 +75,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 6,
+    "seconds": 14,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

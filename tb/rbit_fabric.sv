@@ -397,7 +397,7 @@ module rbit_fabric
       junk_left--;
     end
 
-    rbit_tb.u_model.fabric_cycle(lin, lout, state == LIVE);
+    rbit_tb.u_model.fabric_cycle(lin, lout, state != BLIND);
     if (physical_zero)
       fabric_in = '0;
     else if (junk_on_pins)

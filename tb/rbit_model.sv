@@ -71,6 +71,12 @@ module rbit_model
   real enter_time = 0.0;
   real certain_from = 0.0;
   real settle_until = 0.0;
+  bit stretching = 0;
+  bit bus_tail = 0;
+  real exit_early = 0.0;
+  real exit_late = 0.0;
+  bit other_held = 1;
+  real other_until = 1.0e12;
   bit fabric_cut_pending = 0;
   real fabric_cut_time = 0.0;
   real alone_since = 0.0;
@@ -86,6 +92,8 @@ module rbit_model
   real ar_old_until = 0.0;
   int ar_old_late = 0;
   bit ar_rise_old = 0;
+  bit ar_offered = 0;
+  bit ar_offered_old = 0;
   real ar_rise_time = 0.0;
   real ar_rise_times [$];
   burst_t read_issued [16][$];
@@ -105,6 +113,8 @@ module rbit_model
   burst_t aw_old [$];
   real aw_old_until = 0.0;
   bit aw_rise_old = 0;
+  bit aw_offered = 0;
+  bit aw_offered_old = 0;
   real aw_rise_time = 0.0;
   real aw_rise_times [$];
   burst_t w_order [$];
@@ -340,45 +350,79 @@ module rbit_model
     return 5.0 * fabric_ns + 6.0 * bus_ns;
   endfunction
 
+  // An address offered before the reset, or in its grace time, is drained like the bursts already issued.
+  function automatic int old_open();
+    return read_old + write_old + int'(ar_offered_old) + int'(aw_offered_old);
+  endfunction
+
   function automatic void busy_update(real when = -1.0);
     if (when < $realtime)
       when = $realtime;
     set_status(STATUS_RD_BUSY, read_total > 0, 4.0 * bus_ns + fabric_ns, bus_late(), when);
     set_status(STATUS_WR_BUSY, write_total > 0, 4.0 * bus_ns + fabric_ns, bus_late(), when);
-    set_status(STATUS_DRAIN, bus_live && read_old + write_old > 0, 2.0 * bus_ns, bus_late(), when);
+    set_status(STATUS_DRAIN, bus_live && old_open() > 0, 2.0 * bus_ns, bus_late(), when);
   endfunction
 
   // The specification gives IRQ_ANY no latency of its own. It is allowed that of irq and a synchronizer back.
-  function automatic void irq_any_update(real when);
-    set_status(STATUS_IRQ_ANY, !in_reset && (lin_irq & irq_enable) != 0, 0.0, 6.0 * fabric_ns + 4.0 * bus_ns, when);
+  function automatic void irq_any_update(real when, real extra = 0.0);
+    set_status(STATUS_IRQ_ANY, !in_reset && (lin_irq & irq_enable) != 0, 0.0, 6.0 * fabric_ns + 4.0 * bus_ns + extra, when);
   endfunction
 
   // FABRIC SIDE RESET
-  function automatic void causes_update(real when, real lag, real irq_fall = 0.0);
+  // The fabric side leaves reset 16 fabric cycles after its last cause ended. The end of a cause is known to the
+  // model only within end_early before and end_late after when, and the tile may take 2 more cycles to register it.
+  function automatic void causes_update(real when, real lag, real irq_fall = 0.0, real end_early = 0.0, real end_late = 0.0);
     bit now_in_reset;
+    reset_progress();
     now_in_reset = cause[CAUSE_FABRIC] || cause[CAUSE_AHB] || cause[CAUSE_EDGE] || cause[CAUSE_BUS];
-    if (bus_cause_alone())
+    if (cause[CAUSE_FABRIC] || cause[CAUSE_AHB] || cause[CAUSE_EDGE]) begin
+      other_held = 1;
+      other_until = 1.0e12;
+    end
+    else if (other_held) begin
+      other_held = 0;
+      other_until = when + end_late + 20.0 * fabric_ns;
+    end
+    if (bus_cause_alone(when))
       alone_since = when;
     trace_note($sformatf("model: causes fabric %0d ahb %0d edge %0d bus %0d from %0.3f ns", cause[CAUSE_FABRIC], cause[CAUSE_AHB],
                          cause[CAUSE_EDGE], cause[CAUSE_BUS], when));
-    if (now_in_reset && !in_reset) begin
-      in_reset = 1;
-      enter_time = when;
-      certain_from = when + lag;
-      fabric_resets++;
-      if (!bus_in_reset)
-        switch_epoch(when, lag);
+    if (now_in_reset) begin
+      stretching = 0;
+      if (!in_reset) begin
+        in_reset = 1;
+        enter_time = when;
+        certain_from = when + lag;
+        fabric_resets++;
+        if (!bus_in_reset)
+          switch_epoch(when, lag);
+      end
     end
-    else if (!now_in_reset && in_reset) begin
-      in_reset = 0;
-      settle_until = (when > enter_time + 16.0 * fabric_ns ? when : enter_time + 16.0 * fabric_ns) + 8.0 * fabric_ns;
+    else if (in_reset && !stretching) begin
+      stretching = 1;
+      bus_tail = !other_held && when >= other_until;
+      exit_early = when - end_early + 16.0 * fabric_ns;
+      exit_late = when + end_late + 18.0 * fabric_ns;
+      settle_until = exit_late + 4.0 * fabric_ns;
     end
     irq_target_update(when, irq_fall);
     irq_any_update(when);
   endfunction
 
-  function automatic bit bus_cause_alone();
-    return cause[CAUSE_BUS] && !cause[CAUSE_FABRIC] && !cause[CAUSE_AHB] && !cause[CAUSE_EDGE];
+  // Applied at the first event after the earliest exit. Interrupts and IRQ_ANY may follow as late as the latest exit.
+  function automatic void reset_progress();
+    if (!stretching || $realtime < exit_early)
+      return;
+    stretching = 0;
+    in_reset = 0;
+    trace_note($sformatf("model: the fabric side leaves reset between %0.3f and %0.3f ns", exit_early, exit_late));
+    irq_target_update(exit_early, exit_late - exit_early + 3.0 * fabric_ns + 4.0 * bus_ns);
+    irq_any_update(exit_early, exit_late - exit_early);
+  endfunction
+
+  // Another cause holds the fabric side until its own stretch has ended.
+  function automatic bit bus_cause_alone(real when);
+    return cause[CAUSE_BUS] && !other_held && when >= other_until;
   endfunction
 
   // The bus side learns of a fabric side reset a few cycles late, so old bursts may still be issued in this grace
@@ -412,6 +456,8 @@ module rbit_model
     end
     foreach (w_order[i])
       w_order[i].old = 1;
+    ar_offered_old = ar_offered;
+    aw_offered_old = aw_offered;
     pad_started = 0;
     pad_until = when + grace();
     pad_late = 0;
@@ -473,9 +519,10 @@ module rbit_model
     causes_update($realtime, 0.0, 2.0 * fabric_ns + 4.0 * bus_ns);
   endfunction
 
+  // fabric_rst_n is released through two flops
   function automatic void fabric_reset_end();
     cause[CAUSE_FABRIC] = 0;
-    causes_update($realtime, 0.0);
+    causes_update($realtime, 0.0, 0.0, 0.0, 3.0 * fabric_ns);
   endfunction
 
   function automatic void ahb_reset_start(real edge_time);
@@ -485,7 +532,7 @@ module rbit_model
     set_status(STATUS_RD_ERR, 0, 0.0, 0.0, edge_time, 1);
     set_status(STATUS_WR_ERR, 0, 0.0, 0.0, edge_time, 1);
     irq_target_update(edge_time);
-    causes_update(edge_time, fabric_ns + 0.01);
+    causes_update(edge_time, 2.0 * fabric_ns + 0.01);
   endfunction
 
   function automatic void ahb_reset_end(real when);
@@ -524,6 +571,10 @@ module rbit_model
     write_total = 0;
     read_old = 0;
     write_old = 0;
+    ar_offered = 0;
+    aw_offered = 0;
+    ar_offered_old = 0;
+    aw_offered_old = 0;
     pad_started = 0;
     ar_rise_times.delete();
     aw_rise_times.delete();
@@ -559,7 +610,7 @@ module rbit_model
       return;
     cause[CAUSE_BUS] = 0;
     set_status(STATUS_BUS_RESET, 0, early, late, when, hard);
-    causes_update(when, 0.0);
+    causes_update(when, 0.0, 0.0, early, late);
   endfunction
 
   // ID RULE
@@ -660,6 +711,7 @@ module rbit_model
 
   // FABRIC SIDE EVENTS
   function automatic void fabric_request(bit write, request_t request);
+    reset_progress();
     if (in_reset)
       return;
     if (!write) begin
@@ -684,6 +736,7 @@ module rbit_model
   endfunction
 
   function automatic void fabric_wdata(write_beat_t beat);
+    reset_progress();
     if (in_reset)
       return;
     write_data[write_data_next] = beat;
@@ -691,12 +744,14 @@ module rbit_model
   endfunction
 
   function automatic void fabric_tx(int channel, stream_beat_t beat);
+    reset_progress();
     if (in_reset)
       return;
     tx_expect[channel].push_back(beat);
   endfunction
 
   function automatic bit held(string channel);
+    reset_progress();
     if (in_reset && $realtime >= certain_from) begin
       fail($sformatf("fabric %s: beat on fabric_out with the fabric side in reset", channel));
       return 1;
@@ -773,6 +828,7 @@ module rbit_model
   function automatic void fabric_cycle(logic [447:0] lin, logic [327:0] lout, bit decoded);
     real lane_time;
     logic [327:0] mask;
+    reset_progress();
     fabric_cut();
     if (lin[31:0] != lin_irq) begin
       lin_irq = lin[31:0];
@@ -790,7 +846,7 @@ module rbit_model
     // pins held in reset
     if (in_reset && $realtime >= certain_from && $realtime > 8.0 * fabric_ns) begin
       mask = '1;
-      if (cause[CAUSE_BUS])
+      if (cause[CAUSE_BUS] || (stretching && bus_tail))
         mask = ~status_lane_pins;
       // A new INV_OUT value reaches the pins a few cycles after its write.
       for (int i = 0; i < 4; i++)
@@ -805,8 +861,8 @@ module rbit_model
     lane_time = $realtime - DRIVE_NS - 2.0 * fabric_ns;
     if (decoded && !in_reset && lane_time > settle_until)
       observe_status(lane_time, lout[7:0], 8'hFF, 1);
-    else if (decoded && in_reset && bus_cause_alone() && lane_time > alone_since + 4.0 * fabric_ns
-             && lane_time > enter_time + 20.0 * fabric_ns)
+    else if (decoded && in_reset && (bus_cause_alone(lane_time) || (stretching && bus_tail))
+             && lane_time > alone_since + 4.0 * fabric_ns && lane_time > enter_time + 20.0 * fabric_ns)
       observe_status(lane_time, lout[7:0], 8'hFF, 1);
     judge_observations();
   endfunction
@@ -848,8 +904,9 @@ module rbit_model
     logic [31:0] stable;
     logic [31:0] settling;
     logic [31:0] wrong;
+    reset_progress();
     now = $realtime;
-    if (now < settle_until + 3.0 * fabric_ns + 4.0 * bus_ns)
+    if (now < 20.0 * fabric_ns)
       return;
     stable = '0;
     settling = '0;
@@ -877,9 +934,14 @@ module rbit_model
     prune_done();
     ar_rise_old = ar_is_old(addr, len, prot, $realtime);
     ar_rise_time = $realtime;
-    if (!ar_rise_old && read_old + write_old > 0)
-      fail($sformatf("AXI AR: new burst (%s) while %0d read and %0d write bursts from before the fabric reset are outstanding",
-                     burst_text(addr, len, prot), read_old, write_old));
+    ar_offered = 1;
+    if (!ar_rise_old && old_open() > 0)
+      fail($sformatf("AXI AR: new burst (%s) while %0d bursts from before the fabric reset are open", burst_text(addr, len, prot),
+                     old_open()));
+    if (ar_rise_old) begin
+      ar_offered_old = 1;
+      busy_update();
+    end
     if (read_total >= 64)
       fail("AXI AR: burst with 64 reads outstanding");
     id_rule(0, id);
@@ -887,6 +949,8 @@ module rbit_model
 
   function automatic void axi_ar(int id, logic [27:0] addr, int len, logic [2:0] prot);
     burst_t burst;
+    ar_offered = 0;
+    ar_offered_old = 0;
     // A fabric reset may come between the rise and the handshake.
     if (ar_is_old(addr, len, prot, ar_rise_time)) begin
       burst = ar_old.pop_front();
@@ -957,9 +1021,14 @@ module rbit_model
     prune_done();
     aw_rise_old = aw_is_old(addr, len, prot, $realtime);
     aw_rise_time = $realtime;
-    if (!aw_rise_old && read_old + write_old > 0)
-      fail($sformatf("AXI AW: new burst (%s) while %0d read and %0d write bursts from before the fabric reset are outstanding",
-                     burst_text(addr, len, prot), read_old, write_old));
+    aw_offered = 1;
+    if (!aw_rise_old && old_open() > 0)
+      fail($sformatf("AXI AW: new burst (%s) while %0d bursts from before the fabric reset are open", burst_text(addr, len, prot),
+                     old_open()));
+    if (aw_rise_old) begin
+      aw_offered_old = 1;
+      busy_update();
+    end
     if (write_total >= 64)
       fail("AXI AW: burst with 64 writes outstanding");
     id_rule(1, id);
@@ -967,6 +1036,8 @@ module rbit_model
 
   function automatic void axi_aw(int id, logic [27:0] addr, int len, logic [2:0] prot);
     burst_t burst;
+    aw_offered = 0;
+    aw_offered_old = 0;
     if (aw_is_old(addr, len, prot, aw_rise_time)) begin
       burst = aw_old.pop_front();
       if (!burst.old)
@@ -1105,6 +1176,7 @@ module rbit_model
   endfunction
 
   function automatic void axis_slave(int channel, stream_beat_t beat);
+    reset_progress();
     rx_cut(channel);
     if (in_reset && $realtime > enter_time + 2.0 * fabric_ns + 8.0 * bus_ns)
       fail($sformatf("s_axis%0d: beat taken while the fabric side is in reset", channel));
@@ -1162,7 +1234,7 @@ module rbit_model
       if (data[0] != edge_enable) begin
         edge_enable = data[0];
         cause[CAUSE_EDGE] = !edge_enable;
-        causes_update(edge_time, fabric_ns + 0.01);
+        causes_update(edge_time, 2.0 * fabric_ns + 0.01);
       end
     end
     else if (addr == ADDR_STATUS) begin
@@ -1209,6 +1281,7 @@ module rbit_model
     bit wait_ok;
     real edge_time;
     string what;
+    reset_progress();
     edge_time = $realtime + fabric_ns - DRIVE_NS;
     what = write ? "AHB write" : "AHB read";
     what = $sformatf("%s 0x%03x size %0d", what, addr, size);

@@ -67,9 +67,25 @@ module rbit_noc_axi
   int bresp_error_percent = 0;
   int exokay_percent = 0;
 
+  // SCRIPTED READ DATA
+  // With r_scripted set, only the beat at the address at the head of r_script is returned, and not before
+  // r_release_cycle; with the script empty every R beat is held.
+  bit r_scripted = 0;
+  logic [27:0] r_script [$];
+  longint r_release_cycle = 0;
+  real r_time = 0.0;
+  int id_by_addr [logic [27:0]];
+
+  // The same for B responses, by the address of the burst
+  bit b_scripted = 0;
+  logic [27:0] b_script [$];
+  longint b_release_cycle = 0;
+  int aw_id_by_addr [logic [27:0]];
+
   // STATE
   longint cycle = 0;
   longint live_cycles = 0;
+  real live_from = 0.0;
   longint serial = 0;
   burst_t reads [longint];
   burst_t writes [longint];
@@ -237,6 +253,7 @@ module rbit_noc_axi
     if (reads_outstanding > reads_outstanding_max)
       reads_outstanding_max = reads_outstanding;
     ar_count++;
+    id_by_addr[araddr] = int'(arid);
     if (tracing)
       trace_note($sformatf("AR id %0d addr %07x len %0d", arid, araddr, arlen));
     rbit_tb.u_model.axi_ar(int'(arid), araddr, int'(arlen), arprot);
@@ -266,6 +283,7 @@ module rbit_noc_axi
     write_queue[burst.id].push_back(serial);
     w_order.push_back(serial);
     aw_count++;
+    aw_id_by_addr[awaddr] = int'(awid);
     if (tracing)
       trace_note($sformatf("AW id %0d addr %07x len %0d", awid, awaddr, awlen));
     rbit_tb.u_model.axi_aw(int'(awid), awaddr, int'(awlen), awprot);
@@ -316,7 +334,23 @@ module rbit_noc_axi
     end
     if (candidates.size() == 0)
       return;
-    if (!interleave && current_read >= 0 && reads.exists(current_read) && reads[current_read].beats > 0)
+    if (r_scripted) begin
+      longint chosen;
+      if (r_script.size() == 0 || cycle < r_release_cycle)
+        return;
+      chosen = -1;
+      foreach (candidates[i])
+        if (reads[candidates[i]].addr + 28'(reads[candidates[i]].beats) == r_script[0])
+          chosen = candidates[i];
+      if (chosen < 0)
+        return;
+      void'(r_script.pop_front());
+      candidates.delete();
+      candidates.push_back(chosen);
+    end
+    if (r_scripted)
+      key = candidates[0];
+    else if (!interleave && current_read >= 0 && reads.exists(current_read) && reads[current_read].beats > 0)
       key = current_read;
     else if (oldest_first) begin
       key = candidates[0];
@@ -347,6 +381,7 @@ module rbit_noc_axi
       return;
     key = read_queue[int'(rid)][0];
     r_count++;
+    r_time = $realtime - DRIVE_NS;
     if (tracing)
       trace_note($sformatf("R id %0d last %0d resp %0d", rid, rlast, rresp));
     rbit_tb.u_model.axi_r(int'(rid), rdata, rresp, rlast);
@@ -384,6 +419,20 @@ module rbit_noc_axi
     end
     if (candidates.size() == 0)
       return;
+    if (b_scripted) begin
+      longint chosen;
+      if (b_script.size() == 0 || cycle < b_release_cycle)
+        return;
+      chosen = -1;
+      foreach (candidates[i])
+        if (writes[candidates[i]].addr == b_script[0])
+          chosen = candidates[i];
+      if (chosen < 0)
+        return;
+      void'(b_script.pop_front());
+      candidates.delete();
+      candidates.push_back(chosen);
+    end
     key = candidates[random_range(0, candidates.size() - 1)];
     if (oldest_first)
       foreach (candidates[i])
@@ -416,6 +465,20 @@ module rbit_noc_axi
     bresp = 2'(random32());
   endfunction
 
+  function automatic int open_bursts(bit write);
+    int count;
+    if (!write)
+      return reads_outstanding;
+    count = 0;
+    for (int id = 0; id < 16; id++)
+      count += write_queue[id].size();
+    return count;
+  endfunction
+
+  // Edges are counted from the rise of bus_rst_n, which may fall between an edge and the sampling after it.
+  always @(posedge bus_rst_n)
+    live_from = $realtime;
+
   // BUS CYCLE
   always @(posedge bus_clk) begin
     #(DRIVE_NS);
@@ -430,8 +493,14 @@ module rbit_noc_axi
         fail("AXI: a VALID or READY output is high while bus_rst_n is low");
     end
     else begin
-      live_cycles++;
-      if (live_cycles > 4 && !(rready && bready))
+      if ($realtime - DRIVE_NS > live_from)
+        live_cycles++;
+
+      // The bus side leaves reset at the second edge after bus_rst_n rises, or at once in test mode, and its READY
+      // register follows.
+      if (!rbit_tb.test_mode && live_cycles == 1 && (awvalid || wvalid || arvalid || rready || bready))
+        fail("AXI: a VALID or READY output is high one edge after bus_rst_n rose, before the bus side left reset");
+      if ((live_cycles >= 3 || (rbit_tb.test_mode && live_cycles >= 1)) && !(rready && bready))
         fail($sformatf("AXI: RREADY %0d BREADY %0d with the bus side out of reset", rready, bready));
       take_aw();
       take_w();

@@ -428,6 +428,65 @@ module rbit_tb;
       inv_out[i] = chance(invert_percent);
   endfunction
 
+  // Every (lane, position) pair of MAP_IN and (slot, position) pair of MAP_OUT that a programmed map has used
+  bit in_used [$];
+  bit out_used [$];
+
+  function automatic int pair_index(int index, int value, int lanes);
+    return POSITIONS * index + value - window_start(index, lanes);
+  endfunction
+
+  // Swaps that bring unused pairs into the map are kept, so a few maps use every pair.
+  function automatic void cover_swaps(ref int order [$], ref bit used [$], input int lanes);
+    repeat (3000) begin
+      int a;
+      int b;
+      int unused_now;
+      int unused_swapped;
+      a = random_range(0, lanes - 1);
+      b = a + random_range(1, 7);
+      if (b >= lanes || !in_window(a, order[b], lanes) || !in_window(b, order[a], lanes))
+        continue;
+      unused_now = int'(!used[pair_index(a, order[a], lanes)]) + int'(!used[pair_index(b, order[b], lanes)]);
+      unused_swapped = int'(!used[pair_index(a, order[b], lanes)]) + int'(!used[pair_index(b, order[a], lanes)]);
+      if (unused_swapped > unused_now || (unused_swapped == unused_now && chance(50))) begin
+        int swap;
+        swap = order[a];
+        order[a] = order[b];
+        order[b] = swap;
+      end
+    end
+    for (int i = 0; i < lanes; i++)
+      used[pair_index(i, order[i], lanes)] = 1;
+  endfunction
+
+  function automatic int unused_pairs(bit used [$]);
+    int count;
+    count = 0;
+    foreach (used[i])
+      count += int'(!used[i]);
+    return count;
+  endfunction
+
+  function automatic void map_cover(int invert_percent);
+    int slot_of [$];
+    int lane_of [$];
+    for (int lane = 0; lane < IN_LANES; lane++)
+      slot_of.push_back(lane);
+    for (int slot = 0; slot < OUT_LANES; slot++)
+      lane_of.push_back(slot);
+    cover_swaps(slot_of, in_used, IN_LANES);
+    cover_swaps(lane_of, out_used, OUT_LANES);
+    for (int lane = 0; lane < IN_LANES; lane++)
+      map_in[lane] = 3'(slot_of[lane] - window_start(lane, IN_LANES));
+    for (int slot = 0; slot < OUT_LANES; slot++)
+      map_out[slot] = 3'(lane_of[slot] - window_start(slot, OUT_LANES));
+    for (int i = 0; i < 448; i++)
+      inv_in[i] = chance(invert_percent);
+    for (int i = 0; i < 328; i++)
+      inv_out[i] = chance(invert_percent);
+  endfunction
+
   function automatic int pin_in(int logical);
     int lane;
     lane = logical / 8;
@@ -1016,6 +1075,18 @@ module rbit_tb;
     void'(u_ahb.push_read(ADDR_CTRL));
     u_ahb.wait_done();
 
+    // EDGE_EN written in the transfer just before
+    for (int round = 0; round < 4; round++) begin
+      void'(u_ahb.push_write(ADDR_CTRL, 32'h0));
+      void'(u_ahb.push_write(ADDR_MAP_IN + 12'(4 * round), random32()));
+      void'(u_ahb.push_write(ADDR_CTRL, 32'h1));
+      void'(u_ahb.push_write(ADDR_INV_OUT + 12'(4 * round), random32()));
+      void'(u_ahb.push_read(ADDR_INV_OUT + 12'(4 * round)));
+      void'(u_ahb.push_read(ADDR_MAP_IN + 12'(4 * round)));
+    end
+    void'(u_ahb.push_write(ADDR_CTRL, 32'h0));
+    u_ahb.wait_done();
+
     // ERROR responses change nothing
     for (int size = 0; size < 8; size++) begin
       if (size == 2)
@@ -1220,6 +1291,196 @@ module rbit_tb;
     ahb_write(ADDR_CTRL, 32'h1);
     wait_live(400);
     wait_quiet(30000);
+
+    test_read_loop();
+  endtask
+
+  // READ PATH ACROSS A FABRIC RESET
+  // Directed cases for the counterexamples of the read path models (Read path models, Bench tests). The NoC
+  // returns R beats by script, so each beat is placed exactly against the reset.
+  task automatic wait_ar(longint count, int cycles);
+    for (int i = 0; i < cycles && u_axi.ar_count < count; i++)
+      @(posedge bus_clk);
+    if (u_axi.ar_count < count)
+      fail($sformatf("read path test: %0d AR handshakes after %0d bus cycles, expected %0d", u_axi.ar_count, cycles, count));
+  endtask
+
+  task automatic wait_r(longint count, int cycles);
+    for (int i = 0; i < cycles && u_axi.r_count < count; i++)
+      @(posedge bus_clk);
+    if (u_axi.r_count < count)
+      fail($sformatf("read path test: %0d R handshakes after %0d bus cycles, expected %0d", u_axi.r_count, cycles, count));
+  endtask
+
+  task automatic expect_drain(bit value, string when);
+    logic [31:0] status;
+    ahb_read(ADDR_STATUS, status);
+    if (status[STATUS_DRAIN] != value)
+      fail($sformatf("STATUS.DRAIN is %0d %s", status[STATUS_DRAIN], when));
+  endtask
+
+  task automatic expect_taken(longint start, longint count, string what);
+    if (u_fabric.received[CHANNEL_RDATA] - start != count)
+      fail($sformatf("%s: the fabric took %0d read beats after the reset, expected %0d", what,
+                     u_fabric.received[CHANNEL_RDATA] - start, count));
+  endtask
+
+  task automatic expect_id(logic [27:0] addr, int id);
+    if (!u_axi.id_by_addr.exists(addr) || u_axi.id_by_addr[addr] != id)
+      fail($sformatf("read path test: AR of beat address 0x%07x not on ID %0d", addr, id));
+  endtask
+
+  // Findings 1 and 2: a beat of B waits behind the open head A across the reset. Case 0 returns A's last beat
+  // after the reset, case 1 during it, and case 2 after C has been sent, so that C's AR must wait for it.
+  task automatic loop_open_head(int variant);
+    longint ar_before;
+    longint r_before;
+    longint taken;
+    logic [27:0] addr_a;
+    logic [27:0] addr_b;
+    logic [27:0] addr_c;
+    addr_a = 28'h100 + 28'(16 * variant);
+    addr_b = 28'h200 + 28'(16 * variant);
+    addr_c = 28'h300 + 28'(16 * variant);
+    u_axi.r_scripted = 1;
+    u_axi.r_script = '{addr_b, addr_a};
+    ar_before = u_axi.ar_count;
+    r_before = u_axi.r_count;
+    add_read(addr_a, 2);
+    add_read(addr_b, 1);
+    wait_ar(ar_before + 2, 400);
+    expect_id(addr_a, 0);
+    expect_id(addr_b, 1);
+    wait_r(r_before + 2, 400);
+    fabric_cycles(20);
+
+    reset_point(0, 0.3);
+    taken = u_fabric.received[CHANNEL_RDATA];
+    fabric_reset_assert();
+    if (variant == 1)
+      u_axi.r_script.push_back(addr_a + 28'd1);
+    #(reset_minimum() - 0.001);
+    fabric_reset_release();
+    if (variant == 2)
+      add_read(addr_c, 1);
+    wait_live(400);
+    if (variant == 1)
+      wait_r(r_before + 3, 400);
+    else begin
+      expect_drain(1, "while A's last beat is held");
+      bus_cycles(100);
+      if (u_axi.ar_count != ar_before + 2)
+        fail("read path test: AR for C issued before A's RLAST beat");
+      expect_drain(1, "while A's last beat is held");
+      u_axi.r_script.push_back(addr_a + 28'd1);
+      wait_r(r_before + 3, 400);
+    end
+    if (variant != 2)
+      add_read(addr_c, 1);
+    u_axi.r_scripted = 0;
+    wait_quiet(20000);
+    expect_taken(taken, 1, "reset with a beat behind an open head");
+  endtask
+
+  // Findings 1 and 4: the read-data FIFO is full and more beats wait in the reorder buffer at the reset.
+  task automatic loop_full_fifo();
+    longint r_before;
+    longint taken;
+    u_axi.oldest_first = 1;
+    u_axi.interleave = 0;
+    u_axi.read_latency_min = 4;
+    u_axi.read_latency_max = 4;
+    u_fabric.ready_percent[CHANNEL_RDATA] = 0;
+    r_before = u_axi.r_count;
+    for (int i = 0; i < 5; i++)
+      add_read(28'h1000 + 28'(16 * i), 16);
+    wait_r(r_before + 80, 2000);
+    fabric_cycles(20);
+    reset_point(1, 0.4);
+    taken = u_fabric.received[CHANNEL_RDATA];
+    fabric_reset(reset_minimum());
+    wait_live(400);
+    u_fabric.ready_percent[CHANNEL_RDATA] = 100;
+    for (int i = 0; i < 8; i++)
+      add_read(28'h2000 + 28'(16 * i), 16);
+    wait_quiet(20000);
+    expect_taken(taken, 128, "reset with the read-data FIFO full");
+    u_axi.oldest_first = 0;
+    u_axi.interleave = 1;
+    u_axi.read_latency_max = 8;
+  endtask
+
+  // Finding 3: the reset comes k bus cycles after the R handshake of a single beat, at every stage of the loop.
+  task automatic loop_offsets();
+    for (int k = -2; k <= 12; k++) begin
+      longint ar_before;
+      real handshake;
+      logic [27:0] addr;
+      addr = 28'h400 + 28'(k + 2);
+      u_axi.r_scripted = 1;
+      u_axi.r_script.delete();
+      ar_before = u_axi.ar_count;
+      add_read(addr, 1);
+      wait_ar(ar_before + 1, 400);
+      bus_cycles(30);
+      #(0.3);
+      handshake = $realtime - 0.3 + 3.0 * bus_ns;
+      u_axi.r_script.push_back(addr);
+      u_axi.r_release_cycle = u_axi.cycle + 2;
+      #(handshake + k * bus_ns + 0.2 - $realtime);
+      fabric_reset(reset_minimum());
+      if (u_axi.r_time < handshake - 0.01 || u_axi.r_time > handshake + 0.01)
+        fail($sformatf("read path test: R handshake at %0.3f ns, planned for %0.3f ns", u_axi.r_time, handshake));
+      u_axi.r_scripted = 0;
+      wait_live(400);
+      for (int i = 0; i < 71; i++)
+        add_read(28'h500 + 28'(128 * (k + 2) + i), 1);
+      wait_quiet(20000);
+    end
+  endtask
+
+  // Finding 5: a request sent during DRAIN must not issue before the old burst has completed.
+  task automatic loop_drain_new_request();
+    longint ar_before;
+    longint r_before;
+    longint taken;
+    u_axi.r_scripted = 1;
+    u_axi.r_script.delete();
+    ar_before = u_axi.ar_count;
+    r_before = u_axi.r_count;
+    add_read(28'h0100, 16);
+    wait_ar(ar_before + 1, 400);
+    bus_cycles(20);
+    reset_point(0, 0.3);
+    taken = u_fabric.received[CHANNEL_RDATA];
+    fabric_reset(reset_minimum());
+    add_read(28'h0200, 1);
+    for (int i = 0; i < 200; i += 20) begin
+      bus_cycles(20);
+      if (u_axi.ar_count != ar_before + 1)
+        fail("read path test: AR for B issued while A is outstanding");
+      if (u_fabric.is_live())
+        expect_drain(1, "while A is outstanding");
+    end
+    for (int i = 0; i < 16; i++)
+      u_axi.r_script.push_back(28'h0100 + 28'(i));
+    wait_r(r_before + 16, 400);
+    u_axi.r_scripted = 0;
+    wait_quiet(20000);
+    expect_taken(taken, 1, "new request during DRAIN");
+  endtask
+
+  task automatic test_read_loop();
+    agents_calm();
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 8;
+    u_axi.interleave = 1;
+    u_axi.oldest_first = 0;
+    for (int variant = 0; variant < 3; variant++)
+      loop_open_head(variant);
+    loop_full_fifo();
+    loop_offsets();
+    loop_drain_new_request();
   endtask
 
   // BUS RESET IN MID-TRAFFIC
@@ -1249,6 +1510,156 @@ module rbit_tb;
       u_fabric.auto_ack = 1;
       add_mixed(3, 3, 3);
       wait_quiet(30000);
+    end
+
+    // test mode, in which both reset ports drive the logic directly
+    test_mode = 1;
+    fabric_cycles(4);
+    reset_point(1, 0.3);
+    bus_reset(reset_minimum());
+    wait_live(600);
+    add_mixed(3, 3, 3);
+    fabric_cycles(100);
+    reset_point(0, 0.4);
+    fabric_reset(reset_minimum());
+    wait_live(400);
+    add_mixed(3, 3, 3);
+    wait_quiet(30000);
+    test_mode = 0;
+    fabric_cycles(4);
+  endtask
+
+  // BURSTS BEHIND A STALLED ADDRESS CHANNEL
+  int stall_round = 0;
+
+  function automatic void hold_responses(bit write, bit hold);
+    if (write) begin
+      u_axi.b_scripted = hold;
+      u_axi.b_script.delete();
+    end
+    else begin
+      u_axi.r_scripted = hold;
+      u_axi.r_script.delete();
+    end
+  endfunction
+
+  function automatic void stall_address(bit write, bit stall);
+    if (write)
+      u_axi.aw_ready_percent = stall ? 0 : 100;
+    else
+      u_axi.ar_stall = stall;
+  endfunction
+
+  function automatic longint address_count(bit write);
+    return write ? u_axi.aw_count : u_axi.ar_count;
+  endfunction
+
+  function automatic void add_single(bit write, logic [27:0] addr);
+    if (write)
+      add_write(addr, 1);
+    else
+      add_read(addr, 1);
+  endfunction
+
+  task automatic wait_address(bit write, longint count, int cycles);
+    for (int i = 0; i < cycles && address_count(write) < count; i++)
+      @(posedge bus_clk);
+    if (address_count(write) < count)
+      fail($sformatf("%0s: %0d handshakes after %0d bus cycles, expected %0d", write ? "AXI AW" : "AXI AR", address_count(write),
+                     cycles, count));
+  endtask
+
+  task automatic wait_open(bit write, int cycles);
+    for (int i = 0; i < cycles && u_axi.open_bursts(write) > 0; i++)
+      @(posedge bus_clk);
+    if (u_axi.open_bursts(write) > 0)
+      fail($sformatf("%0s: %0d bursts still open after %0d bus cycles", write ? "AXI AW" : "AXI AR", u_axi.open_bursts(write),
+                     cycles));
+  endtask
+
+  // With every response held, single-beat bursts fill the IDs in order. Then the address channel stalls, the next
+  // burst is offered and the one after it waits behind it. Across the fabric reset the offered burst must
+  // complete and the waiting one must be dropped. With held from 0 to 16 the waiting burst has each ID in turn.
+  // A retire_offset of 0 or more returns the response of the burst on the waiting burst's ID (ID 1 with 16 held)
+  // that many bus cycles after the reset asserts.
+  task automatic stalled_reset(bit write, int held, int retire_offset);
+    longint count;
+    logic [27:0] base;
+    logic [27:0] offered;
+    logic [27:0] dropped;
+    base = 28'h0800000 + 28'(4096 * stall_round);
+    offered = base + 28'h800;
+    dropped = base + 28'h810;
+    stall_round++;
+    hold_responses(write, 1);
+    count = address_count(write);
+    for (int i = 0; i < held; i++)
+      add_single(write, base + 28'(16 * i));
+    wait_address(write, count + held, 800);
+    stall_address(write, 1);
+    add_single(write, offered);
+    add_single(write, dropped);
+    fabric_cycles(40);
+    if (!(write ? m_axi_awvalid : m_axi_arvalid))
+      fail($sformatf("%0s: no burst offered while the NoC stalls the address channel", write ? "AXI AW" : "AXI AR"));
+
+    reset_point(0, 0.3);
+    if (retire_offset >= 0 && write) begin
+      u_axi.b_script.push_back(base + 28'h10);
+      u_axi.b_release_cycle = u_axi.cycle + retire_offset;
+    end
+    else if (retire_offset >= 0) begin
+      u_axi.r_script.push_back(base + 28'h10);
+      u_axi.r_release_cycle = u_axi.cycle + retire_offset;
+    end
+    fabric_reset(reset_minimum());
+    bus_cycles(60);
+    stall_address(write, 0);
+    wait_address(write, count + held + 1, 400);
+    hold_responses(write, 0);
+    wait_open(write, 800);
+    wait_live(400);
+
+    // every ID again
+    hold_responses(write, 1);
+    count = address_count(write);
+    for (int i = 0; i < 20; i++)
+      add_single(write, base + 28'h900 + 28'(16 * i));
+    wait_address(write, count + 20, 800);
+    hold_responses(write, 0);
+    wait_quiet(20000);
+    if ((write && u_axi.aw_id_by_addr.exists(dropped)) || (!write && u_axi.id_by_addr.exists(dropped)))
+      fail($sformatf("%0s: the burst that waited behind the offered one at the fabric reset was issued",
+                     write ? "AXI AW" : "AXI AR"));
+  endtask
+
+  // Up to 60 single-beat bursts outstanding, so that every ID reaches every level
+  task automatic deep_backlog(bit write);
+    longint count;
+    logic [27:0] base;
+    base = 28'h0900000 + 28'(4096 * stall_round);
+    stall_round++;
+    hold_responses(write, 1);
+    count = address_count(write);
+    for (int i = 0; i < 60; i++)
+      add_single(write, base + 28'(16 * i));
+    wait_address(write, count + 60, 1600);
+    hold_responses(write, 0);
+    wait_quiet(20000);
+  endtask
+
+  task automatic test_stalled_resets();
+    agents_calm();
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 8;
+    u_axi.write_latency_min = 2;
+    u_axi.write_latency_max = 8;
+    for (int write = 0; write < 2; write++) begin
+      deep_backlog(write);
+      for (int held = 0; held <= 16; held++)
+        stalled_reset(write, held, -1);
+      for (int offset = 0; offset < 9; offset++)
+        stalled_reset(write, 16, offset);
     end
   endtask
 
@@ -1310,6 +1721,8 @@ module rbit_tb;
     end
     add_mixed(4, 4, 4);
     wait_quiet(30000);
+
+    test_stalled_resets();
   endtask
 
   // INVERTED CONTROL PINS
@@ -1325,9 +1738,12 @@ module rbit_tb;
       u_fabric.physical_zero = round % 2 == 0;
       u_fabric.junk_on_pins = round % 2 == 1;
       #(reset_minimum() * (1 + round) - 0.001);
+      fabric_reset_release();
+
+      // The pins stay wrong for most of the stretch, which must ignore them.
+      fabric_cycles(12);
       u_fabric.physical_zero = 0;
       u_fabric.junk_on_pins = 0;
-      fabric_reset_release();
       wait_live(400);
       u_fabric.irq_level = random32();
       wait_quiet(30000);
@@ -1353,6 +1769,28 @@ module rbit_tb;
     u_fabric.irq_level = 32'hFFFF_0000;
     add_mixed(3, 3, 3);
     wait_quiet(30000);
+
+    // maps that together put every lane and slot at every position, each with traffic on every channel
+    agents_calm();
+    for (int i = 0; i < POSITIONS * IN_LANES; i++)
+      in_used.push_back(0);
+    for (int i = 0; i < POSITIONS * OUT_LANES; i++)
+      out_used.push_back(0);
+    for (int round = 0; round < 16 && unused_pairs(in_used) + unused_pairs(out_used) > 0; round++) begin
+      map_cover(20);
+      edge_off();
+      map_program();
+      edge_on(0);
+      u_fabric.irq_level = random32();
+      add_reads(2, 4, 16);
+      add_writes(2, 4, 16);
+      for (int channel = 0; channel < 4; channel++)
+        add_packets(1, 4, 12, channel);
+      wait_quiet(30000);
+    end
+    note($sformatf("map positions never used: %0d of MAP_IN, %0d of MAP_OUT", unused_pairs(in_used), unused_pairs(out_used)));
+    if (unused_pairs(in_used) + unused_pairs(out_used) > 0)
+      fail("the map sweep left some map positions unused");
   endtask
 
   // SLOWEST FABRIC CLOCK

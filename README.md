@@ -54,7 +54,7 @@ signed off. `make model` also needs Debian's rumur, which it installs.
 
 ## Use
 
-    make test        # the test command: signoff's lock, design and bench checks
+    make test        # the test command: signoff --only lock,design,bench,coverage,mutants
     make synth       # ORFS synthesis
     make place       # the project's own stages through detailed placement
     make early       # signoff's early checks on the placed database
