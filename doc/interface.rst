@@ -304,7 +304,9 @@ Ready and valid
 ~~~~~~~~~~~~~~~
 
 RREADY and BREADY are 1 in every cycle in which the bus side is out of reset: the tile keeps room
-for every beat and response of the bursts it has issued. AWVALID, WVALID and ARVALID are held,
+for every beat and response of the bursts it has issued. The bus side leaves reset at the second
+`bus_clk` edge after `bus_rst_n` rises, and RREADY and BREADY rise at the third edge, one cycle
+after it. With `test_mode` at 1 the bus side follows `bus_rst_n` directly. AWVALID, WVALID and ARVALID are held,
 with their payloads, until their handshakes. The tile takes AWREADY, WREADY and ARREADY with the
 timing budget of a registered input, so the NoC endpoint may drive them from its own register.
 

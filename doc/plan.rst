@@ -269,4 +269,21 @@ output, a NoC model that reorders responses and accesses across IDs, and protoco
 every port. Its workload run prints the throughput figures (read and write beats per fabric cycle
 in percent, and the most read bursts outstanding), and gives the activity for power.
 
-The read ordering rules are model-checked in Murphi (*Read path models*).
+The read ordering rules are model-checked in Murphi (*Read path models*). Each counterexample
+the models found is a test in the bench's `fabric_reset` run.
+
+Known gaps of the bench:
+
+- Two mutants survive that we found no port-level test for. One lets a beat enter the
+  read-request FIFO in the first cycle of an edge reset; the beat's write pointer and the reset
+  cross to the bus side through the same two flops in the same cycle, and the flush drops it.
+  The other removes the echo term from the write-request FIFO's read-side flush; the echo leads
+  `fabric_down` by about one cycle while the bus side is still in its own reset. Both are
+  listed as survivors, not as proved harmless.
+- Whether a second `m_axis` beat was held behind the offered one at a fabric-side reset can't
+  be seen at the ports, so dropping it would only be caught indirectly.
+- The bench allows old bursts a grace time of 2 fabric and 10 bus cycles around a fabric-side
+  reset. That figure is the bench's own estimate of the synchronizer delays.
+- The workload reaches 64 reads outstanding while it serves a backlog at the start of its
+  window. In steady state at the 96-cycle latency limit about 57 are outstanding, which is what
+  one beat per fabric cycle needs.

@@ -497,9 +497,11 @@ module rbit_noc_axi
         live_cycles++;
 
       // The bus side leaves reset at the second edge after bus_rst_n rises, or at once in test mode, and its READY
-      // register follows.
+      // registers follow at the third edge exactly.
       if (!rbit_tb.test_mode && live_cycles == 1 && (awvalid || wvalid || arvalid || rready || bready))
         fail("AXI: a VALID or READY output is high one edge after bus_rst_n rose, before the bus side left reset");
+      if (!rbit_tb.test_mode && live_cycles == 2 && (rready || bready))
+        fail($sformatf("AXI: RREADY %0d BREADY %0d two edges after bus_rst_n rose, before the third edge", rready, bready));
       if ((live_cycles >= 3 || (rbit_tb.test_mode && live_cycles >= 1)) && !(rready && bready))
         fail($sformatf("AXI: RREADY %0d BREADY %0d with the bus side out of reset", rready, bready));
       take_aw();
