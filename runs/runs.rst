@@ -40,7 +40,17 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 6,367
    * - bench-1
      - 8df9af8
-     - signoff lock, design, bench
+     - signoff lock, design, bench: 9 of 16 bench items
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - bench-2
+     - 5ca11e9
+     - signoff lock, design, bench, coverage, mutants: all pass
      - 
      - 
      - 
@@ -55,3 +65,4 @@ Records
 - `place-1.rst`: first placement of the full netlist.
 - `place-2.rst`: placement after the register-file masks were tied to the write enable.
 - `bench-1.rst`: first run of the bench under the sign-off command.
+- `bench-2.rst`: the bench, coverage and mutants passing.

@@ -15,7 +15,7 @@ south edge. A 32-bit AHB-Lite slave on the west edge holds the pin map and statu
 
 The design is **not signed off**. The full-size trial netlist is placed at the real clocks; clock
 trees, routing, GDS and the full sign-off run are the next stages. Figures below come from run
-place-2 on commit 048347f and run bench-1 on 8df9af8 (see `runs/runs.rst`).
+place-2 on commit 048347f and run bench-2 on 5ca11e9 (see `runs/runs.rst`).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -28,8 +28,9 @@ place-2 on commit 048347f and run bench-1 on 8df9af8 (see `runs/runs.rst`).
 | pin edges | fabric north, AXI4, streams, irq south, AHB-Lite west | all pins on their edges | place-2 | met |
 | routing layers | signals to M7, M8 and M9 for power | grid to M9 built, signal pins on M4 and M5; not routed | place-2 | open |
 | static IR drop | at most 3% per rail | not run | | open |
-| read and write rate | 100% of fabric cycles | 100% and 100% | bench-1 | open: the run failed other checks |
-| reads outstanding | 64 | 64 | bench-1 | open: the run failed other checks |
+| read and write rate | 100% of fabric cycles | 100% and 100% | bench-2 | met on RTL |
+| reads outstanding | 64 | 64 | bench-2 | met on RTL |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 100% and 100%; 29 of 30 and 19 of 20 | bench-2 | met on RTL |
 | size | about 48,000 placed cells | 42,453 synthesized, 42,905 placed before trees and hold repair | place-2 | on plan |
 | sign-off | SIGNOFF PASS | not run in full | | open |
 
