@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported the faults they could show. A second reading
-of the plan against the requirements added the cases from R10 on. Each row gives the failing case,
+of the plan against the requirements added R10 to R14, and the bench found R15 in the RTL. Each row gives the failing case,
 what the plan now does, and the bench run or script that shows the fix. Bench runs are named by
 their `+test=` argument.
 
@@ -120,3 +120,11 @@ their `+test=` argument.
      - serious
      - Such a read takes exactly one wait state and returns the forwarded HWDATA.
      - `ahb`: write then read of every writable register back to back
+   * - R15
+     - After a fabric-side reset the read and write paths drained on their own, so a new AR left
+       while old write bursts were still outstanding. The fabric can no longer order a new read
+       after an old write, since that write's response is dropped.
+     - moderate
+     - Each path holds while the other drains; the interface note says that reads and writes
+       drain together.
+     - `reset_sweep` and `fabric_reset`

@@ -81,8 +81,12 @@ completion record.
 Read tags and IDs. A burst is issued when a request-table tag is free, an ID has fewer than four
 bursts outstanding, and the reorder buffer has free slots for all its beats. The slots are a run
 of the circular buffer in issue order. The ID is the one with the fewest bursts outstanding, so 64
-bursts can be outstanding over the 16 IDs. Each ID keeps a four-deep queue of {tag, base slot,
-length}. The request table holds the rest of the burst and is read when its beats arrive.
+bursts can be outstanding over the 16 IDs. Each ID keeps a four-deep queue in flops. Because 16
+IDs of four entries give exactly the 64 tags, the tag is {ID, queue entry}, and an entry holds only
+its burst's base slot: RLAST marks the end of the burst, so the length need not be stored. The
+request table holds the rest of the burst (the request-last flag, the burst address and the
+fabric request number) and is read at RLAST; the request-last flag goes into the reorder buffer's
+sideband, and the other fields are kept for the late change to the response path.
 
 Response loop. Cycle 0 is the cycle in which a beat sits in the R port register.
 
