@@ -1,0 +1,322 @@
+set_thread_count $::env(FLOW_THREADS)
+
+# LIBERTY AT SS AND FF
+# Setup is repaired at SS and hold at both corners. The register files have one view,
+# which serves both.
+source $::env(PLATFORM_TCL)
+define_corners SS FF
+foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner SS $library
+}
+foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner FF $library
+}
+read_db $::env(FLOW_RESULTS)/3_place.odb
+
+# CONSTRAINTS
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+
+# The platform's clock wire of 51 ohm/um is the worst layer. The trees are routed on
+# M5 and above, so they are estimated with M5.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SCAN ENABLE AND TEST MODE
+# buffer_ports passed over these two inputs, which the SDC holds by case analysis, and
+# scan_en drives every scan flop straight from its pin. Each gets a buffer at the pin
+# and repair builds scan_en a buffer tree. scan_en stays free for the rest of the
+# stage, so that hold repair covers the shift paths as well. test_mode stays held,
+# since in the functional SDC its reset bypass would time reset paths that no mode has.
+unset_case_analysis [get_ports scan_en]
+foreach port {scan_en test_mode} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $port] -buffer_name input_ -net_name input_net_ \
+    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# REGISTER FILES OFF THE TREE
+# The tree builder would give the register files a macro tree of their own, clocked
+# well ahead of the flops. Their clock pins are taken off here and hung on the
+# register tree once it is built.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name {wclk rclk} {
+    set iterm [$inst findITerm $name]
+    lappend macro_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+# TREES
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -apply_ndr none
+
+# CLOCK CELLS
+# Input and output pin of each buffer or clock gate on a tree. The tree builder's dummy
+# loads, buffers with no output net, count as sinks.
+proc clock_pins {inst} {
+  switch -glob [[$inst getMaster] getName] {
+    BUF* { set pins [list [$inst findITerm A] [$inst findITerm Y]] }
+    ICG* { set pins [list [$inst findITerm CLK] [$inst findITerm GCLK]] }
+    default { return {} }
+  }
+  if {[[lindex $pins 1] getNet] eq "NULL"} {
+    return {}
+  }
+  return $pins
+}
+
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Leaf buffers of one clock: buffers that drive registers, with their location
+proc leaf_buffers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set leaf 0
+    foreach iterm [loads $net] {
+      set pins [clock_pins [$iterm getInst]]
+      if {[llength $pins]} {
+        lappend nets [[lindex $pins 1] getNet]
+      } else {
+        set leaf 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$leaf && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend found [$driver getInst]
+    }
+  }
+  return $found
+}
+
+# REGISTER FILES ON THE REGISTER TREE
+# Each clock pin (25 fF) gets a BUFx12 of its own beside it, fed from the net that
+# feeds the nearest leaf buffer. It is then one stage from the flops' level and a
+# little early, which the balancing below makes up.
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set count 0
+foreach entry $macro_pins {
+  lassign $entry iterm clock_net
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach leaf [leaf_buffers [$block findNet $clock_net]] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set name "clkmacro_$count"
+  incr count
+  set buffer [odb::dbInst_create $block $macro_buffer $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Beside the pin, outside the macro and its halo
+  set box [$inst getBBox]
+  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+    set x [expr {[$box xMin] - 3 * $dbu}]
+  } else {
+    set x [expr {[$box xMax] + 3 * $dbu}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+puts "cts: $count register-file clock pins hung on the register trees"
+detailed_placement
+estimate_parasitics -placement
+
+# BALANCING
+# The tree builder leaves clock-gated branches and some clusters up to 60 ps early.
+# Working down from the root, each buffer or clock gate gets a chain of BUFx2 in
+# front of it, enough to bring the latest register below it to the target latency
+# at SS. The chain at the root sets the level, so that the port registers' mean is
+# near the 350 ps that the neighbours are balanced to, with room for routing.
+set target 325.0
+set step 22.0
+source /opt/signoff/sdc.tcl
+
+# {db pin: latency at SS in ps}, midway between early and late, flops and register files
+proc measure {} {
+  set ::latency {}
+  set pins [dict create]
+  dict for {clock sinks} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $sinks {
+      dict set pins $pin [dict get $corners SS]
+    }
+  }
+  foreach entry $::macro_pins {
+    set iterm [lindex $entry 0]
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+      dict set pins $pin [dict get $corners SS]
+    }
+  }
+  dict for {pin seconds} $pins {
+    dict set ::latency [sta::sta_to_db_pin $pin] [expr {$seconds * 1e12}]
+  }
+}
+
+proc latest {net} {
+  set most 0.0
+  foreach iterm [loads $net] {
+    set pins [clock_pins [$iterm getInst]]
+    if {[llength $pins]} {
+      set most [expr {max($most, [latest [[lindex $pins 1] getNet]])}]
+    } elseif {[dict exists $::latency $iterm]} {
+      set most [expr {max($most, [dict get $::latency $iterm])}]
+    }
+  }
+  return $most
+}
+
+proc pad {net given} {
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    set pins [clock_pins $inst]
+    if {![llength $pins]} {
+      continue
+    }
+    set added [expr {max(0, int(round(($::target - [latest [[lindex $pins 1] getNet]] - $given) / $::step)))}]
+    lassign [$inst getLocation] x y
+    set pin [get_pins "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]"]
+    for {set index 0} {$index < $added} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name clkpad_ -net_name clkpad_net_ \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    incr ::padding $added
+    pad [[lindex $pins 1] getNet] [expr {$given + $added * $::step}]
+  }
+}
+
+set padding 0
+foreach pass {1 2} {
+  measure
+  foreach clock {bus_clk fabric_clk} {
+    puts [format "cts: pass %d, %s latest %.1f ps" $pass $clock [latest [$block findNet $clock]]]
+    pad [$block findNet $clock] 0.0
+  }
+  puts "cts: $padding delay buffers after pass $pass"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets now count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# REPAIR
+# Setup at SS, hold at SS and FF, with margins for routing and extraction. The
+# register files need 50 ps of hold on every input at every corner. The kit's hold
+# cells (HB*xp67), which the platform bars with the other small cells, do that with
+# a third of the cells that BUFx2 would take. They are four times slower at SS than
+# at FF, so hold repair keeps 20 ps of setup slack on the paths that it lengthens.
+repair_timing -setup -setup_margin 20 -repair_tns 100
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 15 -setup_margin 20
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $::env(FLOW_RESULTS)/4_cts.odb
+
+# REPORTS
+set reports $::env(FLOW_RESULTS)/reports
+file mkdir $reports
+set summary [open $reports/4_cts.txt w]
+
+# Clock arrival over flops and register files, midway between early and late
+foreach corner {SS FF} {
+  set arrivals [dict create]
+  dict for {clock sinks} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $sinks {
+      dict lappend arrivals $clock [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  foreach entry $macro_pins {
+    set iterm [lindex $entry 0]
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+      dict lappend arrivals $clock [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  dict for {clock values} $arrivals {
+    set most [tcl::mathfunc::max {*}$values]
+    set least [tcl::mathfunc::min {*}$values]
+    puts $summary [format "%-12s %s insertion %.1f to %.1f ps, skew %.1f ps, mean %.1f ps over %d pins" $clock $corner \
+      $least $most [expr {$most - $least}] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+  }
+}
+
+# Slack by clock and corner
+foreach corner {SS FF} {
+  foreach side {max min} {
+    foreach clock {bus_clk fabric_clk} {
+      set paths [find_timing_paths -path_group $clock -path_delay $side -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+      set tns 0.0
+      foreach path $paths {
+        set tns [expr {$tns + [get_property $path slack]}]
+      }
+      set worst [find_timing_paths -path_group $clock -path_delay $side -corner $corner]
+      set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+      puts $summary [format "%-12s %s %-5s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $clock $corner \
+        [dict get {max setup min hold} $side] $wns $tns [llength $paths]]
+    }
+  }
+}
+
+# Cells
+set cells 0
+set slvt 0
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  if {[regexp {^(clkbuf|clkload|clkpad|clkmacro|delaybuf)} [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+puts $summary [format "cells %d, SLVT %.1f%%, clock cells %d, of them %d delay buffers for balance" \
+  $cells [expr {100.0 * $slvt / $cells}] $clock_buffers $padding]
+close $summary
+puts [exec cat $reports/4_cts.txt]

@@ -1,0 +1,128 @@
+set_thread_count $::env(FLOW_THREADS)
+set reports $::env(FLOW_RESULTS)/reports
+file mkdir $reports
+
+# DETAILED ROUTING
+# The second step reads the global routes from the database and needs no timing
+if {$::env(ROUTE_STEP) eq "detailed"} {
+  read_db $::env(FLOW_RESULTS)/5_1_global_route.odb
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $reports/5_route_drc.rpt \
+    -drc_report_iter_step 10 \
+    -verbose 1
+
+  # Markers of the last iteration, one per violation
+  set markers 0
+  if {[file exists $reports/5_route_drc.rpt]} {
+    set file [open $reports/5_route_drc.rpt]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $file
+  }
+  write_db $::env(FLOW_RESULTS)/5_route.odb
+  puts "route: $markers violations after detailed routing"
+  if {$markers > 0} {
+    error "route: $markers violations, see $reports/5_route_drc.rpt"
+  }
+  exit
+}
+
+# LIBERTY AT SS AND FF
+source $::env(PLATFORM_TCL)
+define_corners SS FF
+foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner SS $library
+}
+foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner FF $library
+}
+read_db $::env(FLOW_RESULTS)/4_cts.odb
+
+# CONSTRAINTS ON THE BUILT TREE
+# scan_en stays free, as in the tree stage, so that repair covers the shift paths and
+# the scan_en tree too
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+
+# GLOBAL ROUTING
+# Signals on M2 to M7, the clock trees from M4, a quarter of each layer kept back
+# for the detailed router
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+pin_access
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# REPAIR ON GLOBAL ROUTES
+# Hold cells as in the tree stage
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10 -setup_margin 10
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+
+# Moved and new cells are legalized and their nets routed again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+write_db $::env(FLOW_RESULTS)/5_1_global_route.odb
+
+# REPORTS
+set summary [open $reports/5_1_global_route.txt w]
+set failing 0
+foreach corner {SS FF} {
+  foreach side {max min} {
+    foreach clock {bus_clk fabric_clk} {
+      set paths [find_timing_paths -path_group $clock -path_delay $side -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+      set tns 0.0
+      foreach path $paths {
+        set tns [expr {$tns + [get_property $path slack]}]
+      }
+      set worst [find_timing_paths -path_group $clock -path_delay $side -corner $corner]
+      set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+      incr failing [llength $paths]
+      puts $summary [format "%-12s %s %-5s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $clock $corner \
+        [dict get {max setup min hold} $side] $wns $tns [llength $paths]]
+    }
+    report_checks -path_delay $side -corner $corner -format full_clock_expanded -fields {slew cap fanout} \
+      -group_path_count 5 > $reports/5_1_global_route_${corner}_$side.rpt
+  }
+}
+set block [ord::get_db_block]
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts $summary [format "cells %d, SLVT %.1f%%" $cells [expr {100.0 * $slvt / $cells}]]
+close $summary
+puts [exec cat $reports/5_1_global_route.txt]
+
+# LAYOUT PICTURE
+write_def $::env(FLOW_RESULTS)/5_1_global_route.def
+exec $::env(PYTHON_EXE) flow/layout_image.py $::env(FLOW_RESULTS)/5_1_global_route.def $reports/5_1_global_route.png
+
+# Detailed routing starts only from a clean, nearly closed global route
+if {$failing > 0} {
+  error "global_route: $failing endpoints miss setup or hold"
+}
