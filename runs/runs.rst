@@ -59,6 +59,17 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 
      - 
 
+   * - route-1
+     - e0bc6df
+     - global route
+     - +103.5 / +32.0
+     - 0
+     - +5.5 ps worst (FF)
+     - 0
+     - not run
+     - 52,454 with taps
+     - 
+
 Records
 -------
 
@@ -66,3 +77,4 @@ Records
 - `place-2.rst`: placement after the register-file masks were tied to the write enable.
 - `bench-1.rst`: first run of the bench under the sign-off command.
 - `bench-2.rst`: the bench, coverage and mutants passing.
+- `route-1.rst`: clock trees and global route.

@@ -67,7 +67,7 @@ if {[info exists ::env(CLOCK_SESSION)]} {
 
   # SINKS
   # A pin's latency is midway between its early and late arrival, as sign-off takes it.
-  # Flops come from the helper of the SDC, which leaves the macros out, and the macros'
+  # Flops come from the procedures that the SDC sources, which leave the macros out, and the macros'
   # wclk and rclk are added.
   set macros [::clock_arrival::macros]
   set sinks [::clock_arrival::latencies $macros]

@@ -13,25 +13,30 @@ south edge. A 32-bit AHB-Lite slave on the west edge holds the pin map and statu
 
 ## Status
 
-The design is **not signed off**. The full-size trial netlist is placed at the real clocks; clock
-trees, routing, GDS and the full sign-off run are the next stages. Figures below come from run
-place-2 on commit 048347f and run bench-2 on 5ca11e9 (see `runs/runs.rst`).
+The design is **not signed off**. The full-size design is placed, has its clock trees and is
+globally routed with no overflow; detailed routing, fill, GDS and the full sign-off run are the
+next stages. Figures below come from runs place-2 (commit 048347f), route-1 (stage scripts of
+e0bc6df, RTL unchanged since 048347f in function) and bench-2 (5ca11e9); see `runs/runs.rst`.
+Timing after the tree uses estimated parasitics, not extraction.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| bus_clk setup at SS, 5% OCV | 850 MHz (1,176 ps), 35 ps uncertainty | WNS +252.0 ps, ideal clocks, placed | place-2 | open until routed |
-| fabric_clk setup at SS, 5% OCV | 500 MHz (2,000 ps), 60 ps uncertainty | WNS +113.3 ps, ideal clocks, placed | place-2 | open until routed |
-| hold at SS and FF | 8 ps uncertainty | not run | | open |
-| clock insertion and skew | at most 350 ps and 80 ps | not run (no tree yet) | | open |
-| SLVT share | at most 35% of cells | 5.7% | place-2 | met so far |
+| bus_clk setup at SS, 5% OCV | 850 MHz (1,176 ps), 35 ps uncertainty | WNS +103.5 ps after global route | route-1 | open until routed and extracted |
+| fabric_clk setup at SS, 5% OCV | 500 MHz (2,000 ps), 60 ps uncertainty | WNS +32.0 ps after global route | route-1 | open until routed and extracted |
+| hold at SS and FF | 8 ps uncertainty | worst +5.5 ps (FF) after global route | route-1 | open until routed and extracted |
+| clock insertion | at most 350 ps, every corner | 304.5 to 335.5 ps at SS, 175.6 to 200.0 ps at FF | route-1 | met before routing |
+| clock skew | at most 80 ps | 29.7 ps (bus), 29.5 ps (fabric) at SS | route-1 | met before routing |
+| port registers about their mean | within 29 ps; mean near 350 ps | within 15 ps; mean 320 ps at SS | route-1 | met before routing |
+| ports against a 350 ps outside clock | positive setup and hold | positive at SS; outputs miss hold by up to 70 ps at TT | route-1 | open |
+| SLVT share | at most 35% of cells | 5.1% | route-1 | met so far |
 | outline | 4:1 at 53% starting utilization | 286.20 x 71.55 um, 53.1% | place-2 | met, not yet frozen |
 | pin edges | fabric north, AXI4, streams, irq south, AHB-Lite west | all pins on their edges | place-2 | met |
-| routing layers | signals to M7, M8 and M9 for power | grid to M9 built, signal pins on M4 and M5; not routed | place-2 | open |
+| routing layers | signals to M7, M8 and M9 for power | grid to M9; global route on M2 to M7 with no overflow | route-1 | open until routed |
 | static IR drop | at most 3% per rail | not run | | open |
 | read and write rate | 100% of fabric cycles | 100% and 100% | bench-2 | met on RTL |
 | reads outstanding | 64 | 64 | bench-2 | met on RTL |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 100% and 100%; 29 of 30 and 19 of 20 | bench-2 | met on RTL |
-| size | about 48,000 placed cells | 42,453 synthesized, 42,905 placed before trees and hold repair | place-2 | on plan |
+| size | about 48,000 placed cells | 42,453 synthesized; 52,454 after global route with 3,468 taps | route-1 | on plan |
 | sign-off | SIGNOFF PASS | not run in full | | open |
 
 Open items with their figures stand in `signoff/pending`. The locked limits give a planned size
