@@ -6,9 +6,10 @@ file mkdir $reports
 # The second step reads the global routes from the database and needs no timing
 if {$::env(ROUTE_STEP) eq "detailed"} {
   read_db $::env(FLOW_RESULTS)/5_1_global_route.odb
+  set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $reports/5_route_drc.rpt \
     -drc_report_iter_step 10 \
     -verbose 1
