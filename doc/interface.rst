@@ -334,24 +334,24 @@ rate, up to 64 read bursts are outstanding.
 AXI4-Stream ports
 -----------------
 
-========================= ===== ======= =================================================
-Port                      Dir   Width   Meaning
-========================= ===== ======= =================================================
-m_axis0_tvalid            out   1       stream from tx0 to the NoC
-m_axis0_tready            in    1
-m_axis0_tdata             out   64
-m_axis0_tkeep             out   8
-m_axis0_tlast             out   1
-m_axis0_tuser             out   16
-m_axis1_*                 out/in        the same for tx1
-s_axis0_tvalid            in    1       stream from the NoC to rx0
-s_axis0_tready            out   1
-s_axis0_tdata             in    64
-s_axis0_tkeep             in    8
-s_axis0_tlast             in    1
-s_axis0_tuser             in    16
-s_axis1_*                 in/out        the same for rx1
-========================= ===== ======= =================================================
+========================= ====== ======= =================================================
+Port                      Dir    Width   Meaning
+========================= ====== ======= =================================================
+m_axis0_tvalid            out    1       stream from tx0 to the NoC
+m_axis0_tready            in     1
+m_axis0_tdata             out    64
+m_axis0_tkeep             out    8
+m_axis0_tlast             out    1
+m_axis0_tuser             out    16
+m_axis1_*                 out/in         the same for tx1
+s_axis0_tvalid            in     1       stream from the NoC to rx0
+s_axis0_tready            out    1
+s_axis0_tdata             in     64
+s_axis0_tkeep             in     8
+s_axis0_tlast             in     1
+s_axis0_tuser             in     16
+s_axis1_*                 in/out         the same for rx1
+========================= ====== ======= =================================================
 
 `m_axis` TVALID is held with its payload until the handshake. `s_axis` TREADY comes from a
 register and the tile keeps room for a beat in flight.

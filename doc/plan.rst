@@ -16,12 +16,12 @@ cut.
 Clocks and modes
 ----------------
 
-============== ========================== ============ =========== ======================
+============== ========================== ============ ============ ======================
 Clock          Port                       Period func  Period shift Uncertainty setup/hold
-============== ========================== ============ =========== ======================
-bus_clk        `bus_clk`, south edge      1,176 ps     10 ns       35 / 8 ps
-fabric_clk     `fabric_clk`, north edge   2,000 ps     10 ns       60 / 8 ps
-============== ========================== ============ =========== ======================
+============== ========================== ============ ============ ======================
+bus_clk        `bus_clk`, south edge      1,176 ps     10 ns        35 / 8 ps
+fabric_clk     `fabric_clk`, north edge   2,000 ps     10 ns        60 / 8 ps
+============== ========================== ============ ============ ======================
 
 Timing holds at SS (0.63 V, 100 C) for setup and hold, and at FF for hold, with 5% OCV on cells
 and nets and 10% on the macros, whose view is typical only. In `shift` both clocks run at 100 MHz,
@@ -254,8 +254,14 @@ standard-cell area after scan swap      6,313 um2
 placed cells (after repair)             42,905
 ======================================= ===============
 
-The clock trees, hold repair and timing repair still add cells, usually a few thousand at this
-size, which brings the placed count near the planned 48,000. A unit synthesis of the edge and
+The clock trees, hold repair and timing repair then add cells. After the trees and global
+routing (run route-1) the design held 52,454 standard cells without taps, 9% over the planned
+48,000. Of the 9,549 cells added after placement, 6,888 are HB4 hold delay cells. We have not yet
+traced which paths they serve; the scan shift paths, which are short and skewed, and the
+register-file inputs with their 50 ps hold are the likely ones, and both can be repaired with
+fewer cells than a buffer a path. The placed count is therefore judged again after the hold repair
+of the first full pass. If it then stays far above 48,000, either P is lowered (P = 4 would remove
+roughly 2,500 cells) or the planned size is corrected here. A unit synthesis of the edge and
 the registers alone gave 1,635 um2 at P = 4, 1,714 at P = 6, 1,858 at P = 8 and 2,256 at P = 12,
 so P = 12 would add about 400 um2 and P = 4 would save about 220 um2. We keep P = 8. Throughput
 does not depend on P.

@@ -27,7 +27,8 @@ parasitics after routing, at SS and FF with 5% OCV and the locked uncertainties.
   cells 52454, SLVT 5.1%
   global_route: 807.31 s, peak memory 2082900 KB
 
-The register-file clock pins were taken off the tree builder's macro tree and hung on the
+Of the 9,549 cells added after placement, 6,888 are HB4 hold delay cells; their paths are not
+yet traced. The register-file clock pins were taken off the tree builder's macro tree and hung on the
 register trees, so they arrive with the flops (310 to 329 ps at SS). The first attempt stopped
 in hold repair with RSZ-0060 (out of buffers) and was rerun with more room. The trees meet the
 350 ps cap and the 80 ps skew, and the port registers' mean is 320 ps at SS, above the plan's
@@ -39,7 +40,7 @@ Figure             place-2     after tree   global route
 WNS bus_clk SS     +252.0 ps   +157.3 ps    +103.5 ps
 WNS fabric_clk SS  +113.3 ps   +76.0 ps     +32.0 ps
 hold, worst, FF    not run     +11.3 ps     +5.5 ps
-cells (taps incl.) 46,373      about 50,000 52,454
+cells, no taps     42,905      not counted  52,454
 overflow           not run     not run      0
 ================== =========== ============ =============
 

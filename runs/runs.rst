@@ -67,7 +67,7 @@ parasitics, so hold, overflow and DRC are not measured there.
      - +5.5 ps worst (FF)
      - 0
      - not run
-     - 52,454 with taps
+     - 52,454 (taps left out)
      - 
 
 Records

@@ -36,7 +36,7 @@ Timing after the tree uses estimated parasitics, not extraction.
 | read and write rate | 100% of fabric cycles | 100% and 100% | bench-2 | met on RTL |
 | reads outstanding | 64 | 64 | bench-2 | met on RTL |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 100% and 100%; 29 of 30 and 19 of 20 | bench-2 | met on RTL |
-| size | about 48,000 placed cells | 42,453 synthesized; 52,454 after global route with 3,468 taps | route-1 | on plan |
+| size | about 48,000 placed cells | 42,453 synthesized; 42,905 placed; 52,454 after the trees and global route, taps left out, 6,888 of them hold delay cells | route-1 | 9% over; open until hold repair is reviewed |
 | sign-off | SIGNOFF PASS | not run in full | | open |
 
 Open items with their figures stand in `signoff/pending`. The locked limits give a planned size
