@@ -27,11 +27,13 @@ set dbu [$block getDbUnitsPerMicron]
 
 # SCAN ENABLE AND TEST MODE
 # buffer_ports passed over these two inputs, which the SDC holds by case analysis, and
-# scan_en drives every scan flop straight from its pin. Each gets a buffer at the pin
-# and repair builds scan_en a buffer tree. scan_en stays free for the rest of the
-# stage, so that hold repair covers the shift paths as well. test_mode stays held,
-# since in the functional SDC its reset bypass would time reset paths that no mode has.
-unset_case_analysis [get_ports scan_en]
+# scan_en drives every scan flop straight from its pin. Each gets a buffer at the pin.
+# Both are set free for repair_design, so that it also buffers the nets that they hold
+# constant (scan_en itself, and the reset bypass behind test_mode, with 338 loads).
+# scan_en stays free for the rest of the stage, so that hold repair covers the shift
+# paths as well. test_mode is held again, since the functional SDC would time its
+# reset bypass, which no mode has.
+unset_case_analysis [get_ports {scan_en test_mode}]
 foreach port {scan_en test_mode} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $port] -buffer_name input_ -net_name input_net_ \
@@ -39,6 +41,7 @@ foreach port {scan_en test_mode} {
 }
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
 # REGISTER FILES OFF THE TREE
@@ -90,7 +93,7 @@ proc loads {net} {
   return $found
 }
 
-# Leaf buffers of one clock: buffers that drive registers, with their location
+# Leaf buffers of one clock that no clock gate stands before: buffers that drive registers
 proc leaf_buffers {net} {
   set found {}
   set nets [list $net]
@@ -98,10 +101,12 @@ proc leaf_buffers {net} {
     set nets [lassign $nets net]
     set leaf 0
     foreach iterm [loads $net] {
-      set pins [clock_pins [$iterm getInst]]
-      if {[llength $pins]} {
+      set inst [$iterm getInst]
+      set pins [clock_pins $inst]
+      set master [[$inst getMaster] getName]
+      if {[llength $pins] && [string match BUF* $master]} {
         lappend nets [[lindex $pins 1] getNet]
-      } else {
+      } elseif {![regexp {^(BUF|ICG)} $master]} {
         set leaf 1
       }
     }
@@ -114,9 +119,11 @@ proc leaf_buffers {net} {
 }
 
 # REGISTER FILES ON THE REGISTER TREE
-# Each clock pin (25 fF) gets a BUFx12 of its own beside it, fed from the net that
-# feeds the nearest leaf buffer. It is then one stage from the flops' level and a
-# little early, which the balancing below makes up.
+# Each clock pin (25 fF) gets a BUFx12 of its own, fed from the net that feeds the
+# nearest leaf buffer that no clock gate stands before, and placed beside that leaf
+# buffer. The tree's upper nets then carry no extra wire, and the strong buffer
+# drives the wire to the pin. Fed one level higher, the long feed wires slowed whole
+# branches by up to 90 ps.
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set count 0
 foreach entry $macro_pins {
@@ -140,28 +147,33 @@ foreach entry $macro_pins {
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-
-  # Beside the pin, outside the macro and its halo
-  set box [$inst getBBox]
-  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-    set x [expr {[$box xMin] - 3 * $dbu}]
-  } else {
-    set x [expr {[$box xMax] + 3 * $dbu}]
-  }
+  lassign [$best getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
 puts "cts: $count register-file clock pins hung on the register trees"
 detailed_placement
-estimate_parasitics -placement
+
+# GLOBAL ROUTES FOR THE BALANCE
+# Balanced on estimated wires, the routed trees came out with twice the skew. Global
+# routes, with the settings of the routing stage, predict the routed latency of each
+# register within about 5 ps, and 12 to 26 ps high.
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route
+estimate_parasitics -global_routing
 
 # BALANCING
 # The tree builder leaves clock-gated branches and some clusters up to 60 ps early.
 # Working down from the root, each buffer or clock gate gets a chain of BUFx2 in
 # front of it, enough to bring the latest register below it to the target latency
 # at SS. The chain at the root sets the level, so that the port registers' mean is
-# near the 350 ps that the neighbours are balanced to, with room for routing.
-set target 325.0
+# near the 350 ps that the neighbours are balanced to, with room for the routed trees
+# to differ. Routed and extracted, the bus tree came out 26 ps below its global-route
+# estimate and the fabric tree 12 ps below, each within 21 ps, hence a target each.
+set targets {bus_clk 345.0 fabric_clk 335.0}
 set step 22.0
 source /opt/signoff/sdc.tcl
 
@@ -221,45 +233,21 @@ proc pad {net given} {
 set padding 0
 foreach pass {1 2} {
   measure
+  global_route -start_incremental
   foreach clock {bus_clk fabric_clk} {
     puts [format "cts: pass %d, %s latest %.1f ps" $pass $clock [latest [$block findNet $clock]]]
+    set target [dict get $targets $clock]
     pad [$block findNet $clock] 0.0
   }
   puts "cts: $padding delay buffers after pass $pass"
   detailed_placement
-  estimate_parasitics -placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
 }
 
-# CONSTRAINTS ON THE BUILT TREE
-# Port budgets now count from the mean clock arrival
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-
-# REPAIR
-# Setup at SS, hold at SS and FF, with margins for routing and extraction. The
-# register files need 50 ps of hold on every input at every corner. The kit's hold
-# cells (HB*xp67), which the platform bars with the other small cells, do that with
-# a third of the cells that BUFx2 would take. They are four times slower at SS than
-# at FF, so hold repair keeps 20 ps of setup slack on the paths that it lengthens.
-repair_timing -setup -setup_margin 20 -repair_tns 100
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 15 -setup_margin 20
-set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-
-write_db $::env(FLOW_RESULTS)/4_cts.odb
-
-# REPORTS
-set reports $::env(FLOW_RESULTS)/reports
-file mkdir $reports
-set summary [open $reports/4_cts.txt w]
-
-# Clock arrival over flops and register files, midway between early and late
+# Clock arrival over flops and register files on the global routes, midway between
+# early and late
+set clock_report {}
 foreach corner {SS FF} {
   set arrivals [dict create]
   dict for {clock sinks} [::clock_arrival::latencies [::clock_arrival::macros]] {
@@ -277,9 +265,43 @@ foreach corner {SS FF} {
   dict for {clock values} $arrivals {
     set most [tcl::mathfunc::max {*}$values]
     set least [tcl::mathfunc::min {*}$values]
-    puts $summary [format "%-12s %s insertion %.1f to %.1f ps, skew %.1f ps, mean %.1f ps over %d pins" $clock $corner \
+    lappend clock_report [format "%-12s %s insertion %.1f to %.1f ps, skew %.1f ps, mean %.1f ps over %d pins" $clock $corner \
       $least $most [expr {$most - $least}] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
   }
+}
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets now count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+
+# Repair runs on estimated wires. On global routes it took minutes for each hundred
+# hold buffers, and the routing stage repairs on its own global routes again.
+estimate_parasitics -placement
+
+# REPAIR
+# Setup at SS, hold at SS and FF, with margins for routing and extraction. The
+# register files need 50 ps of hold on every input at every corner. The kit's hold
+# cells (HB*xp67), which the platform bars with the other small cells, do that with
+# a third of the cells that BUFx2 would take. They are four times slower at SS than
+# at FF, so hold repair keeps 20 ps of setup slack on the paths that it lengthens.
+repair_timing -setup -setup_margin 20 -repair_tns 100
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 15 -setup_margin 20
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $::env(FLOW_RESULTS)/4_cts.odb
+
+# REPORTS
+set reports $::env(FLOW_RESULTS)/reports
+file mkdir $reports
+set summary [open $reports/4_cts.txt w]
+foreach line $clock_report {
+  puts $summary $line
 }
 
 # Slack by clock and corner

@@ -13,8 +13,15 @@ read_db $::env(FLOW_RESULTS)/5_route.odb
 set block [ord::get_db_block]
 
 # FILL
-# Plain fill cells only. Decap cells placed after routing can break spacing to the wires.
-filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*_L]
+# Plain fill cells only, in both threshold flavours, since each cell's implant is
+# continued by fill of its own kind. Decap cells placed after routing can break
+# spacing to the wires.
+# The room kept free for the late change is filled too, so its placement blockages go
+# first. An ECO there removes the fill.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 check_placement -verbose
 global_connect
 
@@ -97,13 +104,6 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-set wire 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    incr wire [[$net getWire] getLength]
-  }
-}
-puts $summary [format "cells %d, SLVT %.1f%%, cell area %.0f um2, signal wire %.0f um" \
-  $cells [expr {100.0 * $slvt / $cells}] $cell_area [ord::dbu_to_microns $wire]]
+puts $summary [format "cells %d, SLVT %.1f%%, cell area %.0f um2" $cells [expr {100.0 * $slvt / $cells}] $cell_area]
 close $summary
 puts [exec cat $reports/final.txt]

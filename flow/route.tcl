@@ -65,11 +65,15 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
-# Hold cells as in the tree stage
+# test_mode is set free for repair_design, as in the tree stage. Hold cells as in the
+# tree stage. After extraction the AHB-Lite paths came out 40 ps slower than on global
+# routes, hence the setup margin.
+unset_case_analysis [get_ports test_mode]
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 40 -repair_tns 100
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 10 -setup_margin 10
+repair_timing -hold -hold_margin 15 -setup_margin 20
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 
 # Moved and new cells are legalized and their nets routed again

@@ -58,7 +58,6 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 
      - 
      - 
-
    * - route-1
      - e0bc6df
      - global route
@@ -67,6 +66,16 @@ parasitics, so hold, overflow and DRC are not measured there.
      - +5.5 ps worst (FF)
      - 0
      - not run
+     - 52,454 (taps left out)
+     - 
+   * - route-2
+     - 31b4a85
+     - fill, GDS, extraction (sign-off timing only)
+     - +135.3 / -10.5
+     - fabric -10.5 (1 endpoint)
+     - -8.2 ps worst (FF, 4 endpoints)
+     - 0
+     - 0 (router)
      - 52,454 (taps left out)
      - 
 
@@ -78,3 +87,4 @@ Records
 - `bench-1.rst`: first run of the bench under the sign-off command.
 - `bench-2.rst`: the bench, coverage and mutants passing.
 - `route-1.rst`: clock trees and global route.
+- `route-2.rst`: detailed routing, fill, GDS and extraction of route-1, and three causes of its misses.

@@ -242,6 +242,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   set spef $::env(CLOCK_SPEF)
 } else {
   set spef $work/clock_check.spef
+  read_liberty [lindex $::env(WC_NLDM_LIB_FILES) 0]
   read_db $::env(CLOCK_DB)
   source $::env(PLATFORM_DIR)/setRC.tcl
   define_process_corner -ext_model_index 0 X
