@@ -3,7 +3,7 @@ SHELL := /bin/bash
 BUILD ?= build
 CONFIG := signoff/rancagua_bit.toml
 
-.PHONY: test model early signoff-early
+.PHONY: test model early signoff signoff-command check-floorplan-final check-scan-final
 
 # CI TEST COMMAND
 test:
@@ -23,3 +23,28 @@ model:
 # EARLY SIGN-OFF ON THE PLACED DATABASE
 early: $(BUILD)/rancagua_bit/3_place.odb
 	signoff run $(CONFIG) --early $<
+
+# FULL SIGN-OFF
+# The flow to GDS, then the sign-off command on every check and the project's scripts
+# on the final database. Every step runs, and the target fails if any step failed.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_STEPS = signoff-command scan-shift xcheck xcheck-netlist clock-check vt-share check-floorplan-final check-scan-final
+
+signoff:
+	@$(MAKE) --no-print-directory finish
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step XCHECK_NETLIST=$(BUILD)/rancagua_bit/final.odb || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-command:
+	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rancagua_bit
+
+check-floorplan-final:
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/rancagua_bit/final.odb
+
+check-scan-final:
+	@$(MAKE) --no-print-directory check-scan SCAN_DB=$(BUILD)/rancagua_bit/final.odb SCAN_ORDER=$(BUILD)/rancagua_bit/scan_chains_final.tsv

@@ -219,7 +219,10 @@ takes margin from the neighbour's paths: at a mean of 250 ps, an input launched 
 therefore build each tree so that the port registers' mean arrival is as close to 350 ps as the
 cap allows, at least 300 ps at SS, and keep the port registers within 29 ps of their mean at every
 corner and mode. The project's clock script measures insertion, skew, the port-register mean and
-spread, and re-times the port paths against an external clock of 350 ps latency.
+spread, and re-times the port paths against an external clock of 350 ps latency at SS. The
+neighbours are balanced to that figure at SS and are built from the same cells, so at TT and FF
+the script scales their latency by the ratio of the tile's own mean flop latency at that corner to
+the one at SS.
 
 Power
 -----
@@ -233,7 +236,12 @@ Test
 ----
 
 Full scan: every flop except the synchronizer and reset-synchronizer stages is a scan flop, in 16
-chains, 8 per clock, stitched by location. No chain mixes clocks or ends on a synchronizer's first
+chains, 8 per clock. Each clock's flops are cut into 8 slices along the long axis, one chain a
+slice, and stitched by location after global placement. Once the trees are built, each chain keeps
+its flops and is reordered so that the flops of one leaf clock net follow each other. A link
+between two leaf nets sees their skew in shift mode and mostly needs a hold cell, while a link
+within one leaf net almost never does (route-3: 3,962 of the 4,000 links with hold cells joined
+two leaf nets). The reorder cuts the links between leaf nets from about 5,000 to about 1,150. No chain mixes clocks or ends on a synchronizer's first
 stage. `test_mode` routes the reset ports straight to the logic. Clock gates are ICG cells behind
 `rbit_clock_gate`, with their test enable on `scan_en`. Cells are at most 35% SLVT and the rest
 LVT, with flops and clock buffers LVT.

@@ -67,6 +67,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets \
   -apply_ndr none
+source flow/scan_reorder.tcl
 
 # CLOCK CELLS
 # Input and output pin of each buffer or clock gate on a tree. The tree builder's dummy

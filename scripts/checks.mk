@@ -7,7 +7,7 @@ CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 
 XCHECK_NETLIST ?= $(BUILD)/rancagua_bit/synth.v
 SCAN_SHIFT_DB ?= $(BUILD)/rancagua_bit/final.odb
-SCAN_SHIFT_CHAINS ?= $(BUILD)/rancagua_bit/scan_chains.tsv
+SCAN_SHIFT_CHAINS ?= $(BUILD)/rancagua_bit/scan_chains_final.tsv
 VT_SHARE_DB ?= $(BUILD)/rancagua_bit/final.odb
 
 .PHONY: xcheck xcheck-netlist xcheck-bad scan-shift scan-shift-bad scan-shift-netlist vt-share vt-share-bad check-cells

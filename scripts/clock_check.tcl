@@ -144,6 +144,7 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   }
   set label "$corner $mode"
   set shift [dict create]
+  set outside_latency [dict create]
   foreach clock [lsort [dict keys $sinks]] {
     set flops {}
     set macro_times {}
@@ -192,7 +193,15 @@ if {[info exists ::env(CLOCK_SESSION)]} {
     if {$corner eq "SS" && $port_mean < $port_mean_least} {
       failed [format "%s %s port registers' mean %.1f ps, below %s ps" $label $clock $port_mean $port_mean_least]
     }
-    dict set shift $clock [expr {$external_latency - $flop_mean}]
+    # The neighbours are balanced to the external latency at SS and are built from the
+    # same cells, so at TT and FF their latency scales as this tile's flop mean does.
+    set outside $external_latency
+    if {$corner ne "SS"} {
+      set outside [expr {$external_latency * $flop_mean / [dict get $::env(CLOCK_SS_MEANS) $clock]}]
+    }
+    dict set outside_latency $clock $outside
+    dict set shift $clock [expr {$outside - $flop_mean}]
+    puts [format "clock_check: %s %s flop mean %.1f ps, outside latency %.1f ps" $label $clock $flop_mean $outside]
   }
 
   # PORT PATHS AGAINST THE EXTERNAL LATENCY
@@ -228,8 +237,12 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   foreach key [lsort [dict keys $worst]] {
     lassign $key clock direction check
     lassign [dict get $worst $key] slack pin
-    puts [format "clock_check: %s %s %s %s slack at %.0f ps outside %+.1f ps (%s)" \
-      $label $clock $direction $check $external_latency $slack $pin]
+    puts [format "clock_check: %s %s %s %s slack against the outside clock %+.1f ps (%s)" \
+      $label $clock $direction $check $slack $pin]
+    if {$slack < 0.0} {
+      failed [format "%s %s %s %s slack %.1f ps against an outside latency of %.1f ps" \
+        $label $clock $direction $check $slack [dict get $outside_latency $clock]]
+    }
   }
   exit 0
 }
@@ -251,7 +264,9 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 }
 
 # SESSIONS
+# SS runs first, since the other corners scale the outside latency by its flop means
 set failures 0
+set ::env(CLOCK_SS_MEANS) {}
 foreach corner $corners {
   foreach mode $modes {
     set log $work/${corner}_$mode.log
@@ -264,6 +279,9 @@ foreach corner $corners {
         incr found
         if {[string match "clock_check: FAIL *" $line]} {
           incr failures
+        }
+        if {$corner eq "SS" && $mode eq "func" && [regexp {^clock_check: SS func (\S+) flop mean ([0-9.]+) ps} $line -> clock mean]} {
+          dict set ::env(CLOCK_SS_MEANS) $clock $mean
         }
       }
     }

@@ -2,10 +2,14 @@ include = "signoff/rancagua_bit.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's results folder; make passes its own with -D build=
+[vars]
+build = "build"
+
 [files]
-synth = "build/rancagua_bit/synth.v"
-odb = "build/rancagua_bit/final.odb"
-gds = "build/rancagua_bit/final.gds"
+synth = "$build/rancagua_bit/synth.v"
+odb = "$build/rancagua_bit/final.odb"
+gds = "$build/rancagua_bit/final.gds"
 
 # MODES
 [[mode]]
