@@ -40,8 +40,10 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff-command:
-	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rancagua_bit
+	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rancagua_bit $(SIGNOFF_ARGS)
 
 check-floorplan-final:
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/rancagua_bit/final.odb

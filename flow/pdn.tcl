@@ -34,8 +34,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The deck wants 45 nm between V6 cuts and more between V8 cuts than the default arrays give
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+# The deck wants 45 nm between V6 cuts and more between V8 cuts than the default arrays give.
+# The stack from M6 to M9 leaves an M7 pad as wide as its cut array, and M7 may be at
+# most 0.64 um wide, so the array is four cuts across.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID

@@ -78,6 +78,26 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (router)
      - 52,454 (taps left out)
      - 
+   * - route-3
+     - 3cf49c8
+     - global route; detailed route stopped
+     - +98.8 / +42.3
+     - 0
+     - +13.9 ps worst (FF)
+     - 0
+     - not run
+     - 52,846 (taps left out)
+     - 
+   * - signoff-1
+     - 31b4a85 (route-2 database)
+     - sign-off command, every check: FAIL in 9 checks
+     - met / -8.7
+     - 
+     - -7.1 ps (FF)
+     - 
+     - 89 M7.W.2 in 47 of 232 windows
+     - 39,282 counted by the size check
+     - 7,515
 
 Records
 -------
@@ -88,3 +108,5 @@ Records
 - `bench-2.rst`: the bench, coverage and mutants passing.
 - `route-1.rst`: clock trees and global route.
 - `route-2.rst`: detailed routing, fill, GDS and extraction of route-1, and three causes of its misses.
+- `route-3.rst`: trees balanced on global routes; the hold cells traced to scan links between leaf nets.
+- `signoff-1.rst`: the first full run of the sign-off command, on route-2.
