@@ -297,6 +297,11 @@ estimate_parasitics -placement
 
 write_db $::env(FLOW_RESULTS)/4_cts.odb
 
+# LAYOUT PICTURE
+write_def $::env(FLOW_RESULTS)/4_cts.def
+file mkdir $::env(FLOW_RESULTS)/reports
+exec $::env(PYTHON_EXE) flow/layout_image.py $::env(FLOW_RESULTS)/4_cts.def $::env(FLOW_RESULTS)/reports/4_cts.png
+
 # REPORTS
 set reports $::env(FLOW_RESULTS)/reports
 file mkdir $reports

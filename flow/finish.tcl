@@ -46,6 +46,8 @@ if {$covered != $row_length} {
 write_db $::env(FLOW_RESULTS)/final.odb
 write_def $::env(FLOW_RESULTS)/final.def
 exec $::env(PYTHON_EXE) flow/gds.py $::env(FLOW_RESULTS)/final.def $::env(FLOW_RESULTS)/final.gds rancagua_bit >@ stdout
+file mkdir $::env(FLOW_RESULTS)/reports
+exec $::env(PYTHON_EXE) flow/layout_image.py $::env(FLOW_RESULTS)/final.def $::env(FLOW_RESULTS)/reports/final.png
 
 # EXTRACTION
 # The rules hold no via resistance, which the platform's values give. Each corner

@@ -26,6 +26,8 @@ if {$::env(ROUTE_STEP) eq "detailed"} {
     close $file
   }
   write_db $::env(FLOW_RESULTS)/5_route.odb
+  write_def $::env(FLOW_RESULTS)/5_route.def
+  exec $::env(PYTHON_EXE) flow/layout_image.py $::env(FLOW_RESULTS)/5_route.def $reports/5_route.png
   puts "route: $markers violations after detailed routing"
   if {$markers > 0} {
     error "route: $markers violations, see $reports/5_route_drc.rpt"
