@@ -474,7 +474,10 @@ asserts. Every `fabric_out` pin shows logical 0 while the fabric side is in rese
 Fabric side reset with the bus side live
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This covers `fabric_rst_n`, `ahb_hresetn` and a clear of EDGE_EN alike.
+This covers `fabric_rst_n`, `ahb_hresetn` and a clear of EDGE_EN alike. The reset starts at the
+edge that samples `fabric_rst_n` or `ahb_hresetn` low, and for a clear of EDGE_EN at the first
+`fabric_clk` edge after the end of its data phase. A request that the logic sees in the cycle
+ending at that edge is still taken and issued on the AXI4 port, and one seen after it is dropped.
 
 - Every FIFO between the sides is emptied. Requests, data and beats in them are lost, and the
   fabric receives no read beat or write response of a request sent before the reset.

@@ -263,16 +263,20 @@ placed cells (after repair)             42,905
 ======================================= ===============
 
 The clock trees, hold repair and timing repair then add cells. After the trees and global
-routing (run route-1) the design held 52,454 standard cells without taps, 9% over the planned
-48,000. Of the 9,549 cells added after placement, 6,888 are HB4 hold delay cells. We have not yet
-traced which paths they serve; the scan shift paths, which are short and skewed, and the
-register-file inputs with their 50 ps hold are the likely ones, and both can be repaired with
-fewer cells than a buffer a path. The placed count is therefore judged again after the hold repair
-of the first full pass. If it then stays far above 48,000, either P is lowered (P = 4 would remove
-roughly 2,500 cells) or the planned size is corrected here. A unit synthesis of the edge and
-the registers alone gave 1,635 um2 at P = 4, 1,714 at P = 6, 1,858 at P = 8 and 2,256 at P = 12,
-so P = 12 would add about 400 um2 and P = 4 would save about 220 um2. We keep P = 8. Throughput
-does not depend on P.
+routing of route-1 the design held 52,454 standard cells without taps, 9% over the planned
+48,000, and 7,245 of them were hold delay cells. Traced to their loads (route-3), 4,049 served a
+scan flop's SI pin, almost all on links between two leaf clock nets, and 599 the register files'
+data inputs. With each chain reordered by leaf net after the tree (see *Test*), the same
+placement ended global routing with 50,441 cells (route-4), and route-5 with 50,245, 5% over
+the requirements' estimate.
+The rest of the growth is the trees (2,515 clock cells, 557 of them delay buffers for balance)
+and the register files' 50 ps of input hold.
+
+P = 4 would remove roughly 2,500 cells. A unit synthesis of the edge and the registers alone
+gave 1,635 um2 at P = 4, 1,714 at P = 6, 1,858 at P = 8 and 2,256 at P = 12, so P = 12 would add
+about 400 um2 and P = 4 would save about 220 um2. We keep P = 8, which the requirements name as
+the plan, and correct the planned size of this specification to about 50,000 placed cells, taps
+left out. Throughput does not depend on P.
 
 The locked limits give a planned size of 96,000 cells, twice the requirements' figure. The
 synthesized count of 42,453 is well within either bound, and the pending list records the
@@ -292,12 +296,36 @@ the models found is a test in the bench's `fabric_reset` run.
 
 Known gaps of the bench:
 
-- Two mutants survive that we found no port-level test for. One lets a beat enter the
-  read-request FIFO in the first cycle of an edge reset; the beat's write pointer and the reset
-  cross to the bus side through the same two flops in the same cycle, and the flush drops it.
-  The other removes the echo term from the write-request FIFO's read-side flush; the echo leads
-  `fabric_down` by about one cycle while the bus side is still in its own reset. Both are
-  listed as survivors, not as proved harmless.
+- Two mutants survive, and we hold both to be equivalent at the ports. The `fabric_reset` and
+  `slow` runs now drive read and write requests into the first cycles of each kind of fabric
+  side reset (5 rounds of 3 causes, request delays D = 0 to 4), which reaches both mutated
+  terms, and every output was equal to the unmodified RTL's in every cycle, also at fabric
+  clocks of 2 to 10 ns and bus clocks of 1.176 to 6 ns.
+
+  - Mutant 0 lets the read-request FIFO take a beat in the first fabric cycle of an edge reset.
+    The edge that makes the push also sets the fabric side's reset flag, so the new write
+    pointer and the flag cross to the bus side through synchronizers of equal depth and arrive
+    in the same bus cycle. The read-side flush blocks the read, both pointers are cleared by
+    the flush handshake before either side leaves its flush, and the free count is forced to 0
+    meanwhile, so no output differs. Only a push into a full FIFO could, and the credit rule
+    keeps at most 29 of its 32 entries in use.
+  - Mutant 90 removes the echo term from the write-request FIFO's read-side clear. The echo is
+    1 while `fabric_down` is still 0 only in the bus cycles of the first fabric cycle of a bus
+    side reset, and there the read-side flush is already 1 through the same echo and the bus
+    reset, so nothing is read. The mutant only clears the read pointer about one fabric cycle
+    later, while the write side is still held flushed.
+
+  Neither argument is a proof, so both stay listed as survivors.
+
+- The same requests showed that the three causes of a fabric side reset do not start it at the
+  same point. For `fabric_rst_n` and `ahb_hresetn` the last request taken is the one that the
+  logic sees in the cycle ending at the sampling edge. A clear of EDGE_EN reaches the fabric side
+  one edge after the end of its data phase, so one more request is taken and issued on the AXI4
+  port, while its response is dropped like every other. The first version of the check drew the
+  line for all three causes alike and failed in the `slow` run (10 errors, AR and AW, at a
+  10 ns fabric clock). The interface note now states the boundary of each cause, and the check
+  follows it. Software that clears EDGE_EN while the fabric still sends requests sees one more
+  request issued.
 - Whether a second `m_axis` beat was held behind the offered one at a fabric-side reset can't
   be seen at the ports, so dropping it would only be caught indirectly.
 - The bench allows old bursts a grace time of 2 fabric and 10 bus cycles around a fabric-side

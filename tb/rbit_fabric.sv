@@ -59,6 +59,11 @@ module rbit_fabric
   stream_beat_t tx0_queue [$];
   stream_beat_t tx1_queue [$];
 
+  // REQUEST EDGES
+  bit stamping = 0;
+  real read_edge [logic [27:0]];
+  real write_edge [logic [27:0]];
+
   // SINKS
   int ready_percent [SINKS];
   bit ready_driven [SINKS][HISTORY];
@@ -234,6 +239,8 @@ module rbit_fabric
             lin[WREQ_LEN +: 11] = request.len;
             lin[WREQ_PROT +: 3] = request.prot;
             presented[channel]++;
+            if (stamping)
+              write_edge[request.addr] = $realtime - DRIVE_NS;
             rbit_tb.u_model.fabric_request(1, request);
           end
         end
@@ -246,6 +253,8 @@ module rbit_fabric
             lin[RREQ_LEN +: 11] = request.len;
             lin[RREQ_PROT +: 3] = request.prot;
             presented[channel]++;
+            if (stamping)
+              read_edge[request.addr] = $realtime - DRIVE_NS;
             rbit_tb.u_model.fabric_request(0, request);
           end
         end

@@ -1293,6 +1293,95 @@ module rbit_tb;
     wait_quiet(30000);
 
     test_read_loop();
+
+    for (int round = 0; round < 5; round++)
+      for (int cause = CAUSE_FABRIC; cause <= CAUSE_EDGE; cause++)
+        edge_requests(cause, round);
+  endtask
+
+  // REQUESTS AT THE START OF A FABRIC SIDE RESET
+  // A request on the pins in cycle t is seen by the logic in cycle t + 2 and taken at the edge that ends it. One
+  // taken after the reset has started must be dropped, so its burst never reaches the AXI4 port. An EDGE_EN clear
+  // starts the reset one fabric edge after the end of its data phase.
+  task automatic edge_requests(int cause, int round);
+    logic [27:0] base;
+    real start;
+    int late_reads;
+    int late_writes;
+    string what;
+    what = cause == CAUSE_FABRIC ? "fabric_rst_n" : cause == CAUSE_AHB ? "ahb_hresetn" : "the EDGE_EN clear";
+    agents_calm();
+    u_fabric.delay[CHANNEL_RREQ] = round;
+    u_fabric.delay[CHANNEL_WREQ] = round;
+    base = 28'h0A00000 + 28'(4096 * (4 * round + cause));
+    u_fabric.read_edge.delete();
+    u_fabric.write_edge.delete();
+    u_fabric.stamping = 1;
+    for (int i = 0; i < 48; i++) begin
+      add_read(base + 28'(i), 1);
+      add_write(base + 28'(i), 1);
+    end
+    fabric_cycles(10 + round);
+
+    case (cause)
+      CAUSE_FABRIC: begin
+        reset_point(0, 0.2 + 0.15 * round * fabric_ns);
+        fabric_reset_assert();
+        start = u_model.enter_time;
+        #(reset_minimum() - 0.001);
+        fabric_reset_release();
+        wait_live(400);
+      end
+      CAUSE_AHB: begin
+        fork
+          u_ahb.reset(1);
+        join_none
+
+        // The inversion bits clear at the sampling edge, so the fabric stops decoding before it.
+        @(negedge ahb_hresetn);
+        #(0.01);
+        u_fabric.go_blind();
+        start = u_model.enter_time;
+        while (!ahb_hresetn)
+          @(posedge fabric_clk);
+        map_program();
+        edge_on(0);
+      end
+      default: begin
+        ahb_write(ADDR_CTRL, 32'h0);
+        start = u_model.enter_time;
+        u_fabric.go_waiting(6);
+        fabric_cycles(20);
+        ahb_write(ADDR_CTRL, 32'h1);
+        wait_live(400);
+      end
+    endcase
+    u_fabric.stamping = 0;
+    if (cause == CAUSE_EDGE)
+      start += fabric_ns;
+    wait_quiet(30000);
+
+    // bursts of dropped requests
+    late_reads = 0;
+    late_writes = 0;
+    foreach (u_fabric.read_edge[addr]) begin
+      if (u_fabric.read_edge[addr] + 3.0 * fabric_ns < start + 0.01)
+        continue;
+      late_reads++;
+      if (u_axi.id_by_addr.exists(addr))
+        fail($sformatf("AXI AR: read request driven after the edge at %0.3f ns, seen after %s at %0.3f ns, was issued",
+                       u_fabric.read_edge[addr], what, start));
+    end
+    foreach (u_fabric.write_edge[addr]) begin
+      if (u_fabric.write_edge[addr] + 3.0 * fabric_ns < start + 0.01)
+        continue;
+      late_writes++;
+      if (u_axi.aw_id_by_addr.exists(addr))
+        fail($sformatf("AXI AW: write request driven after the edge at %0.3f ns, seen after %s at %0.3f ns, was issued",
+                       u_fabric.write_edge[addr], what, start));
+    end
+    if (late_reads == 0 || late_writes == 0)
+      fail($sformatf("no request reached the logic after %s", what));
   endtask
 
   // READ PATH ACROSS A FABRIC RESET
@@ -1812,6 +1901,12 @@ module rbit_tb;
     wait_live(400);
     add_mixed(3, 3, 3);
     wait_quiet(20000);
+
+    // At this fabric clock a request taken after a reset started would reach the AXI4 port before the bus side
+    // sees the reset.
+    for (int round = 0; round < 5; round++)
+      for (int cause = CAUSE_FABRIC; cause <= CAUSE_EDGE; cause++)
+        edge_requests(cause, round);
   endtask
 
   // RUN
