@@ -9,7 +9,7 @@ foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner FF $library
 }
-read_db $::env(FLOW_RESULTS)/5_route.odb
+read_db $::env(FLOW_RESULTS)/5_2_eco.odb
 set block [ord::get_db_block]
 
 # FILL

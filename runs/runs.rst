@@ -98,6 +98,26 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 89 M7.W.2 in 47 of 232 windows
      - 39,282 counted by the size check
      - 7,515
+   * - route-4
+     - 1ee6c7f
+     - fill, GDS, extraction
+     - +148.6 / -31.7
+     - fabric -70.7 (3 endpoints)
+     - +3.0 ps worst (FF)
+     - 0
+     - 0 (router)
+     - 50,441 (taps left out)
+     - 7,312
+   * - signoff-2
+     - 90ac067 (route-4 database)
+     - sign-off command, layout checks: FAIL in ir, slack, electrical
+     - met / -31.6
+     - 
+     - +3.0 ps (FF)
+     - 
+     - not run
+     - 
+     - 7,312
 
 Records
 -------
@@ -110,3 +130,5 @@ Records
 - `route-2.rst`: detailed routing, fill, GDS and extraction of route-1, and three causes of its misses.
 - `route-3.rst`: trees balanced on global routes; the hold cells traced to scan links between leaf nets.
 - `signoff-1.rst`: the first full run of the sign-off command, on route-2.
+- `route-4.rst`: scan chains reordered by clock leaf, routed and extracted.
+- `signoff-2.rst`: the layout checks on route-4.

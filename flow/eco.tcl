@@ -1,0 +1,230 @@
+set_thread_count $::env(FLOW_THREADS)
+set reports $::env(FLOW_RESULTS)/reports
+file mkdir $reports
+
+# LIBERTY AT SS AND FF
+source $::env(PLATFORM_TCL)
+define_corners SS FF
+foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner SS $library
+}
+foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner FF $library
+}
+read_db $::env(FLOW_RESULTS)/5_route.odb
+set block [ord::get_db_block]
+
+# EXTRACTION
+# Extraction drops the router's patches, so it runs in a session of its own, this script
+# again with ECO_EXTRACT set
+set spef $::env(FLOW_RESULTS)/5_2_eco_input.spef
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(ECO_EXTRACT)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
+set ::env(ECO_EXTRACT) 1
+exec openroad -exit -no_init -threads $::env(FLOW_THREADS) [info script] >@ stdout 2>@ stderr
+unset ::env(ECO_EXTRACT)
+
+# The SDC takes its port budgets from arrivals on these parasitics, so the SPEF is read
+# again after it
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+
+# MISSES
+# Setup at SS and hold at both corners, each against a small margin
+set setup_margin 5.0
+set hold_margin 5.0
+proc misses {side corner margin} {
+  return [llength [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]]]
+}
+set counts [dict create]
+foreach {side corner margin} [list max SS $setup_margin min SS $hold_margin min FF $hold_margin] {
+  dict set counts "$side $corner" [misses $side $corner $margin]
+}
+dict set counts slew [sta::max_slew_violation_count]
+
+# LATE CLOCK PINS
+# Balanced on global routes, some branches arrive a few picoseconds above the insertion
+# limit once routed. 3 ps are kept for the sign-off reading.
+set insertion_limit 347.0
+proc late_clock_pins {limit} {
+  set latency [dict create]
+  dict for {clock sinks} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $sinks {
+      dict set latency $pin [dict get $corners SS]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name {wclk rclk} {
+      set pin [get_pins "[$inst getName]/$name"]
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+        dict set latency $pin [dict get $corners SS]
+      }
+    }
+  }
+  set late {}
+  dict for {pin seconds} $latency {
+    if {$seconds * 1e12 > $limit} {
+      lappend late [sta::sta_to_db_pin $pin]
+    }
+  }
+  return $late
+}
+dict set counts clock [llength [late_clock_pins $insertion_limit]]
+puts "eco: endpoints within the margin and slew violations before the change: $counts"
+
+# CHANGE
+# Only if something misses. Unchanged cells are locked for the legalization, so that
+# only new and resized cells move, and the nets of those cells are routed again.
+set changed 0
+set nets {}
+if {[tcl::mathop::+ {*}[dict values $counts]] > 0} {
+  proc pins_of {net} {
+    return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+  }
+  set net_pins [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set net_pins [$net getName] [pins_of $net]
+    }
+  }
+  set before [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked [$inst getName]
+    }
+  }
+
+  set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  global_route -start_incremental
+
+  # The balance pad nearest a late pin, up to three stages above it, is taken out and
+  # its loads moved to its input net. Upsizing the pads instead made more pins late,
+  # since a stronger pad loads the buffer before it.
+  foreach pass {1 2} {
+    set pads [dict create]
+    foreach iterm [late_clock_pins $insertion_limit] {
+      set net [$iterm getNet]
+      for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+          break
+        }
+        set driver [$output getInst]
+        if {[string match clkpad_* [$driver getName]]} {
+          dict set pads [$driver getName] 1
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+    foreach name [dict keys $pads] {
+      set driver [$block findInst $name]
+      set input [[$driver findITerm A] getNet]
+      set net [[$driver findITerm Y] getNet]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $input
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+    puts "eco: pass $pass, [dict size $pads] balance pads taken out, [llength [late_clock_pins $insertion_limit]] clock pins above $insertion_limit ps"
+  }
+
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+  set held {}
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [pins_of $net])} {
+      lappend nets $net
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  check_placement -verbose
+
+  detailed_route \
+    -output_drc $reports/5_2_eco_drc.rpt \
+    -drc_report_iter_step 10 \
+    -verbose 1
+  set markers 0
+  if {[file exists $reports/5_2_eco_drc.rpt]} {
+    set file [open $reports/5_2_eco_drc.rpt]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $file
+  }
+  if {$markers > 0} {
+    write_db $::env(FLOW_RESULTS)/5_2_eco_failed.odb
+    error "eco: $markers violations after detailed routing, see $reports/5_2_eco_drc.rpt"
+  }
+}
+puts "eco: $changed cells added, moved or resized, [llength [lsort -unique $nets]] nets routed again"
+write_db $::env(FLOW_RESULTS)/5_2_eco.odb
+
+# LAYOUT PICTURE
+write_def $::env(FLOW_RESULTS)/5_2_eco.def
+exec $::env(PYTHON_EXE) flow/layout_image.py $::env(FLOW_RESULTS)/5_2_eco.def $reports/5_2_eco.png
