@@ -90,119 +90,120 @@ dict set counts clock [llength [late_clock_pins $insertion_limit]]
 puts "eco: endpoints within the margin and slew violations before the change: $counts"
 
 # CHANGE
-# Only if something misses. Unchanged cells are locked for the legalization, so that
-# only new and resized cells move, and the nets of those cells are routed again.
+# Unchanged cells are locked for the legalization, so that only new and resized cells
+# move, and the nets whose pins changed are routed again. Slew is repaired with 15% of
+# margin: repaired with none, the scan_en tree still read up to 8% over the limit at
+# sign-off (12 pins at FF).
 set changed 0
 set nets {}
-if {[tcl::mathop::+ {*}[dict values $counts]] > 0} {
-  proc pins_of {net} {
-    return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+proc pins_of {net} {
+  return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_pins [$net getName] [pins_of $net]
   }
-  set net_pins [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set net_pins [$net getName] [pins_of $net]
+}
+set before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend locked [$inst getName]
+  }
+}
+
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -start_incremental
+
+# The balance pad nearest a late pin, up to three stages above it, is taken out and
+# its loads moved to its input net. Upsizing the pads instead made more pins late,
+# since a stronger pad loads the buffer before it.
+foreach pass {1 2} {
+  set pads [dict create]
+  foreach iterm [late_clock_pins $insertion_limit] {
+    set net [$iterm getNet]
+    for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+      set output [$net getFirstOutput]
+      if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+        break
+      }
+      set driver [$output getInst]
+      if {[string match clkpad_* [$driver getName]]} {
+        dict set pads [$driver getName] 1
+        break
+      }
+      set net [[$driver findITerm A] getNet]
     }
   }
-  set before [dict create]
-  set locked {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend locked [$inst getName]
-    }
-  }
-
-  set_routing_layers \
-    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-  global_route -start_incremental
-
-  # The balance pad nearest a late pin, up to three stages above it, is taken out and
-  # its loads moved to its input net. Upsizing the pads instead made more pins late,
-  # since a stronger pad loads the buffer before it.
-  foreach pass {1 2} {
-    set pads [dict create]
-    foreach iterm [late_clock_pins $insertion_limit] {
-      set net [$iterm getNet]
-      for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
-        set output [$net getFirstOutput]
-        if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
-          break
-        }
-        set driver [$output getInst]
-        if {[string match clkpad_* [$driver getName]]} {
-          dict set pads [$driver getName] 1
-          break
-        }
-        set net [[$driver findITerm A] getNet]
+  foreach name [dict keys $pads] {
+    set driver [$block findInst $name]
+    set input [[$driver findITerm A] getNet]
+    set net [[$driver findITerm Y] getNet]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input
       }
     }
-    foreach name [dict keys $pads] {
-      set driver [$block findInst $name]
-      set input [[$driver findITerm A] getNet]
-      set net [[$driver findITerm Y] getNet]
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          $load disconnect
-          $load connect $input
-        }
-      }
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-    }
-    puts "eco: pass $pass, [dict size $pads] balance pads taken out, [llength [late_clock_pins $insertion_limit]] clock pins above $insertion_limit ps"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
   }
+  puts "eco: pass $pass, [dict size $pads] balance pads taken out, [llength [late_clock_pins $insertion_limit]] clock pins above $insertion_limit ps"
+}
 
-  unset_case_analysis [get_ports test_mode]
-  repair_design
-  set_case_analysis 0 [get_ports test_mode]
-  repair_timing -setup -setup_margin $setup_margin
-  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-  set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
-  set held {}
-  foreach name $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+set held {}
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
-  set nets {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
-      }
-    }
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
   }
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && (![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [pins_of $net])} {
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
       lappend nets $net
     }
   }
-  foreach net [lsort -unique $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [pins_of $net])} {
+    lappend nets $net
   }
-  global_route -end_incremental
-  check_placement -verbose
-
+}
+foreach net [lsort -unique $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+check_placement -verbose
+if {[llength $nets]} {
   detailed_route \
     -output_drc $reports/5_2_eco_drc.rpt \
     -drc_report_iter_step 10 \
