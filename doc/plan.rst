@@ -219,7 +219,8 @@ takes margin from the neighbour's paths: at a mean of 250 ps, an input launched 
 therefore build each tree so that the port registers' mean arrival is as close to 350 ps as the
 cap allows, at least 300 ps at SS, and keep the port registers within 29 ps of their mean at every
 corner and mode. The project's clock script measures insertion, skew, the port-register mean and
-spread, and re-times the port paths against an external clock of 350 ps latency at SS. The
+spread, and re-times the port paths of the fabric edge and the NoC endpoint (the AXI4 manager
+and the four streams) against an external clock of 350 ps latency at SS. The
 neighbours are balanced to that figure at SS and are built from the same cells, so at TT and FF
 the script scales their latency by the ratio of the tile's own mean flop latency at that corner to
 the one at SS.

@@ -118,6 +118,36 @@ parasitics, so hold, overflow and DRC are not measured there.
      - not run
      - 
      - 7,312
+   * - bench-3
+     - 3f51315
+     - signoff lock, design, bench, coverage, mutants: all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - route-5
+     - 90ac067, change stage of c5c5659
+     - change stage, fill, GDS, extraction
+     - +140.0 / +24.0
+     - 0
+     - +5.5 ps worst (FF)
+     - 0
+     - 0 (router)
+     - 50,252 (taps left out)
+     - 7,293
+   * - signoff-3
+     - c5c5659 (route-5 database)
+     - sign-off command, layout and logic checks: FAIL in ir, electrical
+     - met / met (+22.8)
+     - 0
+     - +5.5 ps (FF)
+     - 
+     - 0 (deck)
+     - 42,435 synthesized
+     - 7,293
 
 Records
 -------
@@ -132,3 +162,5 @@ Records
 - `signoff-1.rst`: the first full run of the sign-off command, on route-2.
 - `route-4.rst`: scan chains reordered by clock leaf, routed and extracted.
 - `signoff-2.rst`: the layout checks on route-4.
+- `route-5.rst`: narrow via arrays under M9, and the first change stage.
+- `signoff-3.rst`: the sign-off command on route-5.

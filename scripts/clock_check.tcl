@@ -97,8 +97,9 @@ if {[info exists ::env(CLOCK_SESSION)]} {
     if {[$end is_path_delay] || $launch eq "" || $capture eq ""} {
       return {}
     }
-    return [list [get_name $launch] [get_name $capture] [[get_property $end startpoint] is_top_level_port] \
-      [$end is_output_delay] [$end min_max] [$end slack] [get_full_name [$end pin]]]
+    set start [get_property $end startpoint]
+    return [list [get_name $launch] [get_name $capture] [$start is_top_level_port] \
+      [$end is_output_delay] [$end min_max] [$end slack] [get_full_name [$end pin]] [get_full_name $start]]
   }
   set inputs {}
   foreach port [get_ports *] {
@@ -207,13 +208,19 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   # PORT PATHS AGAINST THE EXTERNAL LATENCY
   # The SDC counts port budgets from the register nearest the mean arrival. An outside
   # clock of the external latency launches inputs that much later and captures outputs
-  # that much later, so each budget moves by the external latency minus the mean.
+  # that much later, so each budget moves by the external latency minus the mean. Only
+  # the fabric edge and the NoC endpoint are balanced to it, so the AHB-Lite, interrupt,
+  # reset and test ports keep the budgets that sign-off times.
   set worst [dict create]
   foreach record $port_paths {
     if {![llength $record]} {
       continue
     }
-    lassign $record launch_clock capture_clock from_port to_port side slack pin
+    lassign $record launch_clock capture_clock from_port to_port side slack pin start
+    set port [expr {$to_port ? $pin : $start}]
+    if {![regexp {^(fabric_in|fabric_out|m_axi_|s_axis|m_axis)} $port]} {
+      continue
+    }
     set moved 0.0
     if {$from_port && [dict exists $shift $launch_clock]} {
       set moved [expr {$moved - [dict get $shift $launch_clock]}]
