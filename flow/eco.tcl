@@ -176,17 +176,40 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+# New and changed cells can take the router's access to a neighbour's pins (DRT-1231
+# on a net that was not touched), so cells within 1 um of them have their nets routed
+# again too
 set nets {}
+set boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets $net
+  set box [$inst getBBox]
+  set reach [$block getDbUnitsPerMicron]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set left [$box xMin]
+  set bottom [$box yMin]
+  set right [$box xMax]
+  set top [$box yMax]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {$right >= $x0 && $left <= $x1 && $top >= $y0 && $bottom <= $y1} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets $net
+        }
+      }
+      break
     }
   }
 }
