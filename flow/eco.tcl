@@ -171,7 +171,11 @@ foreach name $locked {
     lappend held $inst
   }
 }
+# A site kept free beside each moved cell, since a new buffer that abutted an AHB-Lite
+# register left its SI pin without an access point (DRT-1231)
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
