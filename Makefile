@@ -26,16 +26,25 @@ early: $(BUILD)/rancagua_bit/3_place.odb
 
 # FULL SIGN-OFF
 # The flow to GDS, then the sign-off command on every check and the project's scripts
-# on the final database. Every step runs, and the target fails if any step failed.
+# on the final database, side by side, each with its log in $(BUILD)/signoff_steps.
+# Every step runs, and the target fails if any step failed.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_STEPS = signoff-command scan-shift xcheck xcheck-netlist clock-check vt-share check-floorplan-final check-scan-final
 
 signoff:
 	@$(MAKE) --no-print-directory finish
-	@failed=""; \
+	@$(MAKE) --no-print-directory check-cells
+	@mkdir -p $(BUILD)/signoff_steps; \
+	for step in $(SIGNOFF_STEPS); do \
+	  ( $(MAKE) --no-print-directory $$step XCHECK_NETLIST=$(BUILD)/rancagua_bit/final.odb > $(BUILD)/signoff_steps/$$step.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff_steps/$$step.status ) & \
+	done; \
+	wait; \
+	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step XCHECK_NETLIST=$(BUILD)/rancagua_bit/final.odb || failed="$$failed $$step"; \
+	  grep -E "^(SIGNOFF|PASS|FAIL|ERROR|N/A|figures|[a-z_]+: (pass|PASS|FAIL)|[A-Z ]+ (PASS|FAIL)|check_floorplan: (FAIL|all)|check_scan: (PASS|FAIL)|vt_share: (pass|FAIL)|scan_shift: (final|FAIL)|xcheck: .*(PASS|FAIL)|clock_check: FAIL)" $(BUILD)/signoff_steps/$$step.log; \
+	  [ "$$(cat $(BUILD)/signoff_steps/$$step.status)" = 0 ] || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

@@ -89,6 +89,16 @@ proc late_clock_pins {limit} {
 dict set counts clock [llength [late_clock_pins $insertion_limit]]
 puts "eco: endpoints within the margin and slew violations before the change: $counts"
 
+# With ECO_REPAIR=0 the routed database goes on unchanged, for a database whose change
+# the router can't finish
+if {$::env(ECO_REPAIR) eq "0"} {
+  puts "eco: repairs switched off, the routed database goes on unchanged"
+  write_db $::env(FLOW_RESULTS)/5_2_eco.odb
+  write_def $::env(FLOW_RESULTS)/5_2_eco.def
+  exec $::env(PYTHON_EXE) flow/layout_image.py $::env(FLOW_RESULTS)/5_2_eco.def $reports/5_2_eco.png
+  exit
+}
+
 # CHANGE
 # Unchanged cells are locked for the legalization, so that only new and resized cells
 # move, and the nets whose pins changed are routed again. Slew is repaired with 15% of

@@ -12,10 +12,12 @@ VT_SHARE_DB ?= $(BUILD)/rancagua_bit/final.odb
 
 .PHONY: xcheck xcheck-netlist xcheck-bad scan-shift scan-shift-bad scan-shift-netlist vt-share vt-share-bad check-cells
 
-# Kit models under the LVT and SLVT names
-check-cells:
+# Kit models under the LVT and SLVT names, written once for a build
+check-cells: $(CHECK_CELLS)
+
+$(CHECK_CELLS):
 	@mkdir -p $(dir $(CHECK_CELLS))
-	@PLATFORM_DIR=$(CHECK_PLATFORM) python3 scripts/scan_shift/cell_models.py $(CHECK_CELLS)
+	@PLATFORM_DIR=$(CHECK_PLATFORM) python3 scripts/scan_shift/cell_models.py $(CHECK_CELLS).part && mv $(CHECK_CELLS).part $(CHECK_CELLS)
 
 # FOUR-STATE SIMULATION
 xcheck:
