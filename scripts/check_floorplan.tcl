@@ -108,46 +108,58 @@ result $row_ok "macro row in data flow order, MY and R0 facing their channels"
 
 # KEEP-OUTS
 # A soft strip for hold buffers beside every pin edge, and hard room for the late
-# change beside the request table and in the AHB-Lite column, with no cell inside
-set soft 0
-set hard {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    incr soft
-  } else {
-    lappend hard [$blockage getBBox]
+# change beside the request table and in the AHB-Lite column, with no cell inside.
+# The finishing stage removes the blockages for fill, so a filled layout is not judged.
+set filled 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    set filled 1
+    break
   }
 }
-result [expr {$soft == 18}] "$soft hold buffer strips beside the macro pins"
-
-set table_box [[lindex $macros 5] getBBox]
-set beside_table 0
-set in_ahb_column 0
-foreach box $hard {
-  if {[$box xMax] <= [$table_box xMin] && [$box xMin] >= [[[lindex $macros 4] getBBox] xMax]} {
-    incr beside_table
-  }
-  if {[$box xMax] <= [[[lindex $macros 0] getBBox] xMin]} {
-    incr in_ahb_column
-  }
-}
-set intruders 0
-if {$legalized} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-      continue
+if {$filled} {
+  puts "check_floorplan: keep-outs not judged, the layout is filled"
+} else {
+  set soft 0
+  set hard {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      incr soft
+    } else {
+      lappend hard [$blockage getBBox]
     }
-    set cell [$inst getBBox]
-    foreach box $hard {
-      if {[$cell xMin] < [$box xMax] && [$box xMin] < [$cell xMax] && [$cell yMin] < [$box yMax] && [$box yMin] < [$cell yMax]} {
-        incr intruders
+  }
+  result [expr {$soft == 18}] "$soft hold buffer strips beside the macro pins"
+
+  set table_box [[lindex $macros 5] getBBox]
+  set beside_table 0
+  set in_ahb_column 0
+  foreach box $hard {
+    if {[$box xMax] <= [$table_box xMin] && [$box xMin] >= [[[lindex $macros 4] getBBox] xMax]} {
+      incr beside_table
+    }
+    if {[$box xMax] <= [[[lindex $macros 0] getBBox] xMin]} {
+      incr in_ahb_column
+    }
+  }
+  set intruders 0
+  if {$legalized} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      foreach box $hard {
+        if {[$cell xMin] < [$box xMax] && [$box xMin] < [$cell xMax] && [$cell yMin] < [$box yMax] && [$box yMin] < [$cell yMax]} {
+          incr intruders
+        }
       }
     }
   }
+  set inside [expr {$legalized ? "$intruders cells inside" : "cells not judged"}]
+  result [expr {$beside_table == 1 && $in_ahb_column == 1 && $intruders == 0}] \
+    "room for the late change beside the request table and in the AHB-Lite column, $inside"
 }
-set inside [expr {$legalized ? "$intruders cells inside" : "cells not judged"}]
-result [expr {$beside_table == 1 && $in_ahb_column == 1 && $intruders == 0}] \
-  "room for the late change beside the request table and in the AHB-Lite column, $inside"
 
 # PIN SIDES AND LAYERS
 # Fabric edge north, bus side south, configuration and test west, nothing east;
@@ -216,8 +228,8 @@ dict for {direction slots} $slot_x {
 result $slot_order "fabric lanes in slot order from west to east"
 
 # ROUTING LAYERS
-# Supply straps only on M1, M2, M5, M6, M8 and M9 (M3 and M7 hold via pads only), block
-# supply pins on M8 and M9, and no signal wire above M7
+# Supply straps only on M1, M2, M5, M6, M8 and M9 (M3 and M7 hold via pads only), and
+# block supply pins on M8 and M9. Sign-off judges the signal wires' top layer.
 set supply_layers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -247,21 +259,6 @@ foreach port [$block getBTerms] {
 set pin_layers [lsort -unique $pin_layers]
 result [expr {$pin_layers eq {M8 M9}}] "supply pins on [join $pin_layers {, }]"
 
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach shape [[$net getWire] getShapes] {
-    if {[$shape isVia]} {
-      continue
-    }
-    if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-      incr high_wires
-    }
-  }
-}
-result [expr {$high_wires == 0}] "no signal wire above M7"
 
 # TAP DISTANCE
 # Every standard cell within 30 um of a tap in its row
