@@ -168,8 +168,13 @@ Floorplan
 ---------
 
 The die is a 4:1 rectangle with the fabric edge as its long north side, at 53% starting
-utilization (synthesized and scan-replaced cells, taps and macros over the core). The outline is
-fixed at RTL freeze from the measured area. Until then the flow sizes it from the netlist.
+utilization (synthesized and scan-replaced cells, taps and macros over the core).
+
+The RTL is frozen at commit d29cb52, the last change to `rtl/`. On that netlist 53% starting
+utilization gives a die of 286.20 x 71.55 um (20,477.6 um2, 4:1) around a core of 284.04 x
+69.39 um, and that outline is now fixed: the flow sets the die height to 71.55 um instead of
+sizing it from the netlist. An RTL change after the freeze needs a reason from a report, a
+review or a failing test, written in its commit.
 
 - North band, along the whole edge: capture flops, inversion, pin muxes and retiming flops, in
   lane order.
@@ -183,8 +188,7 @@ fixed at RTL freeze from the measured area. Until then the flow sizes it from th
 - Macros keep a halo for the hold buffers that their 50 ps hold needs, and free area is kept
   beside the request table and the AHB-Lite status register for the late change.
 
-The first full netlist sized the die as follows (run place-2). The outline is frozen at RTL
-freeze from the frozen netlist's figures.
+The frozen netlist sized the die as follows (run place-2, the same RTL).
 
 =================================== =========================================
 Figure                              Value

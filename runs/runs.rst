@@ -148,6 +148,26 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (deck)
      - 42,435 synthesized
      - 7,293
+   * - route-6
+     - dbac7e2, ECO_REPAIR=0
+     - fill, GDS, extraction (change stage stopped on DRT-1231, then off)
+     - +145.5 / +2.0
+     - 0
+     - +1.5 ps worst (FF)
+     - 0
+     - 0 (router)
+     - 50,323 (taps left out)
+     - 7,300
+   * - signoff-4
+     - dbac7e2 (route-6, make signoff)
+     - sign-off command, every check, and the project's scripts
+     - met / met
+     - 0
+     - met
+     - 
+     - 0 (deck)
+     - 42,435 synthesized
+     - 7,300
 
 Records
 -------
@@ -164,3 +184,5 @@ Records
 - `signoff-2.rst`: the layout checks on route-4.
 - `route-5.rst`: narrow via arrays under M9, and the first change stage.
 - `signoff-3.rst`: the sign-off command on route-5.
+- `route-6.rst`: M9 pairs every 10.8 um; the change stage stopped by DRT-1231.
+- `signoff-4.rst`: make signoff on route-6.

@@ -9,36 +9,40 @@ transaction engine drives a 128-bit AXI4 manager port with 16 IDs, a 128-beat re
 returns read data in request order, and four AXI4-Stream ports and 32 interrupts leave on the
 south edge. A 32-bit AHB-Lite slave on the west edge holds the pin map and status.
 
-![placed layout](runs/layout.png)
+![routed layout, route-6 before fill](runs/layout.png)
 
 ## Status
 
-The design is **not signed off**. The full-size design has been taken to GDS and through the
-sign-off command: run route-4 (commit 1ee6c7f, RTL unchanged since d29cb52) and the command's
-layout checks on it (run signoff-2, 90ac067). It fails on static IR drop, three AHB-Lite setup
-paths and 21 slew pins; gate-level simulation, equivalence, the RTL comparison, crossings, LVS,
-routing and power pass. See `runs/runs.rst` for every run.
+The design is **not signed off**. The latest full run is route-6 (stage scripts of dbac7e2,
+RTL frozen at d29cb52), finished and judged by `make signoff` with the change stage switched
+off (`ECO_REPAIR=0`), because that stage's detailed route stops on one pin (DRT-1231) on this
+database. Run signoff-4 is the sign-off command's part of that run: every check passes but
+electrical (14 slew pins), and the project's clock script finds one register-file clock pin
+1.3 ps above the insertion limit. Slack, IR drop, DRC, LVS, gate-level simulation, equivalence
+and the RTL comparison pass. The outline is fixed at 286.20 x 71.55 um. See `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| bus_clk setup at SS, 5% OCV | 850 MHz (1,176 ps), 35 ps uncertainty | WNS +148.6 ps, extracted | route-4 | met |
-| fabric_clk setup at SS, 5% OCV | 500 MHz (2,000 ps), 60 ps uncertainty | WNS -31.6 ps, 3 AHB-Lite read endpoints | signoff-2 | open |
-| hold at SS, TT and FF | 8 ps uncertainty | worst +3.0 ps (FF) | signoff-2 | met |
-| clock insertion | at most 350 ps, every corner | up to 354.4 ps at SS (fabric_clk, register-file read clocks) | route-4 | open |
-| clock skew | at most 80 ps | 36.6 ps (bus), 49.8 ps (fabric) at SS | route-4 | met |
-| port registers about their mean | within 29 ps | 19.1 ps (bus), 26.6 ps (fabric) at SS | route-4 | met |
-| ports against the neighbours' 350 ps | positive setup and hold | hold met at every corner; setup -55.9 ps on the AHB-Lite paths above | route-4 | open |
-| slew | Liberty's 320 ps | 21 pins over at SS, worst 352 ps | signoff-2 | open |
-| SLVT share | at most 35% of cells | 5.3% | route-4 | met |
-| outline | 4:1 at 53% starting utilization | 286.20 x 71.55 um (20,478 um2), 53.1%, fixed | place-2 | met |
-| pin edges | fabric north, AXI4, streams, irq south, AHB-Lite west | all pins on their edges | place-2 | met |
-| routing layers | signals to M7, M8 and M9 for power | routed on M2 to M7, 0 router markers | route-4 | met |
-| static IR drop | at most 3% per rail | 4.1% (VDD), 4.8% (VSS) at the east register file | signoff-2 | open |
-| read and write rate | 100% of fabric cycles | 100% and 100% | bench-2 | met on RTL |
-| reads outstanding | 64 | 64 | bench-2 | met on RTL |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 100% and 100%; 29 of 30 and 19 of 20 | bench-2 | met on RTL |
-| size | about 50,000 placed cells (corrected from 48,000) | 50,441 after routing, taps left out | route-4 | met |
-| sign-off | SIGNOFF PASS | FAIL in ir, slack, electrical | signoff-2 | open |
+| bus_clk setup at SS, 5% OCV | 850 MHz (1,176 ps), 35 ps uncertainty | met; flow's report +145.5 ps | signoff-4 | met |
+| fabric_clk setup at SS, 5% OCV | 500 MHz (2,000 ps), 60 ps uncertainty | met; flow's report +2.0 ps | signoff-4 | met |
+| hold at SS, TT and FF | 8 ps uncertainty | met; flow's report +1.5 ps at FF | signoff-4 | met |
+| clock insertion | at most 350 ps, every corner | 295.6 to 337.3 ps (bus), 303.2 to 351.3 ps (fabric) at SS | signoff-4 | open, 1.3 ps over |
+| clock skew | at most 80 ps | 41.7 ps (bus), 48.0 ps (fabric) at SS | signoff-4 | met |
+| port registers about their mean | within 29 ps, every corner and mode | 18.8 ps (bus), 24.7 ps (fabric) at SS | signoff-4 | met |
+| ports against the neighbours' 350 ps | positive setup and hold, fabric edge and NoC ports | positive at SS, TT and FF (worst +28.6 ps, hold at TT) | signoff-4 | met |
+| slew | Liberty's 320 ps | 13 pins over at SS (worst 357 ps), 1 at TT and FF | signoff-4 | open |
+| SLVT share | at most 35% of cells | 5.4% | signoff-4 | met |
+| outline | 4:1 at 53% starting utilization | 286.20 x 71.55 um (20,477.6 um2), 53.1%, fixed at freeze | signoff-4 | met |
+| pin edges | fabric north, AXI4, streams, irq south, AHB-Lite west | all pins on their edges | signoff-4 | met |
+| routing layers | signals to M7, M8 and M9 for power | M2 to M7, routing and DRC pass | signoff-4 | met |
+| static IR drop | at most 3% per rail | 2.64% (VDD), 2.45% (VSS) | signoff-4 | met |
+| read and write rate | 100% of fabric cycles | 100% and 100% | signoff-4 | met on RTL |
+| reads outstanding | 64 | 64 | signoff-4 | met on RTL |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 100% and 100%; 29 of 30 and 19 of 20 | bench-3 | met on RTL |
+| gate-level simulation | the bench on both netlists | 24 of 24 | signoff-4 | met |
+| scan | 16 chains, shift through every chain | 8,507 flops in 16 chains, shift simulation passes | signoff-4 | met |
+| size | about 50,000 placed cells (planned size corrected from 48,000) | 50,323, taps left out | route-6 | met |
+| sign-off | SIGNOFF PASS | FAIL in electrical | signoff-4 | open |
 
 Open items with their figures stand in `signoff/pending`. The locked limits give a planned size
 of 96,000 cells, twice the requirements' figure; that row stays pending because the locked file
