@@ -21,8 +21,8 @@ Check                        Figure                                             
 ============================ =========================================================== ========
 slack                        setup +1.8 ps, hold +1.1 ps, worst over modes and corners   pass
 ir                           2.64% (VDD), 2.45% (VSS), 26 M9 pin shapes each             pass
-drc, lvs, routing            no marker in the judged rules, every pin on its net         pass
-gatesim, equiv, rtl          24 of 24 runs, proofs complete, 804 outputs equal           pass
+drc, lvs, routing            47 of 232 windows, no marker in the judged rules            pass
+gatesim, equiv, rtl          24 of 24 runs; equal with scan_en = 0, scan_out left out    pass
 bench, coverage, mutants     16 of 16 items, 100% lines and branches, 29 of 30, 19 of 20 pass
 power                        124.66 mW on the workload                                   pass
 electrical                   13 slew pins at SS (worst 357 ps), 1 at TT and FF           fail
@@ -36,5 +36,6 @@ floorplan (final layout)     stopped on the keep-outs of a filled layout        
 
 The floorplan check judged keep-outs that the finishing stage removes for fill, and then stopped
 on a wire method that a routed database has not. It was fixed after this run (07910cc) and passes
-on the same database, run alone. The slew pins and the late clock pin are what the change stage
+on the same database, run alone. DRC left out 18,758 markers in the 15 rules that stock blocks
+also break, and the register files are black boxes there and in LVS. The slew pins and the late clock pin are what the change stage
 mends, and it can't finish on this database (`eco_route` in the pending list).
