@@ -229,6 +229,11 @@ neighbours are balanced to that figure at SS and are built from the same cells, 
 the script scales their latency by the ratio of the tile's own mean flop latency at that corner to
 the one at SS.
 
+The trees are balanced on global routes, and the routed trees still differ from them by a few
+picoseconds. The change stage on the routed database therefore takes out the balance pad
+nearest any register whose clock arrives after 347 ps at SS, and repairs slew, setup and hold
+on the extracted layout before the changed nets are routed again.
+
 Power
 -----
 

@@ -71,6 +71,7 @@ signed off. `make model` also needs Debian's rumur, which it installs.
     make finish      # routing, the change stage on the routed database, fill and GDS
     make early       # signoff's early checks on the placed database
     make signoff     # the flow to GDS, the sign-off command and the project's scripts
+                     # (ECO_REPAIR=0 passes the routed database on without the change stage)
     make model       # the Murphi models (outside CI)
 
 `build/` holds every result and is rebuilt from committed files.
