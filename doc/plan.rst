@@ -234,6 +234,49 @@ picoseconds. The change stage on the routed database therefore takes out the bal
 nearest any register whose clock arrives after 347 ps at SS, and repairs slew, setup and hold
 on the extracted layout before the changed nets are routed again.
 
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Data crosses between the clocks only as FIFO words, read at addresses that the synchronized
+write pointer has passed. Every other crossing is a group of levels through `rbit_sync`, two flops
+with nothing between them and left out of scan. The sign-off configuration names each group below
+by its source registers, so a signal that is not in the table fails the crossing check.
+
+================================= ======= ========== ==========================================
+Source                            Bits    Into       Why the far side sees no torn value
+================================= ======= ========== ==========================================
+FIFO write pointer                7, 6, 5 read side  Gray count, cleared only while that side
+                                                     is flushed
+FIFO read pointer                 7, 6, 5 write side Gray count, cleared only while that side
+                                                     is flushed
+masked interrupts                 32      bus_clk    independent levels, one event per line
+RD_BUSY, WR_BUSY, two drain flags 4       fabric_clk independent levels, read only as STATUS
+                                                     bits
+`fside_rst`                       1       bus_clk    one level, at least 16 fabric cycles long
+bus reset after its synchronizer  1       fabric_clk one level, becomes BUS_LIVE
+`fabric_down`                     1       fabric_clk one level, echo of a fabric-side reset
+BUS_LIVE                          1       bus_clk    one level, echo of a bus reset
+================================= ======= ========== ==========================================
+
+The pointers are 7 bits wide on the 64-entry FIFOs, 6 on the request FIFOs and 5 on the write
+response FIFO.
+
+- A pointer jumps to zero when its FIFO is cleared. The reset handshake clears it only while the
+  far side is flushed, and the minimum reset length lets the zero settle before that side leaves
+  its flush (see *Resets*). The RTL checks on each side that its own pointer is zero when its
+  flush ends.
+- Each interrupt line and each live status bit is synchronized on its own, so two that change in
+  one cycle can reach the other clock a cycle apart. No logic of the tile decodes two of them
+  together, except DRAIN, which is the OR of the two drain flags.
+- The nine FIFOs' echo synchronizers sample the same level on each clock, and synthesis merges
+  them into one per clock. Every FIFO therefore sees an echo in the same cycle.
+- `bus_rst_n` and `fabric_rst_n` enter through `rbit_reset_sync`. The read-data FIFO (RRESP and
+  last) and the write-response FIFO are the only ones with words in flops. Words in the register
+  files cross inside the macros, which the crossing check does not see.
+
+Sign-off checks only the structure of each crossing. Gray coding follows from the RTL, in which a
+pointer moves by at most one step per cycle outside a clear.
+
 Power
 -----
 
@@ -288,9 +331,10 @@ about 400 um2 and P = 4 would save about 220 um2. We keep P = 8, which the requi
 the plan, and correct the planned size of this specification to about 50,000 placed cells, taps
 left out. Throughput does not depend on P.
 
-The locked limits give a planned size of 96,000 cells, twice the requirements' figure. The
-synthesized count of 42,453 is well within either bound, and the pending list records the
-difference.
+The specification's `cells` figure of 96,000 is the ceiling that the size check holds the
+synthesized netlist to, not the planned size. It is twice the planned size because synthesis
+settings alone move the count by half. The planned size stays here, measured by the flow's
+own reports. The synthesized count of 42,453 is well within the ceiling.
 
 Verification
 ------------

@@ -99,3 +99,9 @@ min = 100
 [[goal]]
 figure = "bench_reads_outstanding_max"
 min = 64
+
+# Outline fixed at RTL freeze: 286.20 x 71.55 um, 4:1, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 20477.0
+max = 20478.0

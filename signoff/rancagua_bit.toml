@@ -72,18 +72,56 @@ names = ["ahb_htrans[0]"]
 reason = "a transfer is taken on HTRANS[1] alone, so NONSEQ and SEQ are handled alike"
 
 # CROSSINGS
-# Synthesis shares each pointer's top bit between the binary and the Gray count
+# Synthesis shares each pointer's top bit between the binary and the Gray count, and on the
+# 64-entry FIFOs the merged flop can keep the binary name
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_*_fifo.wr_gray_q", "u_*_fifo.rd_gray_q", "u_*_fifo.wr_bin_q", "u_*_fifo.rd_bin_q"]
-to = ["*.meta_q"]
-reason = "Gray pointers of the dual-clock FIFOs, one bit changing per step, each bit through rbit_sync"
+from = ["u_*_fifo.wr_gray_q", "u_*_fifo.wr_bin_q[6]"]
+to = ["u_*_fifo.u_write_pointer_sync.meta_q"]
+reason = "write pointer of each dual-clock FIFO in Gray code, so one bit changes per write and the read side sees the old or the new count. The pointer is cleared to zero only while the read side is held flushed by the reset handshake, and the minimum reset length lets the zero settle before the flush ends"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*"]
-to = ["*.meta_q"]
-reason = "levels through rbit_sync: reset and echo flags of the FIFO flush, bus status and interrupt levels"
+from = ["u_*_fifo.rd_gray_q", "u_*_fifo.rd_bin_q[6]"]
+to = ["u_*_fifo.u_read_pointer_sync.meta_q"]
+reason = "read pointer of each dual-clock FIFO in Gray code, so one bit changes per read and the write side sees the old or the new count. The pointer is cleared to zero only while the write side is held flushed by the reset handshake, and the minimum reset length lets the zero settle before the flush ends"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_irq.masked_q"]
+to = ["u_irq.u_irq_sync.meta_q"]
+reason = "32 masked interrupt levels. Each line is a separate event for the interrupt controller and is timed on its own, so two lines that change together may reach irq one bus cycle apart"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_read_path.u_read_engine.rd_busy", "u_write_path.wr_busy", "u_read_path.u_read_engine.rd_drain", "u_write_path.wr_drain"]
+to = ["u_bus_status_sync.meta_q"]
+reason = "live status levels of the bus side: RD_BUSY, WR_BUSY and the read and write drain flags, whose OR is DRAIN. They go only to STATUS and the status lane, no logic of the fabric side acts on them, and each bit may lag the bus side by a different number of cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fside_rst_q"]
+to = ["u_fabric_down_sync.meta_q"]
+reason = "fabric-side reset, one level held for at least 16 fabric cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bus_rst_sync.rst_sync_q"]
+to = ["u_bus_live_sync.meta_q"]
+reason = "bus-side reset after its own synchronizer, one level that becomes BUS_LIVE"
+
+# Synthesis merges the nine FIFOs' echo synchronizers of each clock into one
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_down_sync.q"]
+to = ["u_*_fifo.u_*_echo_sync.meta_q"]
+reason = "fabric-side reset as the bus side sees it, one level returned to the fabric clock as the FIFOs' reset echo"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bus_live_sync.q"]
+to = ["u_*_fifo.u_*_echo_sync.meta_q"]
+reason = "bus-side reset as the fabric side sees it (BUS_LIVE), one level returned to the bus clock as the FIFOs' reset echo"
 
 # The shift mode holds both resets released, so the test_mode bypass of the reset
 # synchronizers is never live there and needs no entry of its own
@@ -95,7 +133,8 @@ reason = "each asynchronous reset enters its own clock through rbit_reset_sync, 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_*_fifo.*"]
+from = ["u_*_fifo.g_flops.array_q"]
+to = ["u_*_fifo.flop_read_q"]
 reason = "FIFO words in the flop array, read only at addresses that the synchronized write pointer has passed"
 
 [power]
