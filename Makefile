@@ -15,6 +15,10 @@ test:
 # PROJECT CHECKS
 include scripts/checks.mk
 
+# HAND-OFF VIEWS AND THE LATE CHANGE
+-include flow/views.mk
+-include eco/eco.mk
+
 # MODELS
 model:
 	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }

@@ -39,8 +39,10 @@ foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $port] -buffer_name input_ -net_name input_net_ \
     -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
+# Both trees are built to a fifth under the slew and a tenth under the capacitance
+# limits, since routed wires on these long nets read up to 12% above the estimate
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
@@ -171,10 +173,12 @@ estimate_parasitics -global_routing
 # Working down from the root, each buffer or clock gate gets a chain of BUFx2 in
 # front of it, enough to bring the latest register below it to the target latency
 # at SS. The chain at the root sets the level, so that the port registers' mean is
-# near the 350 ps that the neighbours are balanced to, with room for the routed trees
-# to differ. Routed and extracted, the bus tree came out 26 ps below its global-route
-# estimate and the fabric tree 12 ps below, each within 21 ps, hence a target each.
-set targets {bus_clk 345.0 fabric_clk 335.0}
+# near the 350 ps that the neighbours are balanced to. Routed and extracted, sinks
+# came out 35 ps below to 6 ps above their global-route estimate, 23 ps below on
+# average on the bus tree and 9 ps on the fabric tree. No sink may stay above 340 ps
+# here, which leaves 10 ps under the insertion limit for routing.
+set targets {bus_clk 340.0 fabric_clk 335.0}
+set insertion_cap 340.0
 set step 22.0
 source /opt/signoff/sdc.tcl
 
@@ -241,6 +245,72 @@ foreach pass {1 2} {
     pad [$block findNet $clock] 0.0
   }
   puts "cts: $padding delay buffers after pass $pass"
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# TRIM
+# A pad sized on one pass can push a sink over the target once its neighbours are
+# padded too. The pad nearest each sink above the cap, up to five stages above it, is
+# taken out and its loads moved to its input net.
+proc input_pin {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [$inst findITerm A]
+  }
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  return NULL
+}
+
+foreach pass {1 2} {
+  measure
+  set pads [dict create]
+  set late 0
+  dict for {iterm picoseconds} $::latency {
+    if {$picoseconds <= $insertion_cap} {
+      continue
+    }
+    incr late
+    set net [$iterm getNet]
+    for {set level 0} {$level < 5 && $net ne "NULL"} {incr level} {
+      set output [$net getFirstOutput]
+      if {$output eq "NULL"} {
+        break
+      }
+      set driver [$output getInst]
+      if {[string match clkpad_* [$driver getName]]} {
+        dict set pads [$driver getName] 1
+        break
+      }
+      set input [input_pin $driver]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  puts [format "cts: trim pass %d, %d sinks above %.1f ps, %d pads taken out" $pass $late $insertion_cap [dict size $pads]]
+  if {![dict size $pads]} {
+    break
+  }
+  global_route -start_incremental
+  foreach name [dict keys $pads] {
+    set driver [$block findInst $name]
+    set input [[$driver findITerm A] getNet]
+    set net [[$driver findITerm Y] getNet]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr padding -1
+  }
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

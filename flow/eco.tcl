@@ -48,7 +48,7 @@ set setup_margin 5.0
 set hold_margin 5.0
 proc misses {side corner margin} {
   return [llength [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]]]
+    -endpoint_path_count 1 -slack_max $margin]]
 }
 set counts [dict create]
 foreach {side corner margin} [list max SS $setup_margin min SS $hold_margin min FF $hold_margin] {
@@ -172,6 +172,24 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Hold repair can stop with a few endpoints left (RSZ-0064). Each register pin still
+# short of the margin gets a hold cell of its own in front of it.
+set hold_cells 0
+foreach corner {FF SS} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name holdfix_ -net_name holdfix_net_ \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr hold_cells
+  }
+}
+puts "eco: $hold_cells hold cells in front of pins that hold repair left"
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 set held {}
 foreach name $locked {
@@ -240,29 +258,50 @@ foreach net [lsort -unique $nets] {
 }
 global_route -end_incremental
 check_placement -verbose
-if {[llength $nets]} {
-  detailed_route \
-    -output_drc $reports/5_2_eco_drc.rpt \
-    -drc_report_iter_step 10 \
-    -verbose 1
-  set markers 0
-  if {[file exists $reports/5_2_eco_drc.rpt]} {
-    set file [open $reports/5_2_eco_drc.rpt]
-    foreach line [split [read $file] "\n"] {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
-      }
-    }
-    close $file
+puts "eco: $changed cells added, moved or resized, [llength [lsort -unique $nets]] nets routed again"
+if {![llength $nets]} {
+  write_db $::env(FLOW_RESULTS)/5_2_eco.odb
+  write_def $::env(FLOW_RESULTS)/5_2_eco.def
+  exec $::env(PYTHON_EXE) flow/layout_image.py $::env(FLOW_RESULTS)/5_2_eco.def $reports/5_2_eco.png
+  exit
+}
+
+# DETAILED ROUTING
+# The router computes access points only for the pins of nets that it must route. When
+# a search window rips up an untouched neighbour to clear a violation, a pin of that
+# neighbour can have none, and the route stops (DRT-1231). Each attempt runs in a
+# session of its own from the globally routed change; the net on every pin that such a
+# message names has its wires destroyed in the next attempt, so that its pins get
+# access points and it is routed from its kept guides.
+write_db $::env(FLOW_RESULTS)/5_2_eco_groute.odb
+set extra {}
+set extra_file $::env(FLOW_RESULTS)/5_2_eco_extra_nets.txt
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  set file [open $extra_file w]
+  puts $file [join [lsort -unique $extra] "\n"]
+  close $file
+  set log $::env(FLOW_RESULTS)/logs/eco_route_$attempt.log
+  set ::env(ECO_ROUTE) $extra_file
+  set failed [catch {exec openroad -exit -no_init -threads $::env(FLOW_THREADS) flow/eco_route.tcl > $log 2>@1}]
+  unset ::env(ECO_ROUTE)
+  puts [exec tail -n 5 $log]
+  if {!$failed} {
+    puts "eco: detailed route passed in attempt $attempt, [llength [lsort -unique $extra]] untouched nets routed again"
+    exit
   }
-  if {$markers > 0} {
-    write_db $::env(FLOW_RESULTS)/5_2_eco_failed.odb
-    error "eco: $markers violations after detailed routing, see $reports/5_2_eco_drc.rpt"
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]]
+  if {![llength $pins]} {
+    error "eco: detailed route failed in attempt $attempt for another reason than DRT-1231, see $log"
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: pin $pin not found"
+    }
+    puts "eco: attempt $attempt stopped on $pin, net [[$iterm getNet] getName] is routed again"
+    lappend extra [[$iterm getNet] getName]
   }
 }
-puts "eco: $changed cells added, moved or resized, [llength [lsort -unique $nets]] nets routed again"
-write_db $::env(FLOW_RESULTS)/5_2_eco.odb
-
-# LAYOUT PICTURE
-write_def $::env(FLOW_RESULTS)/5_2_eco.def
-exec $::env(PYTHON_EXE) flow/layout_image.py $::env(FLOW_RESULTS)/5_2_eco.def $reports/5_2_eco.png
+error "eco: detailed route failed in every attempt"

@@ -67,13 +67,17 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
-# test_mode is set free for repair_design, as in the tree stage. Hold cells as in the
-# tree stage. After extraction the AHB-Lite paths came out 40 ps slower than on global
-# routes, hence the setup margin.
+# test_mode is set free for repair_design, as in the tree stage, with the same margins
+# for routed wires. Hold cells as in the tree stage. The AHB-Lite read paths cross the
+# die twice, from the address inputs to the pin-map registers along the north edge and
+# back to HRDATA, and their long wires came out up to 50 ps slower once routed and
+# extracted, hence the setup margin. Hold keeps the tree stage's margin, since the
+# scan links that the tree stage repaired sit just above it: at 20 ps, 5,160 endpoints
+# would take hold cells. The change stage repairs what routing takes from it.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 40 -repair_tns 100
+repair_timing -setup -setup_margin 60 -repair_tns 100
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 15 -setup_margin 20
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
@@ -122,6 +126,35 @@ foreach inst [$block getInsts] {
   }
 }
 puts $summary [format "cells %d, SLVT %.1f%%" $cells [expr {100.0 * $slvt / $cells}]]
+
+# Scan enable and test mode trees: worst slew at their loads, against the limit
+foreach port {scan_en test_mode} {
+  set worst 0.0
+  set worst_pin ""
+  set loads 0
+  set nets [list [[[$block findBTerm $port] getNet] getName]]
+  while {[llength $nets]} {
+    set nets [lassign $nets name]
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[[$inst findITerm Y] getNet] getName]
+      } else {
+        incr loads
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  puts $summary [format "%s tree: %d loads, worst slew %.1f ps at %s" $port $loads $worst $worst_pin]
+}
 close $summary
 puts [exec cat $reports/5_1_global_route.txt]
 
