@@ -7,6 +7,9 @@ of the plan against the requirements added R10 to R14, and the bench found R15 i
 what the plan now does, and the bench run or script that shows the fix. Bench runs are named by
 their `+test=` argument.
 
+The late change to the read response (*Late change: worst response of a split read* in the plan)
+got the same review from the requirements, the plan and the change itself, and added R16 to R19.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 9 30 17
@@ -128,3 +131,64 @@ their `+test=` argument.
      - Each path holds while the other drains; the interface note says that reads and writes
        drain together.
      - `reset_sweep` and `fabric_reset`
+   * - R16
+     - The requirements' accumulator per request-table entry. A 12-beat read at RREQ_ADDR 0x0F8
+       leaves as 8 beats on ID 0 (tag {0,0}) and 4 beats on ID 1 (tag {1,0}). The NoC returns
+       the beats of ID 1 first, all OKAY, then SLVERR on the first beat of ID 0. Entry {1,0} is
+       read and its tag freed at the RLAST of ID 1, before the SLVERR arrives, so the read's last
+       beat leaves with OKAY. Kept longer, the entry goes to the fourth next burst on ID 1.
+     - serious
+     - The worst response is formed at the reorder-buffer head, where the beats of a read meet in
+       request order. The table carries only a split flag for the request-last burst, kept as one
+       flag per reorder-buffer slot. The plan gives this reason for leaving the requirements'
+       wording.
+     - to be covered by the late change's bench: split read at 0x0F8, later burst first, SLVERR
+       on the first beat only
+   * - R17
+     - The same read returns ID 0 first, with SLVERR on its first beat, and software clears
+       RD_ERR before the beats of ID 1 arrive. The last beat's own RRESP is OKAY but its RD_RESP
+       is SLVERR, and the RTL sets RD_ERR again from RD_RESP. The interface note defines RD_ERR
+       by the beat's RRESP, so a bench written from it expects RD_ERR to stay clear.
+     - minor
+     - The interface note defines RD_ERR by RD_RESP and states that the last beat
+       of such a read sets it again. The RTL stays as it is.
+     - to be covered by the late change's bench: RD_ERR cleared between the erroring beat and
+       the last beat of a split read
+   * - R18
+     - The change adds two crossings, `notice_q` into `u_split_notice_sync` on `fabric_clk` and
+       that synchronizer's output into `u_split_echo_sync` on `bus_clk`. The plan's crossing
+       table has neither, and the sign-off configuration names only the groups in that table, so
+       the change's crossing check fails on both.
+     - moderate
+     - The plan's subsection on the late change names the notice (1 bit into `fabric_clk`, a
+       level held until its echo returns) and its echo (1 bit into `bus_clk`, a level that
+       follows the synchronized notice). Both groups are named in the change's sign-off
+       configuration.
+     - the crossing check of the change's sign-off
+   * - R19
+     - At power-up `bus_rst_n` is low and `ahb_hresetn` is low at the first `fabric_clk` edge
+       only, its specified minimum. The notice synchronizer and `split_notice_q` have no reset.
+       If they power up at 1, 0 and 0, the second edge sees a rising notice after the AHB-Lite
+       reset has ended, and STATUS.RD_SPLIT_ERR reads 1 before any read. A four-state simulation
+       of this sequence gives X in STATUS bit 8.
+     - minor
+     - `split_notice_q` is loaded with 1 while `ahb_hresetn` is low, and a
+       rising notice sets the bit only while BUS_LIVE is 1. The AHB-Lite reset then masks the
+       first edge and the bus reset the later ones, until the synchronizer holds a known value.
+     - to be covered by the late change's bench: power-up with a one-cycle AHB-Lite reset and a
+       STATUS read in the first cycles after it
+
+These cases were also worked through the late change and showed no fault:
+
+- The response loop. Cycle 1 is unchanged, the split flag comes from the same table read in
+  cycle 2, and a beat still reaches the read-data FIFO in cycle 5 of the seven. `worst_q` is a
+  one-cycle loop in cycle 4, so reads that drain in consecutive cycles each start from OKAY.
+- A later piece returning first with an error in the first piece only, and two split reads
+  interleaved over four IDs with errors in each. Every last beat carried the worst response of
+  its own read, and unsplit reads kept their own.
+- `bus_rst_n`, `fabric_rst_n`, an EDGE_EN clear and `ahb_hresetn` in the middle of a split read.
+  The bus reset or the read path's flush clears `worst_q` and `request_open_q`, and the next
+  read starts from OKAY.
+- Errors arriving faster than the notice handshake. An error held during an open handshake
+  raises one more notice after it, and no error was lost outside the resets that the interface
+  note names.

@@ -159,7 +159,7 @@ Bits            Channel      Field
 13              wdata        WD_READY
 14              rdata        RD_VALID
 142:15          rdata        RD_DATA, 128 bits
-144:143         rdata        RD_RESP, RRESP of this beat
+144:143         rdata        RD_RESP, RRESP of this beat, or of the read on the last beat of a split read
 145             rdata        RD_LAST, last beat of a read request
 146             rx0          RX0_VALID (stream from `s_axis0`)
 210:147         rx0          RX0_DATA
@@ -199,8 +199,9 @@ Read requests and read data
 
 A read request asks for RREQ_LEN + 1 consecutive beats starting at beat address RREQ_ADDR. The
 tile returns the beats on the rdata channel in request order and, within a request, in address
-order. RD_RESP is the RRESP of that beat from the NoC. RD_LAST is 1 on the last beat of each
-request. Addresses wrap at the top of the 4 GB space.
+order. RD_RESP is the RRESP of that beat from the NoC, except on the last beat of a read that
+was split into several bursts (*Worst response of a split read*). RD_LAST is 1 on the last beat
+of each request. Addresses wrap at the top of the 4 GB space.
 
 Write requests, write data and write responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -313,8 +314,10 @@ timing budget of a registered input, so the NoC endpoint may drive them from its
 Error responses
 ~~~~~~~~~~~~~~~
 
-The tile does not retry. RRESP is passed per beat to RD_RESP. BRESP of every burst is combined
-into the request's WR_RESP. STATUS.RD_ERR and STATUS.WR_ERR record that an error was seen.
+The tile does not retry. RRESP is passed per beat to RD_RESP, and the last beat of a split read
+carries the worst RRESP of the read. BRESP of every burst is combined into the request's WR_RESP.
+STATUS.RD_ERR and STATUS.WR_ERR record that an error was seen, and STATUS.RD_SPLIT_ERR that a
+split read ended with one.
 
 Throughput
 ~~~~~~~~~~
@@ -448,21 +451,24 @@ STATUS
 Bit   Name         Meaning
 ===== ============ ============================================================================
 0     BUS_RESET    sticky: set while the bus side is in reset; cleared by BRST_ACK or a write of 1
-1     RD_ERR       sticky: a read beat with RRESP other than OKAY reached the fabric; write 1 to clear
+1     RD_ERR       sticky: a read beat with RD_RESP other than OKAY reached the fabric; write 1 to clear
 2     WR_ERR       sticky: a write response other than OKAY reached the fabric; write 1 to clear
 3     IRQ_ANY      live: some bit of lin[31:0] AND IRQ_ENABLE is 1
 4     RD_BUSY      live: read bursts are outstanding on the AXI4 port
 5     WR_BUSY      live: write bursts are outstanding on the AXI4 port
 6     DRAIN        live: the bus side is completing transactions of an earlier fabric reset
 7     BUS_LIVE     live: the bus side is out of reset and open to the fabric
+8     RD_SPLIT_ERR sticky: a split read ended with a worst RRESP other than OKAY; write 1 to clear
+31:9               reserved, read 0
 ===== ============ ============================================================================
 
-RD_ERR and WR_ERR are cleared by `ahb_hresetn`. BUS_RESET is set in every cycle in which the
-bus side, as synchronized to `fabric_clk`, is in reset, and `ahb_hresetn` does not clear it. It is
-cleared when BUS_LIVE is 1 and either lin[32] (BRST_ACK, seen by the logic while the rest of the
-fabric side is held) is 1 or software writes 1 to it. After power-up it is therefore 1 until the
-fabric or software acknowledges the first bus reset. Live bits from the bus side are synchronized
-to `fabric_clk` and lag it by up to 3 fabric cycles.
+RD_ERR, WR_ERR and RD_SPLIT_ERR are cleared by `ahb_hresetn`. BUS_RESET is set in every cycle in
+which the bus side, as synchronized to `fabric_clk`, is in reset, and `ahb_hresetn` does not clear
+it. It is cleared when BUS_LIVE is 1 and either lin[32] (BRST_ACK, seen by the logic while the rest
+of the fabric side is held) is 1 or software writes 1 to it. After power-up it is therefore 1 until
+the fabric or software acknowledges the first bus reset. Live bits from the bus side are
+synchronized to `fabric_clk` and lag it by up to 3 fabric cycles. Each live bit is synchronized on
+its own, so two bits that change in one bus cycle can change in different fabric cycles.
 
 Resets alone
 ------------
@@ -534,6 +540,103 @@ Reset of both sides
 When both resets overlap, the tile leaves reset with every FIFO empty, no burst outstanding,
 BUS_RESET set and the map unchanged. The first transfer after the resets end is taken normally,
 once BUS_RESET is cleared.
+
+Worst response of a split read
+------------------------------
+
+A read request is *split* when the tile issues it as more than one burst (see *Bursts*). With
+a = RREQ_ADDR mod 256, the position of the first beat in its 4 KB page, a read is split exactly
+when RREQ_LEN + 1 > min(16, 256 - a). Every other read is one burst.
+
+Read beats
+~~~~~~~~~~
+
+================================ ==============================================================
+Beat on the rdata channel        RD_RESP
+================================ ==============================================================
+every beat of an unsplit read    the RRESP of that beat, as before
+a split read, RD_LAST 0          the RRESP of that beat
+a split read, RD_LAST 1          the worst RRESP over all beats of the read, its own included
+================================ ==============================================================
+
+RD_DATA and RD_LAST, the order of the beats and their timing at the pins do not change. Worst is
+the largest code, as for WR_RESP: DECERR (3) over SLVERR (2) over EXOKAY (1) over OKAY (0). A
+decode error ranks first because no target took the access at all. A slave error means that the
+target was reached but failed. EXOKAY is a success, but the tile never issues an exclusive read
+(AxLOCK is 0), so the NoC should not return it, and ranking it above OKAY keeps such a reply
+visible. With the numeric order the fabric reads both response fields of the tile the same way.
+
+The worst response covers one read. It starts from OKAY at the first beat of every read, so no
+response of an earlier read reaches a later read's last beat, also when a reset cut the earlier
+read short.
+
+STATUS.RD_SPLIT_ERR
+~~~~~~~~~~~~~~~~~~~
+
+STATUS bit 8 is sticky. Every split read whose RD_LAST beat carries an RD_RESP other than OKAY
+sets it, and software clears it by writing 1 to bit 8. A set and a clear in the same cycle leave
+it set. The bit is not on the status lane, which carries STATUS[7:0] only. STATUS.RD_ERR is set
+by such a read as well, because its RD_LAST beat carries that response. If software clears RD_ERR
+after the erroring beat and before the RD_LAST beat, the RD_LAST beat sets it again.
+
+The bus side notes the error when it writes the read's last beat into the read-data FIFO, which
+can be well before the fabric takes the beat. Each such read therefore sets the bit at some time
+in a window that opens at the R handshake of the beat that completes the read (the last of its
+beats to arrive on the AXI4 port) and closes 6 `fabric_clk` cycles plus 8 `bus_clk` cycles after
+its RD_LAST beat is on `fabric_out`. An AHB-Lite read whose address phase is after the window
+returns 1, unless software cleared the bit after the window closed. One read may set the bit
+twice within its window, so a clear inside a window may or may not be followed by a set. No
+other event sets the bit.
+
+Crossing to the fabric clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The event crosses from `bus_clk` to `fabric_clk` as a level held until it is acknowledged, the
+scheme of the FIFO flush:
+
+- The bus side raises a notice when the last beat of an erroring split read enters the
+  read-data FIFO.
+- An `rbit_sync` takes the notice to `fabric_clk`, and the AHB-Lite slave sets the bit on each
+  rising edge of the synchronized notice.
+- A second `rbit_sync` returns the synchronized notice to `bus_clk` as its echo. The notice falls
+  when the echo is 1, and rises again only after the echo has fallen.
+- An error that comes while a handshake is open is held, and all such errors raise one more
+  notice after it. The fabric side may already have taken the open notice, so the held error
+  can't join it.
+
+A notice sets the bit within 3 `fabric_clk` cycles after the `bus_clk` edge that raised it. A
+whole handshake takes at most 6 `fabric_clk` cycles plus 8 `bus_clk` cycles, so a held error
+sets the bit at most 9 `fabric_clk` cycles plus 8 `bus_clk` cycles after it entered the FIFO.
+The beat itself reaches `fabric_out` at least 5 `fabric_clk` cycles after it entered the FIFO,
+which gives the window above.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Reset
+     - Worst response and the read in flight
+     - RD_SPLIT_ERR
+   * - `bus_rst_n`
+     - Cleared. The read is abandoned.
+     - Kept. A notice that the fabric side has not yet taken is lost.
+   * - fabric side reset (`fabric_rst_n`, EDGE_EN cleared, STATUS.BUS_RESET)
+     - Cleared when the bus side sees the reset. The rest of the read is dropped.
+     - Kept. A read whose RD_LAST beat was not yet on `fabric_out` when the fabric side entered
+       reset may or may not set it.
+   * - `ahb_hresetn`
+     - As for a fabric side reset, since it clears EDGE_EN.
+     - Cleared, and held at 0 while `ahb_hresetn` is low. A notice that rises meanwhile is lost.
+       A read that was in flight may still set the bit after the reset, as for a fabric side
+       reset.
+
+After a `bus_rst_n`, a split read whose RD_LAST beat was on `fabric_out` less than 6
+`fabric_clk` cycles plus 8 `bus_clk` cycles before `bus_rst_n` fell may leave the bit clear.
+In each case the next read after the reset starts from OKAY, and its last beat carries only its
+own responses.
 
 Scan and test ports
 -------------------

@@ -106,6 +106,77 @@ A beat that completes the head reaches the fabric-bound FIFO five cycles after t
 register, inside the seven that the credit loop allows. Credits are taken in cycle 3, so beats in
 cycles 3 to 5 are counted against the FIFO's free entries.
 
+Late change: worst response of a split read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change specified in the interface note (*Worst response of a split read*) is brought into the
+routed database as an ECO. The RTL of the frozen design stays as it is. The change is a set of
+patches in `eco/rtl`, which `make eco-rtl` applies to a copy in `build/eco/rtl`, and
+`design_eco.json` lists that copy.
+
+The requirements place a two-bit accumulator in each request-table entry. A table entry is a
+burst's tag, though, and the tag is freed at the burst's RLAST. The bursts of one read return out
+of order across IDs, so the tag of a read's last burst can already hold a new burst when the
+beats of an earlier burst arrive. No table entry lives from the first beat of a read to its last.
+The beats of a read meet in request order only at the reorder-buffer head, so we form the worst
+response there. The table supplies whether the read was split, and the per-entry storage becomes
+one flag per reorder-buffer slot.
+
+- At issue, `request_open_q` says that the last burst issued did not end its request. It goes
+  into a spare bit of the table entry, so the request-last burst of a split read carries a 1.
+- At RLAST the table read gives this bit in cycle 2 together with the request-last flag. The slot
+  of a split read's last beat gets its `slot_split_q` flag, written beside `slot_last_q`.
+- At the head, `worst_q` keeps the worst RRESP drained since the last request ended. A beat with
+  the split flag leaves with the larger of `worst_q` and its own RRESP. `worst_q` returns to OKAY
+  after every request's last beat, on a flush and on a bus reset.
+- When such a beat with a response other than OKAY enters the read-data FIFO, the bus side
+  raises a notice to the AHB-Lite slave, held until its echo returns (two `rbit_sync`, one each
+  way). Errors that come during an open handshake raise one more notice after it.
+- The notice and its echo are two more crossings, each one level held until acknowledged. The
+  change's sign-off configuration names both groups beside those of *Clock crossings*.
+- The new flops become scan flops in the change stage, each stitched into the nearest chain of
+  its own clock, and the synchronizer stages stay out of scan as in the frozen design.
+
+============================================================ ===== ============
+Registers added                                              Flops Clock
+============================================================ ===== ============
+`request_open_q` and table write data bit 37                 2     `bus_clk`
+`slot_split_q`, one per reorder-buffer slot                  128   `bus_clk`
+`read_side_q[3]`, `worst_q`, `out_split_error_q`             4     `bus_clk`
+`notice_q`, `notice_pending_q`, echo synchronizer            4     `bus_clk`
+notice synchronizer, `split_notice_q`, `rd_split_err_q`      4     `fabric_clk`
+total                                                        142
+============================================================ ===== ============
+
+Sizes. A generic Yosys synthesis of the whole tile (`synth -flatten`, macros as black boxes)
+gives 39,754 cells for the patched RTL against 39,191 for the frozen one: 142 flops and 421
+gates more. A quick mapping of both to the kit's LVT cells with ABC, outside the flow and before
+scan replacement, gives 797 cells and 91.6 um2 more (31,123 cells and 5,059.6 um2 against 30,326
+and 4,967.9). These are estimates. Most of the area is the 128 slot flags, their write enables
+and the 128-to-1 read mux.
+
+Placement. The room kept in the request-table channel is 4.5 x 28.0 um (126 um2), from x = 93.1
+to 97.6 um and y = 21.6 to 49.6 um, and holds only fill in route-6. The table's read data leaves
+on its west edge into this channel, and route-6 placed the reorder buffer's `slot_last_q` and
+`slot_resp_q` flops between x = 89 and 134 um, around the table and the first reorder-buffer
+macro. The slot flags, their mux and `worst_q` therefore go into the room, which they fill to
+about three quarters before scan replacement. The fabric-side flops go beside the STATUS flops,
+which route-6 placed north of the reorder buffer (RD_ERR at x = 132.6 um, y = 58.0 um) and not in
+the AHB-Lite column.
+
+Timing in the response loop:
+
+- Cycle 1, the one-cycle slot, does not change. The table is read at the same address and enable,
+  and nothing new is computed from the registered RID.
+- In cycle 2 the new table bit comes from the same macro read as the request-last flag and is
+  written to the same slot.
+- In cycle 3 a third 128-to-1 mux runs beside those of RRESP and the request-last flag.
+- In cycle 4 a two-bit compare and mux sits between flops (`read_side_q`, `worst_q`) and the
+  output register.
+- A beat still reaches the read-data FIFO five cycles after the R port register, within the
+  seven of the credit loop. The notice starts at the FIFO push and never feeds back into the
+  credits.
+
 Throughput
 ~~~~~~~~~~
 
