@@ -18,6 +18,7 @@ include scripts/checks.mk
 # HAND-OFF VIEWS AND THE LATE CHANGE
 -include flow/views.mk
 -include eco/eco.mk
+-include eco/stage.mk
 
 # MODELS
 model:

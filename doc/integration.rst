@@ -1,59 +1,278 @@
-Integration notes
-=================
+Rancagua-BIT integration notes
+==============================
 
-These notes are for the SoC top that instantiates `rancagua_bit`. The ports and registers are
-specified in *Rancagua-BIT interface*; the floorplan and budgets are in *Rancagua-BIT plan*.
+`rancagua_bit` is a flat ASAP7 hard block of 286.20 x 71.55 um. It takes the fabric's 776
+boundary pins on its north edge, drives the NoC endpoint's AXI4 manager port, four AXI4-Stream
+ports and 32 interrupts on its south edge, and has its AHB-Lite configuration port and the test
+pins on its west edge. The ports and registers are specified in *Rancagua-BIT interface*, and the
+floorplan, clocking and budgets in *Rancagua-BIT plan*.
 
-Clocks and resets
------------------
+Every figure below is marked with its run. The layout figures come from route-6, whose final
+database is not signed off (see *Open items*), so they are development figures. The views in the
+repository were built from that database and will be built again from the signed-off one.
 
-- `bus_clk` (850 MHz) enters at the centre of the south edge and `fabric_clk` (up to 500 MHz) at
-  the centre of the north edge. They are asynchronous to each other.
-- The NoC endpoint and the fabric edge are balanced to 350 ps of clock insertion delay. The tile's
-  port registers are clocked as close to that as its 350 ps cap allows. The port budgets in the
-  timing model count from the mean arrival at those registers.
-- `bus_rst_n` and `fabric_rst_n` are asynchronous and must be low for at least 8 cycles of both
-  clocks, with both clocks running. `ahb_hresetn` is the AHB-Lite HRESETn, released
-  synchronously to `fabric_clk`.
+Clocks
+------
 
-Start-up
---------
+=========== ===== ===== =================== ============================================
+Port        Edge  Layer Frequency           Use
+=========== ===== ===== =================== ============================================
+bus_clk     south M5    850 MHz (1,176 ps)  NoC side, AXI4, streams and interrupts
+fabric_clk  north M5    up to 500 MHz       fabric edge and AHB-Lite
+=========== ===== ===== =================== ============================================
 
-After power-up the tile holds its fabric side in reset until two things are done:
+Both clock pins are at x = 143.136 um, the centre of their edge, with the reset of the same side
+two tracks to the east.
 
-1. The first bus reset is acknowledged, either by the fabric design raising BRST_ACK (`fabric_in`
-   logical bit 32) or by software writing 1 to STATUS.BUS_RESET (address 0x008, bit 0).
-2. Software writes the pin map and inversion registers if the identity map is not wanted, then
-   sets CTRL.EDGE_EN (address 0x004, bit 0).
+The clocks are asynchronous to each other, and every transfer between them goes through a
+synchronizer or a dual-clock FIFO inside the block. Each clock has one tree, rooted at its pin.
+The specification caps the insertion delay at 350 ps with at most 80 ps of skew, and the NoC
+endpoint and the fabric edge are balanced to that figure.
+
+The port budgets count from the mean clock arrival at the block's port registers. The neighbours'
+registers must therefore be clocked at that mean, which is the figure to balance to. The table
+gives it per corner, counted from the clock source through the BUFx2 that the specification puts
+in front of each clock pin (20 to 25 ps of it at SS). The last column is the spread over every
+register and register-file clock pin that the timing models carry in their clock-tree arcs,
+counted from the pin with an ideal edge and without OCV.
+
+=========== ====== ============================ ===================== ==========================
+Clock       Corner Port registers, mean (ps)    Skew, all sinks (ps)  Model clock tree, rise (ps)
+=========== ====== ============================ ===================== ==========================
+bus_clk     SS     316.9                        41.7                  259.6 to 314.1
+bus_clk     TT     231.8                        30.8                  194.8 to 234.3
+bus_clk     FF     182.6                        24.9                  157.5 to 188.4
+fabric_clk  SS     327.9                        48.0                  265.4 to 319.5
+fabric_clk  TT     240.8                        33.6                  200.7 to 239.6
+fabric_clk  FF     190.5                        29.4                  159.9 to 193.9
+=========== ====== ============================ ===================== ==========================
+
+The first two figure columns are from the project's clock script on route-6 (signoff-4), the last
+from the route-6 timing models. The port registers stay within 25 ps of their mean at every
+corner (signoff-4). The highest insertion is 351.3 ps on a register-file read clock of
+`fabric_clk` at SS, 1.3 ps over the cap (signoff-4).
+
+If the neighbours are built to the specification's 350 ps at SS instead, and scale with the
+corner as the block's own tree does, the fabric edge and NoC ports still pass. The clock script
+re-times them so and finds +16.9 ps of hold at worst, on `m_axis1_tkeep[0]` at FF (signoff-4).
+
+Port timing
+-----------
+
+Inputs and outputs are timed against the mean arrival above, with the specification's
+budgets. The drivers and loads are those that sign-off assumes, a BUFx2 (BUFx4 on AHB-Lite
+inputs) and 3 fF (6 fF on AHB-Lite outputs).
+
+=============================== ============ ========== ==================================
+Ports                           Clock        Budget     Reason
+=============================== ============ ========== ==================================
+fabric_in, fabric_out           fabric_clk   1,000 ps   the fabric's edge flops abut, its
+                                                        routing depends on the user design
+ahb_*                           fabric_clk   900 ps     AHB-Lite master in the SoC
+m_axi_*, m_axis*, s_axis*       bus_clk      470 ps     the NoC endpoint abuts
+irq                             bus_clk      530 ps     interrupt controller
+=============================== ============ ========== ==================================
+
+The budget is the external delay at both ends, so an input may arrive that long after the
+launching edge, and an output must be captured that long before the next edge. Hold is checked
+against an external delay of 0. `bus_rst_n` and `fabric_rst_n` have no budget. They are
+synchronized inside and only bounded to one bus cycle from the pin.
+
+Flat timing of the route-6 netlist with its extracted parasitics and the functional SDC gives the
+worst port slack below (route-6, `make liberty-check`).
+
+================= ============ ============ ============ ============
+Group             Setup SS     Hold SS      Setup FF     Hold FF
+================= ============ ============ ============ ============
+fabric inputs     +580.9 ps    +15.0 ps     +760.1 ps    +4.4 ps
+fabric outputs    +341.4 ps    +100.3 ps    +589.9 ps    +45.7 ps
+AHB-Lite inputs   +1.5 ps      +18.0 ps     +410.6 ps    +0.2 ps
+AHB-Lite outputs  +650.8 ps    +118.1 ps    +833.1 ps    +64.3 ps
+AXI4 inputs       +239.4 ps    +50.7 ps     +438.5 ps    +18.4 ps
+AXI4 outputs      +309.6 ps    +81.8 ps     +482.4 ps    +36.3 ps
+stream inputs     +302.2 ps    +38.9 ps     +470.3 ps    +18.8 ps
+stream outputs    +266.4 ps    +81.7 ps     +473.2 ps    +35.3 ps
+interrupts        +406.2 ps    +88.6 ps     +507.1 ps    +42.5 ps
+================= ============ ============ ============ ============
+
+Hold at the fabric and AHB-Lite inputs is thin at FF, so the SoC must not clock those
+neighbours earlier than the mean above. AHB-Lite input setup at SS has 1.5 ps to spare, so the
+900 ps budget is used in full.
+
+Resets and start-up
+-------------------
+
+================ ======================= ===============================================
+Reset            Minimum low time        Note
+================ ======================= ===============================================
+bus_rst_n        8 cycles of both clocks asynchronous, both clocks running
+fabric_rst_n     8 cycles of both clocks asynchronous, both clocks running
+ahb_hresetn      1 `fabric_clk` cycle     AHB-Lite HRESETn, sampled on `fabric_clk`
+================ ======================= ===============================================
+
+A reset shorter than its minimum leaves the FIFOs undefined. After power-up the tile holds its
+fabric side in reset until both of these have happened:
+
+1. The first bus reset is acknowledged, by the fabric design raising BRST_ACK (`fabric_in` logical
+   bit 32) or by software writing 1 to STATUS.BUS_RESET (address 0x008, bit 0).
+2. Software has written the pin map and inversion registers, if the identity map is not wanted,
+   and set CTRL.EDGE_EN (address 0x004, bit 0).
 
 The fabric side leaves reset 16 fabric cycles later. After every later bus reset the fabric design
-must send its last old beat and then raise BRST_ACK.
+must send its last old beat and then raise BRST_ACK, so that no beat in flight is taken as new
+data. The full behaviour of each reset is in *Rancagua-BIT interface*, section *Resets alone*.
 
 AXI4 port
 ---------
 
-The AXI4 signals that the tile never varies are not ports. Tie them at the NoC endpoint as
-follows: AxSIZE 4, AxBURST INCR, AxLOCK 0, AxCACHE 0, AxQOS 0, AxADDR[3:0] 0 and AxLEN[7:4] 0.
-RREADY and BREADY are always 1 out of reset. Requests that are outstanding together have no
-order at the target.
+The AXI4 signals that the tile never varies are not ports. Tie them at the NoC endpoint to AxSIZE
+4, AxBURST INCR, AxLOCK 0, AxCACHE 0, AxQOS 0, AxADDR[3:0] 0 and AxLEN[7:4] 0. RREADY and BREADY
+are 1 whenever the bus side is out of reset. Requests that are outstanding together have no order
+at the target.
+
+Pins
+----
+
+Signal pins are 0.024 x 0.192 um, on every second track of their layer (0.192 um apart), and at
+least 2 um from the corners.
+
+====== ===== ===== ===================================================================
+Edge   Layer Pins  Contents, in order along the edge
+====== ===== ===== ===================================================================
+north  M5    778   `fabric_in` and `fabric_out` lanes over the column that uses each lane
+                   after reset, `fabric_clk` and `fabric_rst_n` at the centre
+south  M5    772   interrupts, AW, W and B, AR and R, then the four streams, west to east,
+                   `bus_clk` and `bus_rst_n` at the centre
+west   M4    121   AHB-Lite from the north end, then `test_mode`, `scan_en`, `scan_in`,
+                   `scan_out`
+====== ===== ===== ===================================================================
+
+After reset, logical lane l of each direction is on slot l, pins 8l+7 to 8l, and the pin map can
+put each lane on one of eight slots around it (*Rancagua-BIT interface*, *Pin map*). The columns
+are AHB-Lite (0 to 25 um), write path (25 to 95 um), read path (95 to 170 um) and streams (170 to
+286 um), and each channel's south pins lie under its own column.
+
+Signals route inside the block on M2 to M7, and M8 and M9 carry its power pins. The abstract
+obstructs each layer from M1 to M9 where the block has metal, and also the threshold implant
+layers, which a top router can ignore.
+
+Power
+-----
+
+The block has one supply, VDD, and its ground, VSS. Both pins are the top straps of the block's
+own grid, run over the whole core, and the top connects to them on M9.
+
+===== ===== ====== ======= ============== ======================== ======
+Net   Layer Width  Pitch   First strap    Extent                   Straps
+===== ===== ====== ======= ============== ======================== ======
+VSS   M9    1.6 um 10.8 um x = 5.28 um    y = 1.07 to 70.48 um     26
+VDD   M9    1.6 um 10.8 um x = 7.88 um    y = 1.07 to 70.48 um     26
+VSS   M8    1.6 um 10.8 um y = 3.685 um   x = 1.08 to 285.12 um    7
+VDD   M8    1.6 um 10.8 um y = 9.085 um   x = 1.08 to 285.12 um    6
+===== ===== ====== ======= ============== ======================== ======
+
+Each VSS and VDD pair on M9 stands 1.0 um apart. Below them, M5 and M6 straps every 5.4 um and the
+M1 and M2 rails feed the cells, and M5 straps at 2.7 um cross the register files' M4 rails. The
+top must feed every M9 strap, from the pad layer through V9 or by M9 straps of its own that
+overlap them. The M8 straps are joined to the M9 ones inside the block and need no connection of
+their own.
+
+Static IR drop inside the block is 2.64% on VDD and 2.45% on VSS with every M9 strap held at the
+supply, at the workload's power with 2 mW per register file (signoff-4). The
+drop of the SoC grid to the straps adds to it, and the specification's 3% applies to the sum, so
+the top has about 0.36% left at the block's straps.
 
 Scan
 ----
 
-Sixteen chains, 8 on each clock, run from `scan_in[i]` to `scan_out[i]`: chains 0 to 7 on
-`bus_clk` and 8 to 15 on `fabric_clk`. In shift, `scan_en` and `test_mode` are 1 and both clocks
-run at up to 100 MHz. In functional use both are 0.
-
-Pins and layers
----------------
-
-Fabric pins are on the north edge in slot order from west to east. AXI4, AXI4-Stream and
-interrupt pins are on the south edge, grouped under the columns that use them, and AHB-Lite and
-test pins are on the west edge. Signal pins are on M4 and M5, signals route on M2 to M7, and the
-supply pins VDD and VSS are on M8 and M9.
+Sixteen chains run from `scan_in[i]` to `scan_out[i]`, chains 0 to 7 on `bus_clk` and 8 to 15 on
+`fabric_clk`. In shift, `scan_en` and `test_mode` are 1, both resets are held released, and both
+clocks run at up to 100 MHz with 2 ns budgets on every port. In functional use `scan_en` and
+`test_mode` are tied to 0.
 
 Hand-off views
 --------------
 
-GDS, LEF, Liberty timing models at SS, TT and FF, the netlist, SPEF and the SDC are built by the
-Makefile from the signed-off database. They are not built yet.
+We build every view with `make views` into `build/views` from the flow's final database, each in
+an openroad session of its own. A view is written again when the database or its script changes.
+`make views-commit` copies the abstract and the timing models into `views/`, and sign-off
+compares those copies with the ones just built.
+
+=============================== ================================================================
+File                            Contents and how it is made
+=============================== ================================================================
+rancagua_bit.gds                the flow's final GDS, register files as empty cells of the kit
+rancagua_bit.lef                `write_abstract_lef`, supply pins on M8 and M9 (committed)
+rancagua_bit_SS.lib, _TT, _FF   timing models, latest clock-to-output, for max analysis
+                                (committed)
+rancagua_bit_SS_early.lib, ...  the same with the earliest clock-to-output, for min analysis
+                                (committed)
+rancagua_bit.v                  netlist without supply pins, fill, taps and decaps left out
+rancagua_bit_pg.v               netlist with VDD and VSS, every cell included, for LVS
+rancagua_bit_SS.spef, _TT, _FF  extracted parasitics, one extraction with the kit's only rules
+rancagua_bit_func.sdc, _shift   the project's SDC of each mode as `write_sdc` gives it after
+                                reading it on the final database
+=============================== ================================================================
+
+The timing models come from `write_timing_model`, one session a corner with only that corner's
+Liberty loaded. With several corners loaded, the fast model gets the slow clock-to-output. The
+SDC for the models (`constraints/views.sdc`) is the functional one without its driving cells,
+because `write_timing_model` adds the clock pin's driver into every arc and the SoC times its own
+drivers. Two changes are made to what the command writes.
+
+- It sets the derates aside, and no timer derates a setup or hold value, so each input's setup
+  and hold values are replaced by the ones that the block's derated slack gives. They include
+  the block's 5% OCV.
+- It gives each output one clock-to-output arc, from the latest path, which a hold check at the
+  top would take too. The early library lowers each arc to the earliest path. Outputs that the
+  reset synchronizers also drive differ most, by up to 400 ps at SS.
+
+The clock-to-output arcs are nominal, so the top derates the models like any cell. In OpenSTA a
+corner reads them as follows.
+
+::
+
+  read_liberty -corner ss -max views/rancagua_bit_SS.lib
+  read_liberty -corner ss -min views/rancagua_bit_SS_early.lib
+
+`make liberty-check` times each model in a small top with the functional SDC and compares every
+port's setup and hold slack with flat timing of the block's netlist and SPEF at the same corner.
+They agree within 15 ps at every port (route-6).
+
+====== ======================== ======================== ======================== ========================
+Corner Input setup, model-flat  Input hold, model-flat   Output setup, model-flat Output hold, model-flat
+====== ======================== ======================== ======================== ========================
+SS     -12.2 to -4.1 ps         +5.0 to +12.4 ps         -7.2 to +3.8 ps          -3.4 to +6.3 ps
+TT     -8.1 to -1.8 ps          +2.9 to +7.9 ps          -5.6 to +0.7 ps          -0.5 to +5.9 ps
+FF     -5.4 to -0.3 ps          +1.3 to +5.1 ps          -5.3 to -0.7 ps          +0.9 to +5.1 ps
+====== ======================== ======================== ======================== ========================
+
+The models are written with an ideal edge at the clock pins, and the slower edge of a real driver
+delays the block's tree by a few picoseconds. The models therefore read input setup slightly
+pessimistic and input hold slightly optimistic. The SoC should keep the input hold difference of
+the table as margin on the block's inputs, or time the fabric and AHB-Lite inputs flat, where
+hold is thin. We chose the tolerance of 15 ps to cover these differences.
+
+The SDC views refer their port delays to a register clock pin inside the block, so they serve
+timing of the block alone. The SoC top uses the budgets above.
+
+Late change
+-----------
+
+The late change makes the last beat of a read that the tile splits into several bursts carry the
+worst RRESP of the read, and sets STATUS.RD_SPLIT_ERR (bit 8), which software clears by writing 1.
+It is specified in *Rancagua-BIT interface*, section *Worst response of a split read*, and is
+brought into the signed-off database as an ECO. Pins, outline and power pins do not change. The
+views of the changed block are built by the same targets from its database and are not built yet.
+
+Open items
+----------
+
+- Route-6 is not signed off. Fourteen pins exceed the 320 ps slew limit (13 at SS, worst 357 ps)
+  and one register-file read clock of `fabric_clk` arrives 1.3 ps over the insertion cap at SS
+  (signoff-4). The flow's change stage mends both, but its detailed route stops on this database.
+  The committed views are from route-6 and will be replaced.
+- The register files have a typical view only, so their timing is derated by 10%, and the kit
+  gives them no layout. Figures through them are estimates, and the GDS has no cells inside them.
+- The SoC's share of the IR drop has about 0.36% left (signoff-4).
+- The timing models read input hold up to 12.4 ps better than flat timing at SS (route-6).

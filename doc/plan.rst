@@ -300,10 +300,34 @@ neighbours are balanced to that figure at SS and are built from the same cells, 
 the script scales their latency by the ratio of the tile's own mean flop latency at that corner to
 the one at SS.
 
-The trees are balanced on global routes, and the routed trees still differ from them by a few
-picoseconds. The change stage on the routed database therefore takes out the balance pad
-nearest any register whose clock arrives after 347 ps at SS, and repairs slew, setup and hold
-on the extracted layout before the changed nets are routed again.
+The trees are balanced on global routes at SS. Route-6 showed how far the routed trees stray
+from that estimate: sinks came out 35 ps below to 6 ps above it, 23 ps below on average on the
+bus tree and 9 ps below on the fabric tree. Its latest sink, a register-file clock pin of the
+stream transmit FIFOs, was balanced to 346.7 ps and routed to 351.3 ps. The register-file pins
+are the late sinks because each one hangs on a BUFx12 of its own, fed from the input net of the
+nearest leaf buffer, so it sees a leaf buffer's delay plus the wire to a 25 fF pin, and the
+balance pads of the second pass had pushed their branches past the target. We therefore set
+these targets for the latest sink on global routes:
+
+========== ============= ============== ==================================================
+Clock      Target        Cap            Margin under 350 ps
+========== ============= ============== ==================================================
+bus_clk    340 ps        340 ps         10 ps, against 3 ps seen above the estimate
+fabric_clk 335 ps        340 ps         10 ps, against 6 ps seen above the estimate
+========== ============= ============== ==================================================
+
+The balance pads raise each branch towards its target, and a trim pass then takes out the pad
+nearest each sink above the cap. The port registers' mean then sits about 15 ps below the
+target on global routes and lower once routed, still above the 300 ps floor. The change stage
+on the routed database keeps a last guard: it takes out the balance pad nearest any register
+whose clock arrives after 347 ps at SS on the extracted layout.
+
+`scan_en` and `test_mode` are held by case analysis in both modes, since the tester keeps
+`scan_en` at 1 through a whole shift and changes it only with the clocks stopped, so neither
+tree is timed as data. Their trees are built for slew instead: a buffer at each port, then
+repair to a fifth under the slew limit and a tenth under the capacitance limit on placement and
+again on global routes, because routed wires on the `scan_en` tree read up to 12% above their
+estimate on route-6. The global-route report gives the worst slew on each tree.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
