@@ -130,24 +130,32 @@ set_routing_layers \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -start_incremental
 
-# The balance pad nearest a late pin, up to three stages above it, is taken out and
-# its loads moved to its input net. Upsizing the pads instead made more pins late,
-# since a stronger pad loads the buffer before it.
+# The balance pad nearest a late pin, up to five stages above it and through clock
+# gates, is taken out and its loads moved to its input net. Upsizing the pads instead
+# made more pins late, since a stronger pad loads the buffer before it. On route-7 the
+# late pins sat below a clock gate, four stages under their pad.
 foreach pass {1 2} {
   set pads [dict create]
   foreach iterm [late_clock_pins $insertion_limit] {
     set net [$iterm getNet]
-    for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+    for {set level 0} {$level < 5 && $net ne "NULL"} {incr level} {
       set output [$net getFirstOutput]
-      if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+      if {$output eq "NULL"} {
         break
       }
       set driver [$output getInst]
+      set master [[$driver getMaster] getName]
       if {[string match clkpad_* [$driver getName]]} {
         dict set pads [$driver getName] 1
         break
       }
-      set net [[$driver findITerm A] getNet]
+      if {[string match BUF* $master]} {
+        set net [[$driver findITerm A] getNet]
+      } elseif {[string match ICG* $master]} {
+        set net [[$driver findITerm CLK] getNet]
+      } else {
+        break
+      }
     }
   }
   foreach name [dict keys $pads] {
