@@ -255,3 +255,24 @@ What the models leave out
   streams are not modeled.
 - The target memory is not modeled, so requests on one address have no order to check. The
   specification leaves that order free.
+
+Late change
+-----------
+
+The late change (*Worst response of a split read* in the interface note) is added to the cycle
+model by a patch in `eco/model`, which `make eco-model` applies to a copy and runs. Each beat
+carries an RRESP, each tag a split flag, and the head keeps the worst response since the last
+request ended. The invariant is that the last beat of a split read carries the worst response
+over the read's beats.
+
+- The model runs with 2 tags, a read-data FIFO of 2 and at most one erroring beat on its way to
+  the fabric at a time: 10,938,982 states in 117 s. With 3 tags it passed 60 million states
+  without ending in 10 minutes, and with a FIFO of 3 it took 413 s.
+- Each reset chooses which tag ends requests, since with the request-last flag on tag 0 alone
+  the first read after a reset is never split.
+- The model showed that the open-request flag must clear on a fabric-side flush. Kept, it marks
+  the last burst of the next read as split, which then takes an error from its own earlier
+  beats. That trace is a case of the late change's `split_resets` bench run.
+- A copy that gives the last beat its own response, as the frozen design does, fails the
+  invariant (`make eco-model-bad`).
+- The crossing of the status bit and the AHB-Lite register are not modeled.

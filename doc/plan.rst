@@ -124,6 +124,8 @@ one flag per reorder-buffer slot.
 
 - At issue, `request_open_q` says that the last burst issued did not end its request. It goes
   into a spare bit of the table entry, so the request-last burst of a split read carries a 1.
+  A flush and a bus reset clear it, or the first read after a fabric-side reset would be
+  taken as split and pick up an error from its own earlier beats.
 - At RLAST the table read gives this bit in cycle 2 together with the request-last flag. The slot
   of a split read's last beat gets its `slot_split_q` flag, written beside `slot_last_q`.
 - At the head, `worst_q` keeps the worst RRESP drained since the last request ended. A beat with

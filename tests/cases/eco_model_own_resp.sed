@@ -1,0 +1,1 @@
+s/output.resp := reading.beat.not_okay | (reading.split \& worst);/output.resp := reading.beat.not_okay;/
