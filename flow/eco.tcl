@@ -11,13 +11,18 @@ foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner FF $library
 }
-read_db $::env(FLOW_RESULTS)/5_route.odb
+# ROUNDS
+# A round reads ECO_IN and writes ECO_OUT. A second round repairs what the first
+# round's own routes took from the margins.
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_2_eco"}]
+read_db $::env(FLOW_RESULTS)/$eco_in.odb
 set block [ord::get_db_block]
 
 # EXTRACTION
 # Extraction drops the router's patches, so it runs in a session of its own, this script
 # again with ECO_EXTRACT set
-set spef $::env(FLOW_RESULTS)/5_2_eco_input.spef
+set spef $::env(FLOW_RESULTS)/${eco_out}_input.spef
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(ECO_EXTRACT)]} {
   define_process_corner -ext_model_index 0 X
@@ -93,9 +98,9 @@ puts "eco: endpoints within the margin and slew violations before the change: $c
 # the router can't finish
 if {$::env(ECO_REPAIR) eq "0"} {
   puts "eco: repairs switched off, the routed database goes on unchanged"
-  write_db $::env(FLOW_RESULTS)/5_2_eco.odb
-  write_def $::env(FLOW_RESULTS)/5_2_eco.def
-  exec $::env(PYTHON_EXE) flow/layout_image.py $::env(FLOW_RESULTS)/5_2_eco.def $reports/5_2_eco.png
+  write_db $::env(FLOW_RESULTS)/$eco_out.odb
+  write_def $::env(FLOW_RESULTS)/$eco_out.def
+  exec $::env(PYTHON_EXE) flow/layout_image.py $::env(FLOW_RESULTS)/$eco_out.def $reports/$eco_out.png
   exit
 }
 
@@ -268,9 +273,9 @@ global_route -end_incremental
 check_placement -verbose
 puts "eco: $changed cells added, moved or resized, [llength [lsort -unique $nets]] nets routed again"
 if {![llength $nets]} {
-  write_db $::env(FLOW_RESULTS)/5_2_eco.odb
-  write_def $::env(FLOW_RESULTS)/5_2_eco.def
-  exec $::env(PYTHON_EXE) flow/layout_image.py $::env(FLOW_RESULTS)/5_2_eco.def $reports/5_2_eco.png
+  write_db $::env(FLOW_RESULTS)/$eco_out.odb
+  write_def $::env(FLOW_RESULTS)/$eco_out.def
+  exec $::env(PYTHON_EXE) flow/layout_image.py $::env(FLOW_RESULTS)/$eco_out.def $reports/$eco_out.png
   exit
 }
 
@@ -281,14 +286,14 @@ if {![llength $nets]} {
 # session of its own from the globally routed change; the net on every pin that such a
 # message names has its wires destroyed in the next attempt, so that its pins get
 # access points and it is routed from its kept guides.
-write_db $::env(FLOW_RESULTS)/5_2_eco_groute.odb
+write_db $::env(FLOW_RESULTS)/${eco_out}_groute.odb
 set extra {}
-set extra_file $::env(FLOW_RESULTS)/5_2_eco_extra_nets.txt
+set extra_file $::env(FLOW_RESULTS)/${eco_out}_extra_nets.txt
 for {set attempt 1} {$attempt <= 4} {incr attempt} {
   set file [open $extra_file w]
   puts $file [join [lsort -unique $extra] "\n"]
   close $file
-  set log $::env(FLOW_RESULTS)/logs/eco_route_$attempt.log
+  set log $::env(FLOW_RESULTS)/logs/${eco_out}_route_$attempt.log
   set ::env(ECO_ROUTE) $extra_file
   set failed [catch {exec openroad -exit -no_init -threads $::env(FLOW_THREADS) flow/eco_route.tcl > $log 2>@1}]
   unset ::env(ECO_ROUTE)

@@ -9,7 +9,7 @@ foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner FF $library
 }
-read_db $::env(FLOW_RESULTS)/5_2_eco.odb
+read_db $::env(FLOW_RESULTS)/[expr {[info exists ::env(FINISH_DB)] ? $::env(FINISH_DB) : "5_2_eco"}].odb
 set block [ord::get_db_block]
 
 # FILL
