@@ -168,6 +168,36 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (deck)
      - 42,435 synthesized
      - 7,300
+   * - eco-1
+     - 538f84d, change stage on a copy of route-6's routed database
+     - detailed route of the change, attempt 2 of 2
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
+     - 
+   * - route-7
+     - 538f84d to detailed route, 09f1450 from the change stage, empty build folder
+     - fill, GDS, extraction
+     - +147.1 / +19.0
+     - 0
+     - -4.9 ps worst (FF), 1 endpoint
+     - 0
+     - 0 (router)
+     - 50,044 (taps left out)
+     - 7,290
+   * - signoff-5
+     - 09f1450 (route-7, make signoff)
+     - sign-off command, every check, and the project's scripts
+     - met / met
+     - 0
+     - -4.9 ps (FF)
+     - 
+     - 0 (deck)
+     - 42,435 synthesized
+     - 7,290
 
 Records
 -------
@@ -186,3 +216,6 @@ Records
 - `signoff-3.rst`: the sign-off command on route-5.
 - `route-6.rst`: M9 pairs every 10.8 um; the change stage stopped by DRT-1231.
 - `signoff-4.rst`: make signoff on route-6.
+- `eco-1.rst`: the change stage's route recovers from DRT-1231 on route-6.
+- `route-7.rst`: the flow from an empty build folder; clock caps, test-tree slew and the AHB-Lite paths.
+- `signoff-5.rst`: make signoff on route-7; one hold endpoint at FF.
