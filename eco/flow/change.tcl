@@ -1,0 +1,216 @@
+set_thread_count $::env(FLOW_THREADS)
+set reports $::env(ECO_RESULTS)/reports
+file mkdir $reports
+
+# LIBERTY AT SS AND FF
+source $::env(PLATFORM_TCL)
+define_corners SS FF
+foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner SS $library
+}
+foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner FF $library
+}
+read_db $::env(ECO_START)/final.odb
+set block [ord::get_db_block]
+
+# Pins of every net at the start, to find the nets that the change touches
+proc pins_of {net} {
+  return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_pins [$net getName] [pins_of $net]
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -start_incremental
+
+# PATCH
+source eco/flow/patch.tcl
+set patched [dict create]
+foreach inst $new_insts {
+  dict set patched [$inst getName] [[$inst getMaster] getName]
+}
+
+# PARASITICS
+# Nets of the change have no wires yet and are estimated from placement. Every other
+# net takes the start's extracted parasitics, read over the estimate. The SDC takes its
+# port budgets from arrivals, so they are read again after it.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(ECO_RESULTS)/start.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(ECO_RESULTS)/start.spef
+}
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+
+# REPAIR
+# On the whole design, as in the frozen change stage. Start cells that repair resizes or
+# moves are reported with the new ones.
+set setup_margin 5.0
+set hold_margin 5.0
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap fanout} > $reports/change_setup.rpt
+report_checks -path_delay min -corner FF -format full_clock_expanded -fields {slew cap fanout} > $reports/change_hold.rpt
+
+# LEGALIZATION OF THE REPAIR CELLS
+# New cells go to the nearest run of fill that holds them. A resized start cell that
+# now overlaps a neighbour moves the same way, and one that only overlaps fill takes
+# that fill out.
+# Cells by row, each as x0 x1 instance
+proc cells_by_row {} {
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  return $rows
+}
+proc cells_in {rows x0 y0 x1 y1} {
+  global fill_gone
+  set found {}
+  dict for {y entries} $rows {
+    if {$y < $y0 || $y > $y1} {
+      continue
+    }
+    foreach entry $entries {
+      lassign $entry left right inst
+      if {$left < $x1 && $right > $x0 && ![dict exists $fill_gone $inst]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+proc overlaps {inst rows} {
+  set box [$inst getBBox]
+  set fill {}
+  set cells 0
+  foreach other [cells_in $rows [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - 1}]] {
+    if {$other eq $inst} {
+      continue
+    }
+    if {[[$other getMaster] isFiller]} {
+      lappend fill $other
+    } else {
+      incr cells
+    }
+  }
+  return [list $cells $fill]
+}
+set rows [cells_by_row]
+
+# Candidates are listed first, since taking out fill would leave stale handles in a
+# list of every instance
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    lappend candidates $inst
+  }
+}
+set movable {}
+set resized 0
+foreach inst $candidates {
+  set name [$inst getName]
+  set master ""
+  if {[dict exists $patched $name]} {
+    set master [dict get $patched $name]
+  } elseif {[dict exists $before $name]} {
+    set master [lindex [dict get $before $name] 1]
+  }
+  if {$master ne ""} {
+    if {$master eq [[$inst getMaster] getName]} {
+      continue
+    }
+    incr resized
+    lassign [overlaps $inst $rows] cells fill
+    if {!$cells} {
+      remove_fill $fill
+      continue
+    }
+  }
+  lappend movable $inst
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set spot [free_spot $x $y $width]
+  if {$spot eq ""} {
+    error "change: no free run of fill near $name"
+  }
+  lassign $spot x y
+  remove_fill [fill_in [expr {$x - 2 * $site_width}] $y [expr {$x + $width + 2 * $site_width}] [expr {$y + 1}]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+puts "change: [llength $movable] cells to place after repair, $resized start cells resized, [llength $fill_removed] fill cells taken out in all"
+set moving [dict create]
+foreach inst $movable {
+  dict set moving $inst 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $moving $inst] && [$inst getPlacementStatus] ne "LOCKED"} {
+    lappend locked [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach entry $locked {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# NETS ROUTED AGAIN
+# Only the nets whose pins changed. A neighbour whose pin loses its access point stops
+# the route with DRT-1231, and the route stage then routes that net again as well.
+set nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [pins_of $net])} {
+    lappend nets $net
+  }
+}
+set nets [lsort -unique $nets]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "change: [llength $nets] nets routed again"
+
+# Nets routed again, for the report
+set file [open $::env(ECO_RESULTS)/nets_rerouted.txt w]
+foreach net $nets {
+  puts $file [$net getName]
+}
+close $file
+
+write_db $::env(ECO_RESULTS)/5_2_eco_groute.odb

@@ -1,0 +1,61 @@
+import sys
+
+if len(sys.argv) < 4:
+    sys.exit("usage: instance_report.py START FINAL NETS...")
+
+
+def instances(path):
+    found = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "I":
+            found[fields[1]] = (fields[2], fields[3], int(fields[4]), int(fields[5]))
+    if not found:
+        sys.exit(f"instance_report: FAIL, no instance in {path}")
+    return found
+
+
+start = instances(sys.argv[1])
+final = instances(sys.argv[2])
+nets = set()
+for path in sys.argv[3:]:
+    nets.update(line.strip() for line in open(path) if line.strip())
+
+# The databases are in nanometres (1000 units a micron)
+rows = []
+counts = {"added": 0, "removed": 0, "resized": 0, "moved": 0}
+fill = {"added": 0, "removed": 0}
+for name in sorted(set(start) | set(final)):
+    before = start.get(name)
+    after = final.get(name)
+    kind = (after or before)[1]
+    if before and after and before[0] == after[0] and before[2:] == after[2:]:
+        continue
+    if kind == "fill":
+        if not before:
+            fill["added"] += 1
+        elif not after:
+            fill["removed"] += 1
+        continue
+    if not before:
+        change = "added"
+    elif not after:
+        change = "removed"
+    elif before[0] != after[0]:
+        change = "resized"
+    else:
+        change = "moved"
+    counts[change] += 1
+    master, _, x, y = after or before
+    rows.append(f"{name}\t{master}\t{change}\t{x / 1000:.3f}\t{y / 1000:.3f}")
+
+print("instance\tcell\tchange\tx_um\ty_um")
+print("\n".join(rows))
+print("# summary")
+print(f"# cells_added\t{counts['added']}")
+print(f"# cells_removed\t{counts['removed']}")
+print(f"# cells_resized\t{counts['resized']}")
+print(f"# cells_moved\t{counts['moved']}")
+print(f"# nets_rerouted\t{len(nets)}")
+print(f"# fill_added\t{fill['added']}")
+print(f"# fill_removed\t{fill['removed']}")

@@ -1,0 +1,122 @@
+# LATE CHANGE: ECO STAGE ON THE FROZEN DATABASE
+BUILD ?= build
+ECO_START = $(BUILD)/rancagua_bit
+ECO_RESULTS = $(BUILD)/rancagua_bit_eco
+ECO_THREADS ?= 4
+
+.PHONY: eco-synth eco-change eco-route eco-finish eco-stage eco-report eco-clock-check eco-scan-shift eco-cone-bad
+
+eco-synth: $(ECO_RESULTS)/synth.v
+eco-change: $(ECO_RESULTS)/5_2_eco_groute.odb
+eco-route: $(ECO_RESULTS)/5_2_eco.odb
+eco-finish: $(ECO_RESULTS)/final.odb
+eco-stage: $(ECO_RESULTS)/eco_instances.tsv
+
+# SYNTHESIS
+# The frozen settings on the patched copy. config.mk swaps the clock gate by its path
+# under rtl/, which the copy does not have, so the file list is given here.
+$(ECO_RESULTS)/synth.v: $(ECO_RTL)/.applied design_eco.json flow/config.mk flow/rbit_clock_gate_cell.sv
+	@mkdir -p $(ECO_RESULTS)/logs
+	@set -eo pipefail; \
+	files=$$(jq -r '.files[]' design_eco.json | sed 's|^build/|$(BUILD)/|; s|^$(ECO_RTL)/rbit_clock_gate.sv$$|flow/rbit_clock_gate_cell.sv|' | tr '\n' ' '); \
+	case " $$files " in *" flow/rbit_clock_gate_cell.sv "*) ;; *) echo "eco-synth: FAIL, no clock gate to swap in $$files"; exit 1;; esac; \
+	orfs="$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk DESIGN_JSON=design_eco.json \
+	  SDC_FILE=constraints/func.sdc WORK_HOME=$(abspath $(ECO_RESULTS))/orfs NUM_CORES=$(ECO_THREADS)"; \
+	netlist=$(abspath $(ECO_RESULTS))/orfs/results/asap7/rancagua_bit/base/1_2_yosys.v; \
+	$$orfs "DONT_USE_CELLS=$(DONT_USE)" "VERILOG_FILES=$$files" clean_synth > /dev/null; \
+	/usr/bin/time -f "eco_synth: %e s, peak memory %M KB" \
+	  $$orfs "DONT_USE_CELLS=$(DONT_USE)" "VERILOG_FILES=$$files" $$netlist 2>&1 | tee $(ECO_RESULTS)/logs/synth.log; \
+	cp $$netlist $@
+
+# Room kept beside the request table (x0 y0 x1 y1, um), and how far from it a new
+# cell's connections may lie for it to go there
+ECO_ROOM ?= 93.1 21.6 97.6 49.6
+ECO_REACH ?= 30
+
+ECO_ENV = set -eo pipefail; . $(ECO_START)/orfs.env; . $(ECO_START)/late.env; \
+  export FLOW_RESULTS=$(ECO_RESULTS) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(ECO_THREADS) PYTHON_EXE=$(PYTHON_EXE) \
+    ECO_START=$(ECO_START) ECO_RESULTS=$(ECO_RESULTS) ECO_ROOM="$(ECO_ROOM)" ECO_REACH=$(ECO_REACH)
+ECO_OPENROAD = openroad -exit -no_init -threads $(ECO_THREADS)
+
+# CONE COMPARISON
+# Both netlists and the start database as tables of connections
+ECO_TABLES = $(ECO_RESULTS)/tables
+$(ECO_TABLES)/frozen_synth.tsv: $(ECO_START)/synth.v eco/flow/netlist_table.tcl
+$(ECO_TABLES)/eco_synth.tsv: $(ECO_RESULTS)/synth.v eco/flow/netlist_table.tcl
+$(ECO_TABLES)/start.tsv: $(ECO_START)/final.odb eco/flow/netlist_table.tcl
+$(ECO_TABLES)/%.tsv:
+	@mkdir -p $(ECO_TABLES)
+	@$(ECO_ENV); export TABLE_SOURCE=$< TABLE_FILE=$@.part; \
+	$(ECO_OPENROAD) eco/flow/netlist_table.tcl > $(ECO_TABLES)/$*.log 2>&1 || { tail $(ECO_TABLES)/$*.log; exit 1; }; \
+	mv $@.part $@
+
+$(ECO_TABLES)/plan.tsv: $(addprefix $(ECO_TABLES)/,frozen_synth.tsv start.tsv eco_synth.tsv) eco/flow/cone_diff.py
+	@$(ECO_ENV); python3 eco/flow/cone_diff.py $(addprefix $(ECO_TABLES)/,frozen_synth.tsv start.tsv eco_synth.tsv) \
+	  $@.part $(ECO_TABLES)/cone_diff.txt $$LIB_FILES $$ADDITIONAL_LIBS; \
+	mv $@.part $@
+
+# PATCH, SCAN, PLACEMENT, REPAIR AND GLOBAL ROUTE
+$(ECO_RESULTS)/start.spef: $(ECO_START)/final.odb eco/flow/extract.tcl
+	@mkdir -p $(ECO_RESULTS)/logs
+	@$(ECO_ENV); $(ECO_OPENROAD) eco/flow/extract.tcl > $(ECO_RESULTS)/logs/extract.log 2>&1 || { tail $(ECO_RESULTS)/logs/extract.log; exit 1; }
+
+$(ECO_RESULTS)/5_2_eco_groute.odb: $(ECO_TABLES)/plan.tsv $(ECO_RESULTS)/start.spef $(ECO_START)/final.odb $(ECO_START)/scan_chains_final.tsv \
+    eco/flow/change.tcl eco/flow/patch.tcl flow/scan_replace.tcl $(FLOW_SDC)
+	@mkdir -p $(ECO_RESULTS)/logs
+	@$(ECO_ENV); export ECO_PLAN=$<; \
+	/usr/bin/time -f "eco_change: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/change.tcl 2>&1 | tee $(ECO_RESULTS)/logs/change.log
+
+# DETAILED ROUTE, FILL AND GDS
+# flow/eco_route.tcl and flow/finish.tcl of the frozen flow, on the change's results
+$(ECO_RESULTS)/5_2_eco.odb: $(ECO_RESULTS)/5_2_eco_groute.odb eco/flow/route.tcl flow/eco_route.tcl
+	@$(ECO_ENV); /usr/bin/time -f "eco_route: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/route.tcl 2>&1 | tee $(ECO_RESULTS)/logs/route.log
+
+$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/5_2_eco.odb flow/finish.tcl flow/gds.py $(FLOW_SDC)
+	@$(ECO_ENV); /usr/bin/time -f "eco_finish: %e s, peak memory %M KB" $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_RESULTS)/logs/finish.log
+
+# INSTANCE REPORT
+eco-report: $(ECO_RESULTS)/eco_instances.tsv
+
+$(ECO_TABLES)/final.tsv: $(ECO_RESULTS)/final.odb eco/flow/netlist_table.tcl
+
+$(ECO_RESULTS)/eco_instances.tsv: $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/5_2_eco.odb eco/flow/instance_report.py
+	@python3 eco/flow/instance_report.py $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/nets_rerouted.txt \
+	  $(ECO_RESULTS)/5_2_eco_extra_nets.txt > $@.part
+	@mv $@.part $@
+	@sed -n '/^# summary/,$$p' $@
+
+# CHECKS ON THE CHANGE
+# The project's clock and scan scripts, pointed at the change's database and chain order
+$(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env: $(ECO_RESULTS)/%: $(ECO_START)/%
+	@mkdir -p $(ECO_RESULTS)/logs
+	@cp $< $@
+	@stamp=$(ECO_START)/logs/$(subst .,_,$*).sha256; cp $$stamp $(ECO_RESULTS)/logs/
+
+eco-clock-check: $(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env
+	@$(MAKE) --no-print-directory clock-check FLOW_RESULTS=$(ECO_RESULTS) CLOCK_DB=$(ECO_RESULTS)/final.odb
+
+eco-scan-shift:
+	@$(MAKE) --no-print-directory scan-shift BUILD=$(ECO_RESULTS) SCAN_SHIFT_DB=$(ECO_RESULTS)/final.odb \
+	  SCAN_SHIFT_CHAINS=$(ECO_RESULTS)/scan_chains_final.tsv
+
+# FAILING CASES
+# The comparison must find a register whose D gate was turned from AND into OR (or back)
+# in the new netlist, and must stop on a start database that lacks a frozen register.
+ECO_BAD_REGISTER = u_ahb_regs.ahb_hrdata\[3\]$$_DFF_P_
+eco-cone-bad: $(addprefix $(ECO_TABLES)/,frozen_synth.tsv start.tsv eco_synth.tsv)
+	@mkdir -p $(ECO_RESULTS)/bad
+	@. $(ECO_START)/orfs.env; \
+	awk -v register='$(ECO_BAD_REGISTER)' -f tests/cases/eco_swap_gate.awk $(ECO_TABLES)/eco_synth.tsv $(ECO_TABLES)/eco_synth.tsv \
+	  > $(ECO_RESULTS)/bad/swapped.tsv; \
+	python3 eco/flow/cone_diff.py $(ECO_TABLES)/frozen_synth.tsv $(ECO_TABLES)/start.tsv $(ECO_RESULTS)/bad/swapped.tsv \
+	  $(ECO_RESULTS)/bad/plan.tsv $(ECO_RESULTS)/bad/swapped.txt $$LIB_FILES $$ADDITIONAL_LIBS > /dev/null; \
+	awk -F'\t' -v register='$(ECO_BAD_REGISTER)' '$$1 == "changed" && $$3 == register && $$4 == "D" { found = 1 } END { exit !found }' \
+	  $(ECO_RESULTS)/bad/swapped.txt || \
+	  { echo 'eco-cone-bad: FAIL, the swapped gate at $(ECO_BAD_REGISTER) was not found'; exit 1; }; \
+	echo 'eco-cone-bad: the swapped gate at $(ECO_BAD_REGISTER) was found'; \
+	grep -vF 'I	$(ECO_BAD_REGISTER)	' $(ECO_TABLES)/start.tsv > $(ECO_RESULTS)/bad/start.tsv; \
+	if python3 eco/flow/cone_diff.py $(ECO_TABLES)/frozen_synth.tsv $(ECO_RESULTS)/bad/start.tsv $(ECO_TABLES)/eco_synth.tsv \
+	     $(ECO_RESULTS)/bad/plan.tsv $(ECO_RESULTS)/bad/missing.txt $$LIB_FILES $$ADDITIONAL_LIBS > $(ECO_RESULTS)/bad/missing.log 2>&1; then \
+	  echo 'eco-cone-bad: FAIL, a start database without $(ECO_BAD_REGISTER) was taken'; exit 1; \
+	fi; \
+	grep 'cone_diff: FAIL' $(ECO_RESULTS)/bad/missing.log
