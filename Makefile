@@ -30,14 +30,17 @@ early: $(BUILD)/rancagua_bit/3_place.odb
 	signoff run $(CONFIG) --early $<
 
 # FULL SIGN-OFF
-# The flow to GDS, then the sign-off command on every check and the project's scripts
-# on the final database, side by side, each with its log in $(BUILD)/signoff_steps.
+# The flow to GDS and the hand-off views, then the sign-off command on every check and the
+# project's scripts on the final database, side by side, each with its log in
+# $(BUILD)/signoff_steps.
 # Every step runs, and the target fails if any step failed.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_STEPS = signoff-command scan-shift xcheck xcheck-netlist clock-check vt-share check-floorplan-final check-scan-final
+SIGNOFF_STEPS = signoff-command scan-shift xcheck xcheck-netlist clock-check vt-share check-floorplan-final check-scan-final \
+  liberty-check
 
 signoff:
 	@$(MAKE) --no-print-directory finish
+	@$(MAKE) --no-print-directory views
 	@$(MAKE) --no-print-directory check-cells
 	@mkdir -p $(BUILD)/signoff_steps; \
 	for step in $(SIGNOFF_STEPS); do \

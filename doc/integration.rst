@@ -7,9 +7,11 @@ ports and 32 interrupts on its south edge, and has its AHB-Lite configuration po
 pins on its west edge. The ports and registers are specified in *Rancagua-BIT interface*, and the
 floorplan, clocking and budgets in *Rancagua-BIT plan*.
 
-Every figure below is marked with its run. The layout figures come from route-6, whose final
-database is not signed off (see *Open items*), so they are development figures. The views in the
-repository were built from that database and will be built again from the signed-off one.
+Every figure below is marked with its run. The layout figures come from route-8, the final
+layout, and the sign-off figures from signoff-6, in which route-8 passed the sign-off command and
+the project's own checks. The views in the repository were built from route-8's final database.
+Signoff-6 did not compare them with a fresh build. That check of the sign-off command was run
+alone on the same build afterwards and found them equal.
 
 Clocks
 ------
@@ -39,22 +41,23 @@ counted from the pin with an ideal edge and without OCV.
 =========== ====== ============================ ===================== ==========================
 Clock       Corner Port registers, mean (ps)    Skew, all sinks (ps)  Model clock tree, rise (ps)
 =========== ====== ============================ ===================== ==========================
-bus_clk     SS     316.9                        41.7                  259.6 to 314.1
-bus_clk     TT     231.8                        30.8                  194.8 to 234.3
-bus_clk     FF     182.6                        24.9                  157.5 to 188.4
-fabric_clk  SS     327.9                        48.0                  265.4 to 319.5
-fabric_clk  TT     240.8                        33.6                  200.7 to 239.6
-fabric_clk  FF     190.5                        29.4                  159.9 to 193.9
+bus_clk     SS     303.4                        49.5                  242.7 to 301.5
+bus_clk     TT     221.9                        39.0                  184.7 to 230.2
+bus_clk     FF     175.0                        35.3                  150.9 to 189.0
+fabric_clk  SS     324.2                        39.0                  269.7 to 319.3
+fabric_clk  TT     238.4                        34.5                  202.2 to 243.2
+fabric_clk  FF     188.7                        32.9                  160.9 to 199.1
 =========== ====== ============================ ===================== ==========================
 
-The first two figure columns are from the project's clock script on route-6 (signoff-4), the last
-from the route-6 timing models. The port registers stay within 25 ps of their mean at every
-corner (signoff-4). The highest insertion is 351.3 ps on a register-file read clock of
-`fabric_clk` at SS, 1.3 ps over the cap (signoff-4).
+The first two figure columns are from the project's clock script on route-8 (signoff-6), the last
+from the route-8 timing models. The port registers stay within 24 ps of their mean at every
+corner (signoff-6). Every clock pin is within the cap. At SS the insertion is 276.7 to 326.3 ps
+on `bus_clk` and 309.0 to 348.0 ps on `fabric_clk`, 2.0 ps under the cap at the latest pin
+(signoff-6).
 
 If the neighbours are built to the specification's 350 ps at SS instead, and scale with the
 corner as the block's own tree does, the fabric edge and NoC ports still pass. The clock script
-re-times them so and finds +16.9 ps of hold at worst, on `m_axis1_tkeep[0]` at FF (signoff-4).
+re-times them so and finds +5.8 ps of hold at worst, on `m_axis1_tkeep[0]` at FF (signoff-6).
 
 Port timing
 -----------
@@ -78,26 +81,26 @@ launching edge, and an output must be captured that long before the next edge. H
 against an external delay of 0. `bus_rst_n` and `fabric_rst_n` have no budget. They are
 synchronized inside and only bounded to one bus cycle from the pin.
 
-Flat timing of the route-6 netlist with its extracted parasitics and the functional SDC gives the
-worst port slack below (route-6, `make liberty-check`).
+Flat timing of the route-8 netlist with its extracted parasitics and the functional SDC gives the
+worst port slack below (route-8, `make liberty-check`).
 
 ================= ============ ============ ============ ============
 Group             Setup SS     Hold SS      Setup FF     Hold FF
 ================= ============ ============ ============ ============
-fabric inputs     +580.9 ps    +15.0 ps     +760.1 ps    +4.4 ps
-fabric outputs    +341.4 ps    +100.3 ps    +589.9 ps    +45.7 ps
-AHB-Lite inputs   +1.5 ps      +18.0 ps     +410.6 ps    +0.2 ps
-AHB-Lite outputs  +650.8 ps    +118.1 ps    +833.1 ps    +64.3 ps
-AXI4 inputs       +239.4 ps    +50.7 ps     +438.5 ps    +18.4 ps
-AXI4 outputs      +309.6 ps    +81.8 ps     +482.4 ps    +36.3 ps
-stream inputs     +302.2 ps    +38.9 ps     +470.3 ps    +18.8 ps
-stream outputs    +266.4 ps    +81.7 ps     +473.2 ps    +35.3 ps
-interrupts        +406.2 ps    +88.6 ps     +507.1 ps    +42.5 ps
+fabric inputs     +577.2 ps    +39.1 ps     +757.7 ps    +11.5 ps
+fabric outputs    +353.2 ps    +95.1 ps     +593.4 ps    +43.8 ps
+AHB-Lite inputs   +19.0 ps     +25.3 ps     +406.8 ps    +8.7 ps
+AHB-Lite outputs  +666.0 ps    +124.4 ps    +827.4 ps    +68.4 ps
+AXI4 inputs       +241.4 ps    +37.9 ps     +440.0 ps    +9.2 ps
+AXI4 outputs      +308.1 ps    +77.7 ps     +481.3 ps    +34.8 ps
+stream inputs     +302.0 ps    +34.2 ps     +467.8 ps    +13.2 ps
+stream outputs    +259.1 ps    +74.3 ps     +468.7 ps    +32.0 ps
+interrupts        +415.8 ps    +87.1 ps     +512.6 ps    +44.2 ps
 ================= ============ ============ ============ ============
 
-Hold at the fabric and AHB-Lite inputs is thin at FF, so the SoC must not clock those
-neighbours earlier than the mean above. AHB-Lite input setup at SS has 1.5 ps to spare, so the
-900 ps budget is used in full.
+Hold at every input group is thin at FF (8.7 to 13.2 ps), so the SoC must not clock the
+neighbours earlier than the mean above. AHB-Lite input setup at SS has 19.0 ps to spare, so
+little of the 900 ps budget is left.
 
 Resets and start-up
 -------------------
@@ -178,7 +181,7 @@ overlap them. The M8 straps are joined to the M9 ones inside the block and need 
 their own.
 
 Static IR drop inside the block is 2.64% on VDD and 2.45% on VSS with every M9 strap held at the
-supply, at the workload's power with 2 mW per register file (signoff-4). The
+supply, at the workload's power with 2 mW per register file (signoff-6). The
 drop of the SoC grid to the straps adds to it, and the specification's 3% applies to the sum, so
 the top has about 0.36% left at the block's straps.
 
@@ -225,7 +228,7 @@ drivers. Two changes are made to what the command writes.
   the block's 5% OCV.
 - It gives each output one clock-to-output arc, from the latest path, which a hold check at the
   top would take too. The early library lowers each arc to the earliest path. Outputs that the
-  reset synchronizers also drive differ most, by up to 400 ps at SS.
+  reset synchronizers also drive differ most, by up to 436 ps at SS (route-8).
 
 The clock-to-output arcs are nominal, so the top derates the models like any cell. In OpenSTA a
 corner reads them as follows.
@@ -237,14 +240,14 @@ corner reads them as follows.
 
 `make liberty-check` times each model in a small top with the functional SDC and compares every
 port's setup and hold slack with flat timing of the block's netlist and SPEF at the same corner.
-They agree within 15 ps at every port (route-6).
+They agree within 15 ps at every port (route-8).
 
 ====== ======================== ======================== ======================== ========================
 Corner Input setup, model-flat  Input hold, model-flat   Output setup, model-flat Output hold, model-flat
 ====== ======================== ======================== ======================== ========================
-SS     -12.2 to -4.1 ps         +5.0 to +12.4 ps         -7.2 to +3.8 ps          -3.4 to +6.3 ps
-TT     -8.1 to -1.8 ps          +2.9 to +7.9 ps          -5.6 to +0.7 ps          -0.5 to +5.9 ps
-FF     -5.4 to -0.3 ps          +1.3 to +5.1 ps          -5.3 to -0.7 ps          +0.9 to +5.1 ps
+SS     -8.0 to -4.4 ps          +5.3 to +10.7 ps         -7.1 to +4.1 ps          -3.8 to +5.8 ps
+TT     -6.8 to -1.7 ps          +3.0 to +8.4 ps          -5.3 to +0.9 ps          -0.8 to +5.8 ps
+FF     -5.1 to -0.2 ps          +1.0 to +5.1 ps          -5.3 to -0.5 ps          +0.7 to +5.1 ps
 ====== ======================== ======================== ======================== ========================
 
 The models are written with an ideal edge at the clock pins, and the slower edge of a real driver
@@ -262,17 +265,14 @@ Late change
 The late change makes the last beat of a read that the tile splits into several bursts carry the
 worst RRESP of the read, and sets STATUS.RD_SPLIT_ERR (bit 8), which software clears by writing 1.
 It is specified in *Rancagua-BIT interface*, section *Worst response of a split read*, and is
-brought into the signed-off database as an ECO. Pins, outline and power pins do not change. The
-views of the changed block are built by the same targets from its database and are not built yet.
+brought into route-8's signed-off database as an ECO. Pins, outline and power pins do not change.
+The ECO's layout is not built yet, so the views of the changed block do not exist yet. The views
+in the repository are those of the frozen design, in which STATUS bit 8 reads 0.
 
 Open items
 ----------
 
-- Route-6 is not signed off. Fourteen pins exceed the 320 ps slew limit (13 at SS, worst 357 ps)
-  and one register-file read clock of `fabric_clk` arrives 1.3 ps over the insertion cap at SS
-  (signoff-4). The flow's change stage mends both, but its detailed route stops on this database.
-  The committed views are from route-6 and will be replaced.
 - The register files have a typical view only, so their timing is derated by 10%, and the kit
   gives them no layout. Figures through them are estimates, and the GDS has no cells inside them.
-- The SoC's share of the IR drop has about 0.36% left (signoff-4).
-- The timing models read input hold up to 12.4 ps better than flat timing at SS (route-6).
+- The SoC's share of the IR drop has about 0.36% left (signoff-6).
+- The timing models read input hold up to 10.7 ps better than flat timing at SS (route-8).

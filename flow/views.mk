@@ -4,7 +4,7 @@ VIEWS = $(BUILD)/views
 
 # The run whose final database gave the committed views, named in their headers. A new
 # commit of the views gives its run here too, so that the views rebuilt at sign-off match.
-VIEWS_RUN ?= route-6
+VIEWS_RUN ?= route-8
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEW_DB = $(FLOW_RESULTS)/final.odb
@@ -88,9 +88,9 @@ views-commit: $(VIEW_LEF) $(VIEW_LIBERTY)
 LIBERTY_CHECK = $(VIEWS)/liberty_check
 
 # The models are written with an ideal edge at the clock pins, and the BUFx2 in front of them
-# delays the tree a little. Input setup then reads up to 12.2 ps pessimistic and input hold up
-# to 12.4 ps optimistic at SS, and the tables at the port loads move outputs by up to 7.2 ps
-# (route-6). 15 ps covers both, and a shift of an arc by a corner's clock-to-output spread
+# delays the tree a little. Input setup then reads up to 8.0 ps pessimistic and input hold up
+# to 10.7 ps optimistic at SS, and the tables at the port loads move outputs by up to 7.1 ps
+# (route-8). 15 ps covers both, and a shift of an arc by a corner's clock-to-output spread
 # or a missing derate (20 ps and more) stays outside it.
 LIBERTY_TOLERANCE ?= 15
 CHECK_SESSION = mkdir -p $(LIBERTY_CHECK); set -o pipefail; $(FLOW_ENV); . $(FLOW_RESULTS)/late.env; \

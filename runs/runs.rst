@@ -198,6 +198,26 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (deck)
      - 42,435 synthesized
      - 7,290
+   * - route-8
+     - 19212a5 from the change stage, on route-7's stages
+     - second round of the change stage, fill, GDS, extraction, views
+     - +147.1 / +19.0
+     - 0
+     - +5.2 ps worst (FF)
+     - 0
+     - 0 (router)
+     - 50,050 (taps left out)
+     - 7,290
+   * - signoff-6
+     - 3d76621 (route-8, make signoff)
+     - sign-off command, every check, and the project's scripts: SIGNOFF PASS
+     - +18.5 ps worst
+     - 0
+     - +5.2 ps (FF)
+     - 
+     - 0 (deck)
+     - 42,435 synthesized
+     - 7,290
 
 Records
 -------
@@ -219,3 +239,5 @@ Records
 - `eco-1.rst`: the change stage's route recovers from DRT-1231 on route-6.
 - `route-7.rst`: the flow from an empty build folder; clock caps, test-tree slew and the AHB-Lite paths.
 - `signoff-5.rst`: make signoff on route-7; one hold endpoint at FF.
+- `route-8.rst`: the change stage's second round.
+- `signoff-6.rst`: make signoff on route-8, SIGNOFF PASS.

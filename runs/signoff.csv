@@ -4,16 +4,16 @@ rancagua_bit,bench_reads_outstanding_max,64
 rancagua_bit,bench_window_end_ns,9603.7
 rancagua_bit,bench_window_start_ns,1411.7
 rancagua_bit,bench_write_rate_pct,100
-rancagua_bit,cell_area_um2,7299.83
+rancagua_bit,cell_area_um2,7290.07
 rancagua_bit,core_area_um2,19709.5
 rancagua_bit,die_area_um2,20477.6
 rancagua_bit,excepted_endpoints,698
 rancagua_bit,exceptions,17
-rancagua_bit,hold_slack_ns,0.001103
+rancagua_bit,hold_slack_ns,0.00521
 rancagua_bit,max_delays_ns,1.176
 rancagua_bit,period_ns,1.176
-rancagua_bit,power_mw,124.66
-rancagua_bit,setup_slack_ns,0.001772
+rancagua_bit,power_mw,124.487
+rancagua_bit,setup_slack_ns,0.018521
 rancagua_bit,synth_cells,42435
 rancagua_bit,timed_endpoints,40920
-rancagua_bit,wire_length_um,397106
+rancagua_bit,wire_length_um,399693

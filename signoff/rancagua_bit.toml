@@ -65,6 +65,17 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
 
+# HAND-OFF VIEWS
+# The abstract and the timing models in views/ are compared with the ones that make views
+# has just built from the final database
+[[rebuilt]]
+committed = "views/rancagua_bit.lef"
+built = "$build/views/rancagua_bit.lef"
+
+[[rebuilt]]
+committed = "views/rancagua_bit_*.lib"
+built = "$build/views/rancagua_bit_*.lib"
+
 # NETLIST
 [[allow]]
 what = "unread_input"

@@ -9,44 +9,64 @@ transaction engine drives a 128-bit AXI4 manager port with 16 IDs, a 128-beat re
 returns read data in request order, and four AXI4-Stream ports and 32 interrupts leave on the
 south edge. A 32-bit AHB-Lite slave on the west edge holds the pin map and status.
 
-![routed layout, route-6 before fill](runs/layout.png)
+![routed layout of route-8 before fill](runs/layout.png)
 
 ## Status
 
-The design is **not signed off**. The latest full run is route-6 (stage scripts of dbac7e2,
-RTL frozen at d29cb52), finished and judged by `make signoff` with the change stage switched
-off (`ECO_REPAIR=0`), because that stage's detailed route stops on one pin (DRT-1231) on this
-database. Run signoff-4 is the sign-off command's part of that run: every check passes but
-electrical (14 slew pins), and the project's clock script finds one register-file clock pin
-1.3 ps above the insertion limit. Slack, IR drop, DRC, LVS, gate-level simulation, equivalence
-and the RTL comparison pass. The outline is fixed at 286.20 x 71.55 um. See `runs/runs.rst`.
+The frozen design is **signed off**: run signoff-6 of `make signoff` gave `SIGNOFF PASS` on
+route-8, with every check of the sign-off command passing and every project script passing on
+the same database (3d76621). Synthesis to detailed routing of that database were built from an
+empty build folder in route-7 (538f84d) and kept by their content stamps, since their scripts are
+unchanged; the change stage's two rounds, finishing and sign-off ran in route-8. The hand-off
+views in `views/` were built from route-8 afterwards. The outline is fixed at 286.20 x 71.55 um.
+See `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| bus_clk setup at SS, 5% OCV | 850 MHz (1,176 ps), 35 ps uncertainty | met; flow's report +145.5 ps | signoff-4 | met |
-| fabric_clk setup at SS, 5% OCV | 500 MHz (2,000 ps), 60 ps uncertainty | met; flow's report +2.0 ps | signoff-4 | met |
-| hold at SS, TT and FF | 8 ps uncertainty | met; flow's report +1.5 ps at FF | signoff-4 | met |
-| clock insertion | at most 350 ps, every corner | 295.6 to 337.3 ps (bus), 303.2 to 351.3 ps (fabric) at SS | signoff-4 | open, 1.3 ps over |
-| clock skew | at most 80 ps | 41.7 ps (bus), 48.0 ps (fabric) at SS | signoff-4 | met |
-| port registers about their mean | within 29 ps, every corner and mode | 18.8 ps (bus), 24.7 ps (fabric) at SS | signoff-4 | met |
-| ports against the neighbours' 350 ps | positive setup and hold, fabric edge and NoC ports | positive at SS, TT and FF (worst +28.6 ps, hold at TT) | signoff-4 | met |
-| slew | Liberty's 320 ps | 13 pins over at SS (worst 357 ps), 1 at TT and FF | signoff-4 | open |
-| SLVT share | at most 35% of cells | 5.4% | signoff-4 | met |
-| outline | 4:1 at 53% starting utilization | 286.20 x 71.55 um (20,477.6 um2), 53.1%, fixed at freeze | signoff-4 | met |
-| pin edges | fabric north, AXI4, streams, irq south, AHB-Lite west | all pins on their edges | signoff-4 | met |
-| routing layers | signals to M7, M8 and M9 for power | M2 to M7, routing and DRC pass | signoff-4 | met |
-| static IR drop | at most 3% per rail | 2.64% (VDD), 2.45% (VSS) | signoff-4 | met |
-| read and write rate | 100% of fabric cycles | 100% and 100% | signoff-4 | met on RTL |
-| reads outstanding | 64 | 64 | signoff-4 | met on RTL |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 100% and 100%; 29 of 30 and 19 of 20 | bench-3 | met on RTL |
-| gate-level simulation | the bench on both netlists | 24 of 24 | signoff-4 | met |
-| scan | 16 chains, shift through every chain | 8,507 flops in 16 chains, shift simulation passes | signoff-4 | met |
-| size | about 50,000 placed cells (planned size corrected from 48,000) | 50,323, taps left out | route-6 | met |
-| sign-off | SIGNOFF PASS | FAIL in electrical | signoff-4 | open |
+| bus_clk setup at SS, 5% OCV | 850 MHz (1,176 ps), 35 ps uncertainty | met; flow's report +147.1 ps (route-8) | signoff-6 | met |
+| fabric_clk setup at SS, 5% OCV | 500 MHz (2,000 ps), 60 ps uncertainty | +18.5 ps, worst over modes and corners | signoff-6 | met |
+| hold at SS, TT and FF | 8 ps uncertainty | +5.2 ps at FF, +14.7 ps at TT, +15.4 ps at SS | signoff-6 | met |
+| clock insertion | at most 350 ps, every corner | 276.7 to 326.3 ps (bus), 309.0 to 348.0 ps (fabric) at SS | signoff-6 | met |
+| clock skew | at most 80 ps | 49.5 ps (bus), 39.0 ps (fabric) at SS | signoff-6 | met |
+| port registers about their mean | within 29 ps, every corner and mode | 22.7 ps (bus), 23.7 ps (fabric) at SS | signoff-6 | met |
+| ports against the neighbours' 350 ps | positive setup and hold, fabric edge and NoC ports | positive at SS, TT and FF (worst +5.8 ps, hold of m_axis1_tkeep[0] at FF) | signoff-6 | met |
+| slew, capacitance | Liberty's limits | no pin over a limit | signoff-6 | met |
+| SLVT share | at most 35% of cells | 5.5% | signoff-6 | met |
+| outline | 286.20 x 71.55 um, 4:1, 53% starting utilization | 20,478 um2, 53.1%, fixed at freeze | signoff-6 | met |
+| pin edges | fabric north, AXI4, streams, irq south, AHB-Lite west | all pins on their edges | signoff-6 | met |
+| routing layers | signals to M7, M8 and M9 for power | M2 to M7, routing and DRC pass | signoff-6 | met |
+| static IR drop | at most 3% per rail | 2.64% (VDD), 2.45% (VSS) | signoff-6 | met |
+| read and write rate | 100% of fabric cycles | 100% and 100% | signoff-6 | met on RTL |
+| reads outstanding | 64 | 64 | signoff-6 | met on RTL |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 of 16 items; 100% and 100%; 29 of 30 and 19 of 20 | signoff-6 | met on RTL |
+| gate-level simulation | the bench on both netlists | 24 of 24 | signoff-6 | met |
+| scan | 16 chains, shift through every chain | 8,507 flops in 16 chains, shift simulation passes | signoff-6 | met |
+| size | about 50,000 placed cells (planned size corrected from 48,000) | 50,050, taps left out | route-8 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | signoff-6 | met |
 
-Open items with their figures stand in `signoff/pending`. The locked limits give a planned size
-of 96,000 cells, twice the requirements' figure; that row stays pending because the locked file
-can't be mended here.
+The late change (a split read's last beat carries its worst RRESP, and STATUS bit 8 records it)
+is specified in `doc/interface.rst` and reviewed in `doc/design_review.rst` (R16 to R19). Its RTL,
+bench and Murphi model stand as patches in `eco/`, and `signoff/rancagua_bit_eco.toml` passes
+lock, design, bench (16 of 16), coverage (100% and 100%) and mutants (29 of 30, 19 of 20) on the
+patched RTL. The ECO stage (`make eco-stage`) synthesizes the changed RTL, copies the changed
+cones into the frozen final database, makes the new flops scan flops and routes globally; its
+detailed route, finishing, instance report and sign-off have not yet run to their end, so the
+ECO is **not signed off**, its views are not built, and release 1.0 has not been made.
+
+Open items and known weaknesses:
+
+- The late change's ECO is not finished or signed off (above), and release 1.0 waits on it.
+- signoff-6 ran in a clone outside the project's folder, where the lock check has nothing to
+  compare. CI compares the lock on every landing.
+- Hold is thin at FF: +5.2 ps in sign-off, and +5.8 ps on the stream outputs against the
+  neighbours' clock.
+- `scan_en` and `test_mode` are held by case analysis in both modes, so their trees are built
+  and reported for slew only, not timed as data (see the plan's *Clocking*).
+- The crossing check judges structure only. The settling of a FIFO pointer's clear before the
+  far side leaves its flush is argued in the plan, not checked by any test.
+- The late change's bench reaches the held-notice path of STATUS bit 8, but only the window
+  check watches it, so a lost second set would go unseen.
+- Two mutants survive in the frozen design, argued equivalent in the plan's *Verification*.
 
 ## Documents
 
@@ -54,7 +74,9 @@ can't be mended here.
 - `doc/interface.rst`: ports, lanes, flow control, registers and reset behaviour.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/model.rst`: the Murphi models of the read ordering rules.
+- `doc/integration.rst`: clocks, port timing, supply, pins, resets and views for the SoC top.
 - `runs/`: the table of runs and a record of each run that decided something.
+- `views/`: the LEF abstract and the Liberty timing models of route-8, written by `make views`.
 
 ## Tools
 
@@ -70,8 +92,12 @@ signed off. `make model` also needs Debian's rumur, which it installs.
     make place       # the project's own stages through detailed placement
     make finish      # routing, the change stage on the routed database, fill and GDS
     make early       # signoff's early checks on the placed database
-    make signoff     # the flow to GDS, the sign-off command and the project's scripts
+    make signoff     # the flow to GDS, the views, the sign-off command and the project's scripts
                      # (ECO_REPAIR=0 passes the routed database on without the change stage)
+    make views       # GDS, LEF, Liberty per corner, netlists, SPEF and SDC in build/views
+    make liberty-check   # the timing models against flat timing of the final layout
     make model       # the Murphi models (outside CI)
+    make eco-rtl eco-tb eco-model   # the late change's patched RTL, bench and model
+    make eco-stage   # the late change as an ECO on the frozen final database
 
 `build/` holds every result and is rebuilt from committed files.
