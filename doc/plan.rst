@@ -322,7 +322,10 @@ The balance pads raise each branch towards its target, and a trim pass then take
 nearest each sink above the cap. The port registers' mean then sits about 15 ps below the
 target on global routes and lower once routed, still above the 300 ps floor. The change stage
 on the routed database keeps a last guard: it takes out the balance pad nearest any register
-whose clock arrives after 347 ps at SS on the extracted layout.
+whose clock arrives after 347 ps at SS on the extracted layout, up to five stages above it and
+through clock gates. The change stage runs twice. The second round reads the first round's routed
+and extracted result, because the nets that the first round routes again move nearby paths by up
+to 10 ps (route-7: one FF hold endpoint went from above 5 ps to -4.9 ps).
 
 `scan_en` and `test_mode` are held by case analysis in both modes, since the tester keeps
 `scan_en` at 1 through a whole shift and changes it only with the clocks stopped, so neither
