@@ -218,6 +218,16 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (deck)
      - 42,435 synthesized
      - 7,290
+   * - eco-2
+     - 2358871, late change as an ECO on a copy of route-6's final database
+     - ECO through fill and GDS, instance report
+     - +6.5 / -264.8
+     - -4,007.9
+     - +1.1 ps worst (FF)
+     - 
+     - 0 (router)
+     - 51,165 (taps left out)
+     - 7,417
 
 Records
 -------
@@ -241,3 +251,4 @@ Records
 - `signoff-5.rst`: make signoff on route-7; one hold endpoint at FF.
 - `route-8.rst`: the change stage's second round.
 - `signoff-6.rst`: make signoff on route-8, SIGNOFF PASS.
+- `eco-2.rst`: the late change as an ECO on route-6; a cone joined across the clocks.

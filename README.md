@@ -49,13 +49,15 @@ is specified in `doc/interface.rst` and reviewed in `doc/design_review.rst` (R16
 bench and Murphi model stand as patches in `eco/`, and `signoff/rancagua_bit_eco.toml` passes
 lock, design, bench (16 of 16), coverage (100% and 100%) and mutants (29 of 30, 19 of 20) on the
 patched RTL. The ECO stage (`make eco-stage`) synthesizes the changed RTL, copies the changed
-cones into the frozen final database, makes the new flops scan flops and routes globally; its
-detailed route, finishing, instance report and sign-off have not yet run to their end, so the
-ECO is **not signed off**, its views are not built, and release 1.0 has not been made.
+cones into the frozen final database, makes the new flops scan flops, routes and finishes, and
+writes the instance report. It has run only on route-6's database (eco-2: 890 cells added, 48
+removed, 16 resized, 0 moved, 1,436 nets routed again), and that result is wrong: its cone
+matching joined a bus_clk net into the STATUS read path (-264.8 ps). The ECO is therefore
+**not signed off**, its views are not built, and release 1.0 has not been made.
 
 Open items and known weaknesses:
 
-- The late change's ECO is not finished or signed off (above), and release 1.0 waits on it.
+- The late change's ECO is not correct or signed off (above), and release 1.0 waits on it.
 - signoff-6 ran in a clone outside the project's folder, where the lock check has nothing to
   compare. CI compares the lock on every landing.
 - Hold is thin at FF: +5.2 ps in sign-off, and +5.8 ps on the stream outputs against the
