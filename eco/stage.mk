@@ -2,7 +2,7 @@
 BUILD ?= build
 ECO_START = $(BUILD)/rancagua_bit
 ECO_RESULTS = $(BUILD)/rancagua_bit_eco
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 
 .PHONY: eco-synth eco-change eco-route eco-finish eco-stage eco-report eco-clock-check eco-scan-shift eco-cone-bad
 

@@ -1,7 +1,10 @@
 import gzip
 import hashlib
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 if len(sys.argv) < 7:
@@ -11,9 +14,13 @@ frozen_path, start_path, new_path, plan_path, report_path = sys.argv[1:6]
 ANONYMOUS = re.compile(r"^_\d+_$")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 
-# Each net is simulated on this many random patterns at once, one bit a pattern. Two
-# nets with equal values on all of them are taken as the same function.
+# Each net is simulated on this many random patterns at once, one bit a pattern. Equal
+# values on all of them only make two nets candidates: a decoder term or a wide OR is
+# nearly constant, so unrelated nets of that kind agree on every pattern. A frozen net is
+# reused for a new one only where a solver proves the two functions equal.
 PATTERNS = 8192
+CANDIDATES = 4
+PROOF_SECONDS = 20
 MASK = (1 << PATTERNS) - 1
 
 # CELL FUNCTIONS
@@ -34,6 +41,36 @@ for path in sys.argv[6:]:
             functions[(cell, pin)] = compile(text, f"{cell}/{pin}", "eval")
 if not functions:
     sys.exit("cone_diff: FAIL, no cell function read from the Liberty files")
+
+
+# Liberty functions evaluated on these give SMT-LIB terms
+class Term:
+    def __init__(self, text):
+        self.text = text
+
+    @staticmethod
+    def of(value):
+        if isinstance(value, Term):
+            return value.text
+        if value in (0, 1):
+            return "true" if value else "false"
+        sys.exit(f"cone_diff: FAIL, a cell function gave {value!r}")
+
+    def __and__(self, other):
+        return Term(f"(and {self.text} {Term.of(other)})")
+
+    def __or__(self, other):
+        return Term(f"(or {self.text} {Term.of(other)})")
+
+    def __xor__(self, other):
+        return Term(f"(xor {self.text} {Term.of(other)})")
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+    def __invert__(self):
+        return Term(f"(not {self.text})")
 
 
 def random_value(name):
@@ -154,6 +191,60 @@ class Netlist:
             stack.pop()
         return self.hashes[net]
 
+    # Name of the leaf that drives a net, as in cone(), or None for a logic gate
+    def leaf(self, net):
+        driver = self.driver.get(net)
+        if driver is None:
+            return "false"
+        if driver[0] == "port":
+            return "port:" + driver[1]
+        inst, pin = driver[1], driver[2]
+        role = self.role(inst)
+        if role == "register":
+            return f"register:{self.register_key(inst)}/{pin}"
+        if role in ("macro", "gate_cell"):
+            return f"{role}:{inst}/{pin}"
+        if self.masters[inst].startswith("TIEHI"):
+            return "true"
+        if self.masters[inst].startswith("TIELO"):
+            return "false"
+        return None
+
+    # SMT-LIB definitions of a net's cone, one constant a net, written once each
+    def formula(self, net, prefix, written, leaves, lines):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if (prefix, top) in written:
+                stack.pop()
+                continue
+            leaf = self.leaf(top)
+            if leaf is not None:
+                if leaf in ("true", "false"):
+                    written[(prefix, top)] = leaf
+                else:
+                    if leaf not in leaves:
+                        leaves[leaf] = f"l{len(leaves)}"
+                        lines.append(f"(declare-const {leaves[leaf]} Bool)")
+                    written[(prefix, top)] = leaves[leaf]
+                stack.pop()
+                continue
+            inst, pin = self.driver[top][1], self.driver[top][2]
+            pending = [n for p, n in self.inputs(inst) if n and (prefix, n) not in written]
+            if pending:
+                stack.extend(pending)
+                continue
+            master = self.masters[inst]
+            if (master, pin) not in functions:
+                sys.exit(f"cone_diff: FAIL, no function for {master}/{pin}")
+            values = {p: Term(written[(prefix, n)] if n else "false") for p, n in self.inputs(inst)}
+            term = eval(functions[(master, pin)], {}, values)
+            name = f"{prefix}{len(written)}"
+            lines.append(f"(define-fun {name} () Bool {Term.of(term)})")
+            written[(prefix, top)] = name
+            stack.pop()
+        return written[(prefix, net)]
+
     # The clock port or clock gate behind a clock pin
     def clock_source(self, net):
         while net:
@@ -265,9 +356,67 @@ for key in frozen_by_key:
 
 # Frozen nets by their cone, for logic that the database already holds
 frozen_nets = {}
-for net in frozen.driver:
-    if frozen.driver[net][0] == "pin" and frozen.role(frozen.driver[net][1]) == "logic":
-        frozen_nets.setdefault(frozen.cone(net), net)
+for net in sorted(frozen.driver):
+    if frozen.driver[net][0] == "pin" and frozen.role(frozen.driver[net][1]) == "logic" and net in start.driver:
+        same = frozen_nets.setdefault(frozen.cone(net), [])
+        if len(same) < CANDIDATES:
+            same.append(net)
+
+# PROOFS
+# Every logic net in the new cones of the changed endpoints whose values match a frozen
+# net's is checked by z3, one query a pair: unsat proves the two equal. A pair that is sat,
+# unknown or timed out is not reused, and its gates are copied instead.
+def new_logic_nets(nets):
+    found, stack = set(), list(nets)
+    while stack:
+        net = stack.pop()
+        if not net or net in found or new.leaf(net) is not None:
+            continue
+        found.add(net)
+        stack.extend(n for p, n in new.inputs(new.driver[net][1]))
+    return sorted(found)
+
+
+def prove(pairs):
+    if not pairs:
+        return set()
+    solver = shutil.which("z3")
+    if solver is None:
+        sys.exit("cone_diff: FAIL, z3 is not on PATH")
+    lines, written, leaves, queries = [f"(set-option :timeout {PROOF_SECONDS * 1000})"], {}, {}, []
+    for new_net, frozen_net in pairs:
+        a = new.formula(new_net, "n", written, leaves, lines)
+        b = frozen.formula(frozen_net, "f", written, leaves, lines)
+        queries.append(f"(push 1)(assert (not (= {a} {b})))(check-sat)(pop 1)")
+    with tempfile.NamedTemporaryFile("w", suffix=".smt2", delete=False) as file:
+        file.write("\n".join(lines + queries) + "\n")
+    result = subprocess.run([solver, "-smt2", file.name], capture_output=True, text=True,
+                            timeout=PROOF_SECONDS * len(pairs) + 600)
+    answers = result.stdout.split()
+    if len(answers) != len(pairs) or any(a not in ("sat", "unsat", "unknown") for a in answers):
+        sys.exit(f"cone_diff: FAIL, z3 gave {len(answers)} answers for {len(pairs)} queries: {result.stderr.strip()[:400]}")
+    return {pair for pair, answer in zip(pairs, answers) if answer == "unsat"}
+
+
+def changed_nets():
+    nets = []
+    for role, owner, pin in changed:
+        if role == "port":
+            nets.append(new.ports[owner][1])
+            continue
+        new_inst = new_by_key[owner] if role == "register" else owner
+        if not new.is_clock_pin(new_inst, pin):
+            nets.append(new.net_of(new_inst, pin))
+    return nets
+
+
+pairs = [(net, same) for net in new_logic_nets(changed_nets()) for same in frozen_nets.get(new.cone(net), [])]
+proved = prove(pairs)
+proved_for = {}
+for net, same in pairs:
+    if (net, same) in proved:
+        proved_for.setdefault(net, same)
+refused = len({net for net, same in pairs} - set(proved_for))
 
 plan = []
 counter = {"cell": 0, "net": 0}
@@ -342,8 +491,8 @@ def realize(net):
             realized[top] = realized[source]
             stack.pop()
             continue
-        same = frozen_nets.get(new.cone(top))
-        if same is not None and same in start.driver:
+        same = proved_for.get(top)
+        if same is not None:
             realized[top] = same
             reused.add(same)
             stack.pop()
@@ -408,9 +557,13 @@ with open(report_path, "w") as file:
     file.write(f"endpoints changed\t{len(changed)}\n")
     file.write(f"cells copied\t{len(copied)}\n")
     file.write(f"nets reused\t{len(reused)}\n")
+    file.write(f"candidate pairs\t{len(pairs)}\n")
+    file.write(f"pairs proved equal\t{len(proved)}\n")
+    file.write(f"nets matched on patterns but not proved\t{refused}\n")
     for role, owner, pin in changed:
         file.write(f"changed\t{role}\t{owner}\t{pin}\n")
     for cell, inst, master in copied:
         file.write(f"copied\t{cell}\t{inst}\t{master}\n")
 print(f"cone_diff: {len(added_registers)} registers added, {len(removed_registers)} removed, "
-      f"{len(changed)} endpoints changed, {len(copied)} cells copied, {len(reused)} frozen nets reused")
+      f"{len(changed)} endpoints changed, {len(copied)} cells copied, {len(reused)} frozen nets reused, "
+      f"{len(proved)} of {len(pairs)} candidate pairs proved equal")
