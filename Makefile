@@ -3,7 +3,8 @@ SHELL := /bin/bash
 BUILD ?= build
 CONFIG := signoff/rancagua_bit.toml
 
-.PHONY: test model early signoff signoff-command check-floorplan-final check-scan-final
+.PHONY: test model early signoff signoff-frozen signoff-eco signoff-command eco-signoff-command check-floorplan-final \
+  check-scan-final
 
 # CI TEST COMMAND
 test:
@@ -30,37 +31,71 @@ early: $(BUILD)/rancagua_bit/3_place.odb
 	signoff run $(CONFIG) --early $<
 
 # FULL SIGN-OFF
-# The flow to GDS and the hand-off views, then the sign-off command on every check and the
-# project's scripts on the final database, side by side, each with its log in
-# $(BUILD)/signoff_steps.
-# Every step runs, and the target fails if any step failed.
+# Both designs. The frozen flow runs to GDS; then the late change's ECO stage runs on its
+# final database while the frozen design's views are built and its checks run; then the
+# changed design's views and checks. Each check is the sign-off command on every check, or
+# one of the project's scripts, with its log and exit status in $(BUILD)/signoff_steps or
+# $(BUILD)/signoff_steps_eco. Every step runs, and the target fails if any step failed.
 SIGNOFF_THREADS ?= 8
+ECO_CONFIG := signoff/rancagua_bit_eco.toml
 SIGNOFF_STEPS = signoff-command scan-shift xcheck xcheck-netlist clock-check vt-share check-floorplan-final check-scan-final \
   liberty-check
+ECO_SIGNOFF_STEPS = eco-signoff-command eco-scan-shift eco-clock-check eco-vt-share eco-check-floorplan eco-check-scan \
+  eco-liberty-check
+STEP_LINES = ^(SIGNOFF|PASS|FAIL|ERROR|N/A|figures|[a-z_]+: (pass|PASS|FAIL)|[A-Z ]+ (PASS|FAIL)|check_floorplan: (FAIL|all)|check_scan: (PASS|FAIL)|vt_share: (pass|FAIL)|scan_shift: (final|FAIL)|xcheck: .*(PASS|FAIL)|clock_check: FAIL)
+
+# run_steps FOLDER STEP...: the steps side by side, then each one's lines and status
+RUN_STEPS = run_steps() { \
+  dir=$$1; shift; mkdir -p $$dir; \
+  for step in "$$@"; do \
+    ( $(MAKE) --no-print-directory $$step XCHECK_NETLIST=$(BUILD)/rancagua_bit/final.odb > $$dir/$$step.log 2>&1; \
+      echo $$? > $$dir/$$step.status ) & \
+  done; \
+  wait; \
+  failed=""; \
+  for step in "$$@"; do \
+    echo "=== $$step"; \
+    grep -E "$(STEP_LINES)" $$dir/$$step.log; \
+    [ "$$(cat $$dir/$$step.status)" = 0 ] || failed="$$failed $$step"; \
+  done; \
+  if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; return 1; fi; \
+  echo "make signoff: every step passed in $$dir"; \
+}
 
 signoff:
 	@$(MAKE) --no-print-directory finish
+	@mkdir -p $(BUILD)/signoff_steps; \
+	( $(MAKE) --no-print-directory eco-stage > $(BUILD)/signoff_steps/eco-stage.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_steps/eco-stage.status ) & \
+	eco_stage=$$!; \
+	$(MAKE) --no-print-directory signoff-frozen; frozen=$$?; \
+	wait $$eco_stage; \
+	if [ "$$(cat $(BUILD)/signoff_steps/eco-stage.status)" = 0 ]; then \
+	  grep -E "^(cone_diff|patch|eco_route|#)" $(BUILD)/signoff_steps/eco-stage.log; \
+	  $(MAKE) --no-print-directory signoff-eco; changed=$$?; \
+	else \
+	  tail -20 $(BUILD)/signoff_steps/eco-stage.log; echo "make signoff: FAIL, the ECO stage failed"; changed=1; \
+	fi; \
+	[ $$frozen = 0 ] && [ $$changed = 0 ] || { echo "make signoff: FAIL"; exit 1; }; \
+	echo "make signoff: both designs passed every step"
+
+signoff-frozen:
 	@$(MAKE) --no-print-directory views
 	@$(MAKE) --no-print-directory check-cells
-	@mkdir -p $(BUILD)/signoff_steps; \
-	for step in $(SIGNOFF_STEPS); do \
-	  ( $(MAKE) --no-print-directory $$step XCHECK_NETLIST=$(BUILD)/rancagua_bit/final.odb > $(BUILD)/signoff_steps/$$step.log 2>&1; \
-	    echo $$? > $(BUILD)/signoff_steps/$$step.status ) & \
-	done; \
-	wait; \
-	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  grep -E "^(SIGNOFF|PASS|FAIL|ERROR|N/A|figures|[a-z_]+: (pass|PASS|FAIL)|[A-Z ]+ (PASS|FAIL)|check_floorplan: (FAIL|all)|check_scan: (PASS|FAIL)|vt_share: (pass|FAIL)|scan_shift: (final|FAIL)|xcheck: .*(PASS|FAIL)|clock_check: FAIL)" $(BUILD)/signoff_steps/$$step.log; \
-	  [ "$$(cat $(BUILD)/signoff_steps/$$step.status)" = 0 ] || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	@$(RUN_STEPS); run_steps $(BUILD)/signoff_steps $(SIGNOFF_STEPS)
+
+signoff-eco:
+	@$(MAKE) --no-print-directory eco-views
+	@$(MAKE) --no-print-directory check-cells
+	@$(RUN_STEPS); run_steps $(BUILD)/signoff_steps_eco $(ECO_SIGNOFF_STEPS)
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff-command:
 	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rancagua_bit $(SIGNOFF_ARGS)
+
+eco-signoff-command:
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rancagua_bit_eco $(SIGNOFF_ARGS)
 
 check-floorplan-final:
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/rancagua_bit/final.odb

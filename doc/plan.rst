@@ -166,6 +166,37 @@ about three quarters before scan replacement. The fabric-side flops go beside th
 which route-6 placed north of the reorder buffer (RD_ERR at x = 132.6 um, y = 58.0 um) and not in
 the AHB-Lite column.
 
+The ECO stage (`make eco-stage`, `eco/stage.mk`) brings the change into the frozen design's
+final database in these steps:
+
+- It synthesizes the patched RTL with the frozen flow's settings and writes both netlists and
+  the start database as tables of connections.
+- `eco/flow/cone_diff.py` simulates every net of both netlists on 8,192 random patterns, with
+  registers, ports, macro pins and clock gates as the leaves. An endpoint (a register, clock
+  gate or macro input, or an output port) whose value differs between the netlists is changed,
+  and its new cone is copied into the database gate by gate down to registers, ports and macro
+  pins.
+- Where a net of the new cone has the same values as a frozen net that the database still holds,
+  that net is only a candidate. z3 is given both cones and must prove them equal (unsat)
+  before the frozen net is reused; a pair that is sat, unknown or out of time is copied instead.
+  Random values alone are not enough: a decoder term or a wide OR is 0 or 1 on nearly every
+  pattern, and eco-2 reused such a net of the wrong function, which joined a `bus_clk` register
+  into the STATUS read path. `make eco-cone-bad` shows the proof refusing a 20-input AND that
+  matches on every pattern and reusing an equal net written in another form.
+- The changed endpoints themselves are still found by the random values, as are the two
+  registers that synthesis renamed. A change seen only on rare inputs would go unpatched. The
+  sign-off command's equivalence check of the ECO's final netlist against the new synthesis
+  would then fail, so such a miss cannot pass sign-off; the stage does not prove it by itself.
+- Gates left without loads are swept. New cells go into the room when their connections lie
+  within 30 um of it, and otherwise beside their connections; fill is taken out where they go.
+- New flops are swapped for scan flops, stitched into the nearest chain of their own clock, and
+  clocked from the nearest leaf net of their clock's tree.
+- Repair runs on the changed nets, with the start database's extracted parasitics elsewhere.
+  Only the nets whose pins changed are routed again, first globally and then in detail, and
+  the frozen flow's finishing stage puts fill back and writes the GDS.
+- The stage writes the instance report: each added, removed and resized instance with its cell
+  and location, and the sums that `runs/` records.
+
 Timing in the response loop:
 
 - Cycle 1, the one-cycle slot, does not change. The table is read at the same address and enable,

@@ -86,14 +86,43 @@ $(ECO_RESULTS)/eco_instances.tsv: $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.ts
 	@sed -n '/^# summary/,$$p' $@
 
 # CHECKS ON THE CHANGE
-# The project's clock and scan scripts, pointed at the change's database and chain order
+# The project's scripts and the view targets, pointed at the change's database. The frozen
+# flow's rules for the same names are kept from rebuilding the change's results with -o.
 $(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env: $(ECO_RESULTS)/%: $(ECO_START)/%
 	@mkdir -p $(ECO_RESULTS)/logs
 	@cp $< $@
 	@stamp=$(ECO_START)/logs/$(subst .,_,$*).sha256; cp $$stamp $(ECO_RESULTS)/logs/
 
+ECO_VIEWS = $(BUILD)/views_eco
+# The run whose ECO database gave the committed views in views/eco
+ECO_VIEWS_RUN ?= eco-5
+ECO_KEPT = -o $(ECO_RESULTS)/final.odb -o $(ECO_RESULTS)/final.gds -o $(ECO_RESULTS)/orfs.env -o $(ECO_RESULTS)/late.env
+ECO_CHECK = $(MAKE) --no-print-directory FLOW_RESULTS=$(ECO_RESULTS) $(ECO_KEPT)
+
+.PHONY: eco-views eco-views-commit eco-liberty-check eco-vt-share eco-check-floorplan eco-check-scan
+
+eco-views: $(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env
+	@$(ECO_CHECK) views VIEWS=$(ECO_VIEWS) VIEWS_RUN=$(ECO_VIEWS_RUN)
+
+eco-views-commit: $(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env
+	@$(ECO_CHECK) views VIEWS=$(ECO_VIEWS) VIEWS_RUN=$(ECO_VIEWS_RUN)
+	@mkdir -p views/eco
+	cp $(ECO_VIEWS)/rancagua_bit.lef $(ECO_VIEWS)/rancagua_bit_*.lib views/eco/
+
+eco-liberty-check: $(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env
+	@$(ECO_CHECK) liberty-check VIEWS=$(ECO_VIEWS) VIEWS_RUN=$(ECO_VIEWS_RUN)
+
 eco-clock-check: $(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env
-	@$(MAKE) --no-print-directory clock-check FLOW_RESULTS=$(ECO_RESULTS) CLOCK_DB=$(ECO_RESULTS)/final.odb
+	@$(ECO_CHECK) clock-check CLOCK_DB=$(ECO_RESULTS)/final.odb
+
+eco-check-floorplan: $(ECO_RESULTS)/orfs.env
+	@$(ECO_CHECK) check-floorplan CHECK_DB=$(ECO_RESULTS)/final.odb
+
+eco-check-scan: $(ECO_RESULTS)/orfs.env
+	@$(ECO_CHECK) check-scan SCAN_DB=$(ECO_RESULTS)/final.odb SCAN_ORDER=$(ECO_RESULTS)/scan_chains_final.tsv
+
+eco-vt-share:
+	@$(MAKE) --no-print-directory vt-share BUILD=$(ECO_RESULTS) VT_SHARE_DB=$(ECO_RESULTS)/final.odb
 
 eco-scan-shift:
 	@$(MAKE) --no-print-directory scan-shift BUILD=$(ECO_RESULTS) SCAN_SHIFT_DB=$(ECO_RESULTS)/final.odb \
@@ -101,7 +130,9 @@ eco-scan-shift:
 
 # FAILING CASES
 # The comparison must find a register whose D gate was turned from AND into OR (or back)
-# in the new netlist, and must stop on a start database that lacks a frozen register.
+# in the new netlist, and must stop on a start database that lacks a frozen register. On
+# three small tables it must refuse a frozen net that matches a new one on every pattern but
+# differs, and reuse one that is equal in another form (tests/cases/eco_proof_tables.py).
 ECO_BAD_REGISTER = u_ahb_regs.ahb_hrdata\[3\]$$_DFF_P_
 eco-cone-bad: $(addprefix $(ECO_TABLES)/,frozen_synth.tsv start.tsv eco_synth.tsv)
 	@mkdir -p $(ECO_RESULTS)/bad
@@ -120,3 +151,12 @@ eco-cone-bad: $(addprefix $(ECO_TABLES)/,frozen_synth.tsv start.tsv eco_synth.ts
 	  echo 'eco-cone-bad: FAIL, a start database without $(ECO_BAD_REGISTER) was taken'; exit 1; \
 	fi; \
 	grep 'cone_diff: FAIL' $(ECO_RESULTS)/bad/missing.log
+	@. $(ECO_START)/orfs.env; proof=$(ECO_RESULTS)/bad/proof; \
+	python3 tests/cases/eco_proof_tables.py $$proof; \
+	python3 eco/flow/cone_diff.py $$proof/frozen.tsv $$proof/start.tsv $$proof/new.tsv $$proof/plan.tsv $$proof/report.txt \
+	  $$LIB_FILES $$ADDITIONAL_LIBS; \
+	grep -qP '^refused\tnear\tfar$$' $$proof/report.txt && ! grep -qP '\tfar$$' $$proof/plan.tsv || \
+	  { echo 'eco-cone-bad: FAIL, a frozen net that only matched on the patterns was reused'; exit 1; }; \
+	grep -qP '^proved\tsame\tor_old$$' $$proof/report.txt || \
+	  { echo 'eco-cone-bad: FAIL, an equal frozen net was not proved'; exit 1; }; \
+	echo 'eco-cone-bad: the near-constant match was refused and the equal net was proved'

@@ -43,41 +43,37 @@ foreach inst $new_insts {
 }
 
 # PARASITICS
-# Nets of the change have no wires yet and are estimated from placement. Every other
-# net takes the start's extracted parasitics, read over the estimate. The SDC takes its
-# port budgets from arrivals, so they are read again after it.
+# Nets whose pins the patch changed, new ones and frozen ones with new loads alike, are
+# estimated from placement. Every other net takes the start's extracted parasitics, read
+# over the estimate from a copy without the changed nets: read in full, the SPEF gave a
+# reused decode net only its old wire, and eco-3 routed a 71 um branch on it unrepaired. The
+# SDC takes its port budgets from arrivals, so the SPEF is read again after it.
+set patched_nets [open $::env(ECO_RESULTS)/patched_nets.txt w]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [pins_of $net])} {
+    puts $patched_nets [$net getName]
+  }
+}
+close $patched_nets
+set kept_spef $::env(ECO_RESULTS)/start_kept.spef
+puts [exec $::env(PYTHON_EXE) eco/flow/spef_without.py $::env(ECO_RESULTS)/start.spef \
+  $::env(ECO_RESULTS)/patched_nets.txt $kept_spef]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 foreach corner {SS FF} {
-  read_spef -corner $corner $::env(ECO_RESULTS)/start.spef
+  read_spef -corner $corner $kept_spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 foreach corner {SS FF} {
-  read_spef -corner $corner $::env(ECO_RESULTS)/start.spef
+  read_spef -corner $corner $kept_spef
 }
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 
 # REPAIR
-# On the whole design, as in the frozen change stage. Start cells that repair resizes or
-# moves are reported with the new ones.
-set setup_margin 5.0
-set hold_margin 5.0
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 15 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
-report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap fanout} > $reports/change_setup.rpt
-report_checks -path_delay min -corner FF -format full_clock_expanded -fields {slew cap fanout} > $reports/change_hold.rpt
-
-# LEGALIZATION OF THE REPAIR CELLS
-# New cells go to the nearest run of fill that holds them. A resized start cell that
-# now overlaps a neighbour moves the same way, and one that only overlaps fill takes
-# that fill out.
+# On the whole design, as in the frozen change stage. Start cells that repair resizes are
+# reported with the new ones.
 # Cells by row, each as x0 x1 instance
 proc cells_by_row {} {
   set rows [dict create]
@@ -123,6 +119,57 @@ proc overlaps {inst rows} {
   }
   return [list $cells $fill]
 }
+
+set setup_margin 5.0
+set hold_margin 5.0
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+
+# No start cell may move. A start cell that repair made wider than the free room beside it
+# (fill aside) gets its old size back and is kept from repair, and repair runs again, up to
+# three rounds. eco-3 moved two such cells to other rows.
+set kept_size {}
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+  set rows [cells_by_row]
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $patched $name] || ![dict exists $before $name] || [[$inst getMaster] isFiller]} {
+      continue
+    }
+    set old [lindex [dict get $before $name] 1]
+    if {$old eq [[$inst getMaster] getName]} {
+      continue
+    }
+    lassign [overlaps $inst $rows] cells fill
+    if {$cells} {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      $inst setDoNotTouch true
+      lappend kept_size $inst
+      incr restored
+    }
+  }
+  puts "change: repair round $round, $restored start cells given their old size back"
+  if {!$restored} {
+    break
+  }
+}
+foreach inst $kept_size {
+  $inst setDoNotTouch false
+}
+report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap fanout} > $reports/change_setup.rpt
+report_checks -path_delay min -corner FF -format full_clock_expanded -fields {slew cap fanout} > $reports/change_hold.rpt
+
+# LEGALIZATION OF THE REPAIR CELLS
+# New cells go to the nearest run of fill that holds them. A resized start cell that
+# now overlaps a neighbour moves the same way, and one that only overlaps fill takes
+# that fill out.
 set rows [cells_by_row]
 
 # Candidates are listed first, since taking out fill would leave stale handles in a

@@ -564,6 +564,8 @@ with open(report_path, "w") as file:
         file.write(f"changed\t{role}\t{owner}\t{pin}\n")
     for cell, inst, master in copied:
         file.write(f"copied\t{cell}\t{inst}\t{master}\n")
+    for net, same in pairs:
+        file.write(f"{'proved' if (net, same) in proved else 'refused'}\t{net}\t{same}\n")
 print(f"cone_diff: {len(added_registers)} registers added, {len(removed_registers)} removed, "
       f"{len(changed)} endpoints changed, {len(copied)} cells copied, {len(reused)} frozen nets reused, "
       f"{len(proved)} of {len(pairs)} candidate pairs proved equal")

@@ -37,17 +37,17 @@ for name in sorted(set(start) | set(final)):
         elif not after:
             fill["removed"] += 1
         continue
+    # A start cell that was resized and also moved counts as both
     if not before:
-        change = "added"
+        changes = ["added"]
     elif not after:
-        change = "removed"
-    elif before[0] != after[0]:
-        change = "resized"
+        changes = ["removed"]
     else:
-        change = "moved"
-    counts[change] += 1
+        changes = (["resized"] if before[0] != after[0] else []) + (["moved"] if before[2:] != after[2:] else [])
+    for change in changes:
+        counts[change] += 1
     master, _, x, y = after or before
-    rows.append(f"{name}\t{master}\t{change}\t{x / 1000:.3f}\t{y / 1000:.3f}")
+    rows.append(f"{name}\t{master}\t{' and '.join(changes)}\t{x / 1000:.3f}\t{y / 1000:.3f}")
 
 print("instance\tcell\tchange\tx_um\ty_um")
 print("\n".join(rows))
