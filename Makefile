@@ -31,8 +31,8 @@ early: $(BUILD)/rancagua_bit/3_place.odb
 	signoff run $(CONFIG) --early $<
 
 # FULL SIGN-OFF
-# Both designs. The frozen flow runs to GDS; then the late change's ECO stage runs on its
-# final database while the frozen design's views are built and its checks run; then the
+# Both designs. The frozen flow runs to GDS. Then, side by side, the frozen design's views and
+# checks, and the late change's ECO stage on the frozen final database followed by the
 # changed design's views and checks. Each check is the sign-off command on every check, or
 # one of the project's scripts, with its log and exit status in $(BUILD)/signoff_steps or
 # $(BUILD)/signoff_steps_eco. Every step runs, and the target fails if any step failed.
@@ -64,29 +64,36 @@ RUN_STEPS = run_steps() { \
 
 signoff:
 	@$(MAKE) --no-print-directory finish
+	@$(MAKE) --no-print-directory check-cells
 	@mkdir -p $(BUILD)/signoff_steps; \
 	( $(MAKE) --no-print-directory eco-stage > $(BUILD)/signoff_steps/eco-stage.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff_steps/eco-stage.status ) & \
-	eco_stage=$$!; \
+	  echo $$? > $(BUILD)/signoff_steps/eco-stage.status; \
+	  if [ "$$(cat $(BUILD)/signoff_steps/eco-stage.status)" = 0 ]; then \
+	    $(MAKE) --no-print-directory signoff-eco > $(BUILD)/signoff_steps/signoff-eco.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff_steps/signoff-eco.status; \
+	  fi ) & \
+	eco=$$!; \
+	echo "=== frozen design"; \
 	$(MAKE) --no-print-directory signoff-frozen; frozen=$$?; \
-	wait $$eco_stage; \
+	wait $$eco; \
+	echo "=== ECO"; \
 	if [ "$$(cat $(BUILD)/signoff_steps/eco-stage.status)" = 0 ]; then \
-	  grep -E "^(cone_diff|patch|eco_route|#)" $(BUILD)/signoff_steps/eco-stage.log; \
-	  $(MAKE) --no-print-directory signoff-eco; changed=$$?; \
+	  grep -E "^(cone_diff|patch: [0-9]|change|eco_route|# )" $(BUILD)/signoff_steps/eco-stage.log; \
+	  cat $(BUILD)/signoff_steps/signoff-eco.log; \
+	  changed=$$(cat $(BUILD)/signoff_steps/signoff-eco.status); \
 	else \
 	  tail -20 $(BUILD)/signoff_steps/eco-stage.log; echo "make signoff: FAIL, the ECO stage failed"; changed=1; \
 	fi; \
-	[ $$frozen = 0 ] && [ $$changed = 0 ] || { echo "make signoff: FAIL"; exit 1; }; \
+	[ $$frozen = 0 ] && [ "$$changed" = 0 ] || { echo "make signoff: FAIL"; exit 1; }; \
 	echo "make signoff: both designs passed every step"
 
 signoff-frozen:
 	@$(MAKE) --no-print-directory views
-	@$(MAKE) --no-print-directory check-cells
 	@$(RUN_STEPS); run_steps $(BUILD)/signoff_steps $(SIGNOFF_STEPS)
 
 signoff-eco:
+	@$(MAKE) --no-print-directory eco-rtl eco-tb
 	@$(MAKE) --no-print-directory eco-views
-	@$(MAKE) --no-print-directory check-cells
 	@$(RUN_STEPS); run_steps $(BUILD)/signoff_steps_eco $(ECO_SIGNOFF_STEPS)
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv

@@ -61,27 +61,43 @@ $(ECO_RESULTS)/start.spef: $(ECO_START)/final.odb eco/flow/extract.tcl
 	@$(ECO_ENV); $(ECO_OPENROAD) eco/flow/extract.tcl > $(ECO_RESULTS)/logs/extract.log 2>&1 || { tail $(ECO_RESULTS)/logs/extract.log; exit 1; }
 
 $(ECO_RESULTS)/5_2_eco_groute.odb: $(ECO_TABLES)/plan.tsv $(ECO_RESULTS)/start.spef $(ECO_START)/final.odb $(ECO_START)/scan_chains_final.tsv \
-    eco/flow/change.tcl eco/flow/patch.tcl flow/scan_replace.tcl $(FLOW_SDC)
+    eco/flow/change.tcl eco/flow/patch.tcl eco/flow/fill.tcl eco/flow/spef_without.py flow/scan_replace.tcl $(FLOW_SDC)
 	@mkdir -p $(ECO_RESULTS)/logs
 	@$(ECO_ENV); export ECO_PLAN=$<; \
 	/usr/bin/time -f "eco_change: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/change.tcl 2>&1 | tee $(ECO_RESULTS)/logs/change.log
 
-# DETAILED ROUTE, FILL AND GDS
-# flow/eco_route.tcl and flow/finish.tcl of the frozen flow, on the change's results
+# DETAILED ROUTE, SECOND ROUND, FILL AND GDS
+# flow/eco_route.tcl and flow/finish.tcl of the frozen flow, on the change's results. The
+# second round repairs round 1's routed database on its extracted parasitics and routes
+# again only the nets whose pins it changed.
 $(ECO_RESULTS)/5_2_eco.odb: $(ECO_RESULTS)/5_2_eco_groute.odb eco/flow/route.tcl flow/eco_route.tcl
-	@$(ECO_ENV); /usr/bin/time -f "eco_route: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/route.tcl 2>&1 | tee $(ECO_RESULTS)/logs/route.log
+	@$(ECO_ENV); export ECO_OUT=5_2_eco; \
+	/usr/bin/time -f "eco_route: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/route.tcl 2>&1 | tee $(ECO_RESULTS)/logs/route.log
 
-$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/5_2_eco.odb flow/finish.tcl flow/gds.py $(FLOW_SDC)
-	@$(ECO_ENV); /usr/bin/time -f "eco_finish: %e s, peak memory %M KB" $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_RESULTS)/logs/finish.log
+$(ECO_RESULTS)/5_2_eco.spef: $(ECO_RESULTS)/5_2_eco.odb eco/flow/extract.tcl
+	@$(ECO_ENV); export EXTRACT_DB=$< EXTRACT_SPEF=$@; \
+	$(ECO_OPENROAD) eco/flow/extract.tcl > $(ECO_RESULTS)/logs/extract_2.log 2>&1 || { tail $(ECO_RESULTS)/logs/extract_2.log; exit 1; }
+
+$(ECO_RESULTS)/5_3_eco_groute.odb: $(ECO_RESULTS)/5_2_eco.odb $(ECO_RESULTS)/5_2_eco.spef eco/flow/change.tcl eco/flow/fill.tcl $(FLOW_SDC)
+	@$(ECO_ENV); export ECO_ROUND=2; \
+	/usr/bin/time -f "eco_change_2: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/change.tcl 2>&1 | tee $(ECO_RESULTS)/logs/change_2.log
+
+$(ECO_RESULTS)/5_3_eco.odb: $(ECO_RESULTS)/5_3_eco_groute.odb eco/flow/route.tcl flow/eco_route.tcl
+	@$(ECO_ENV); export ECO_OUT=5_3_eco; \
+	/usr/bin/time -f "eco_route_2: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/route.tcl 2>&1 | tee $(ECO_RESULTS)/logs/route_2.log
+
+$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/5_3_eco.odb flow/finish.tcl flow/gds.py $(FLOW_SDC)
+	@$(ECO_ENV); export FINISH_DB=5_3_eco; \
+	/usr/bin/time -f "eco_finish: %e s, peak memory %M KB" $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_RESULTS)/logs/finish.log
 
 # INSTANCE REPORT
 eco-report: $(ECO_RESULTS)/eco_instances.tsv
 
 $(ECO_TABLES)/final.tsv: $(ECO_RESULTS)/final.odb eco/flow/netlist_table.tcl
 
-$(ECO_RESULTS)/eco_instances.tsv: $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/5_2_eco.odb eco/flow/instance_report.py
+$(ECO_RESULTS)/eco_instances.tsv: $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/5_3_eco.odb eco/flow/instance_report.py
 	@python3 eco/flow/instance_report.py $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/nets_rerouted.txt \
-	  $(ECO_RESULTS)/5_2_eco_extra_nets.txt > $@.part
+	  $(ECO_RESULTS)/5_2_eco_extra_nets.txt $(ECO_RESULTS)/nets_rerouted_2.txt $(ECO_RESULTS)/5_3_eco_extra_nets.txt > $@.part
 	@mv $@.part $@
 	@sed -n '/^# summary/,$$p' $@
 

@@ -11,7 +11,18 @@ foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner FF $library
 }
-read_db $::env(ECO_START)/final.odb
+# ROUNDS
+# Round 1 patches the start database and routes the changed nets. Round 2 reads round 1's
+# routed database with its extracted parasitics and repairs what routing took, since the
+# placement estimates of the changed nets read low (eco-5: -116.7 ps after routing against
+# +14.6 ps at global route).
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_out [dict get {1 5_2_eco 2 5_3_eco} $round]
+if {$round == 1} {
+  read_db $::env(ECO_START)/final.odb
+} else {
+  read_db $::env(ECO_RESULTS)/5_2_eco.odb
+}
 set block [ord::get_db_block]
 
 # Pins of every net at the start, to find the nets that the change touches
@@ -36,7 +47,12 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -start_incremental
 
 # PATCH
-source eco/flow/patch.tcl
+if {$round == 1} {
+  source eco/flow/patch.tcl
+} else {
+  set new_insts {}
+  source eco/flow/fill.tcl
+}
 set patched [dict create]
 foreach inst $new_insts {
   dict set patched [$inst getName] [[$inst getMaster] getName]
@@ -48,16 +64,20 @@ foreach inst $new_insts {
 # over the estimate from a copy without the changed nets: read in full, the SPEF gave a
 # reused decode net only its old wire, and eco-3 routed a 71 um branch on it unrepaired. The
 # SDC takes its port budgets from arrivals, so the SPEF is read again after it.
-set patched_nets [open $::env(ECO_RESULTS)/patched_nets.txt w]
-foreach net [$block getNets] {
-  if {![$net isSpecial] && (![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [pins_of $net])} {
-    puts $patched_nets [$net getName]
+if {$round == 1} {
+  set patched_nets [open $::env(ECO_RESULTS)/patched_nets.txt w]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [pins_of $net])} {
+      puts $patched_nets [$net getName]
+    }
   }
+  close $patched_nets
+  set kept_spef $::env(ECO_RESULTS)/start_kept.spef
+  puts [exec $::env(PYTHON_EXE) eco/flow/spef_without.py $::env(ECO_RESULTS)/start.spef \
+    $::env(ECO_RESULTS)/patched_nets.txt $kept_spef]
+} else {
+  set kept_spef $::env(ECO_RESULTS)/5_2_eco.spef
 }
-close $patched_nets
-set kept_spef $::env(ECO_RESULTS)/start_kept.spef
-puts [exec $::env(PYTHON_EXE) eco/flow/spef_without.py $::env(ECO_RESULTS)/start.spef \
-  $::env(ECO_RESULTS)/patched_nets.txt $kept_spef]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 foreach corner {SS FF} {
@@ -120,7 +140,9 @@ proc overlaps {inst rows} {
   return [list $cells $fill]
 }
 
-set setup_margin 5.0
+# Round 2 keeps 15 ps of setup margin for the nets that it routes again, whose estimates
+# read low as in round 1
+set setup_margin [expr {$round == 1 ? 5.0 : 15.0}]
 set hold_margin 5.0
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_case_analysis [get_ports test_mode]
@@ -129,9 +151,9 @@ set_case_analysis 0 [get_ports test_mode]
 
 # No start cell may move. A start cell that repair made wider than the free room beside it
 # (fill aside) gets its old size back and is kept from repair, and repair runs again, up to
-# three rounds. eco-3 moved two such cells to other rows.
+# three passes. eco-3 moved two such cells to other rows.
 set kept_size {}
-for {set round 1} {$round <= 3} {incr round} {
+for {set pass 1} {$pass <= 3} {incr pass} {
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
@@ -155,7 +177,7 @@ for {set round 1} {$round <= 3} {incr round} {
       incr restored
     }
   }
-  puts "change: repair round $round, $restored start cells given their old size back"
+  puts "change: round $round, repair pass $pass, $restored start cells given their old size back"
   if {!$restored} {
     break
   }
@@ -163,8 +185,8 @@ for {set round 1} {$round <= 3} {incr round} {
 foreach inst $kept_size {
   $inst setDoNotTouch false
 }
-report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap fanout} > $reports/change_setup.rpt
-report_checks -path_delay min -corner FF -format full_clock_expanded -fields {slew cap fanout} > $reports/change_hold.rpt
+report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap fanout} > $reports/change_${round}_setup.rpt
+report_checks -path_delay min -corner FF -format full_clock_expanded -fields {slew cap fanout} > $reports/change_${round}_hold.rpt
 
 # LEGALIZATION OF THE REPAIR CELLS
 # New cells go to the nearest run of fill that holds them. A resized start cell that
@@ -251,13 +273,13 @@ foreach net $nets {
   }
 }
 global_route -end_incremental
-puts "change: [llength $nets] nets routed again"
+puts "change: round $round, [llength $nets] nets routed again"
 
 # Nets routed again, for the report
-set file [open $::env(ECO_RESULTS)/nets_rerouted.txt w]
+set file [open $::env(ECO_RESULTS)/[dict get {1 nets_rerouted.txt 2 nets_rerouted_2.txt} $round] w]
 foreach net $nets {
   puts $file [$net getName]
 }
 close $file
 
-write_db $::env(ECO_RESULTS)/5_2_eco_groute.odb
+write_db $::env(ECO_RESULTS)/${eco_out}_groute.odb

@@ -1,6 +1,9 @@
 set_thread_count $::env(FLOW_THREADS)
 source $::env(PLATFORM_TCL)
-read_db $::env(ECO_RESULTS)/5_2_eco_groute.odb
+# 5_2_eco for the change's first round, 5_3_eco for its second
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_2_eco"}]
+set ::env(ECO_OUT) $eco_out
+read_db $::env(ECO_RESULTS)/${eco_out}_groute.odb
 set block [ord::get_db_block]
 
 # DETAILED ROUTING
@@ -8,12 +11,12 @@ set block [ord::get_db_block]
 # globally routed change. A pin that an attempt names in DRT-1231 has the wires of its
 # net destroyed in the next, so that the pin gets an access point.
 set extra {}
-set extra_file $::env(ECO_RESULTS)/5_2_eco_extra_nets.txt
+set extra_file $::env(ECO_RESULTS)/${eco_out}_extra_nets.txt
 for {set attempt 1} {$attempt <= 4} {incr attempt} {
   set file [open $extra_file w]
   puts $file [join [lsort -unique $extra] "\n"]
   close $file
-  set log $::env(ECO_RESULTS)/logs/route_$attempt.log
+  set log $::env(ECO_RESULTS)/logs/route_${eco_out}_$attempt.log
   set ::env(ECO_ROUTE) $extra_file
   set failed [catch {exec openroad -exit -no_init -threads $::env(FLOW_THREADS) flow/eco_route.tcl > $log 2>@1}]
   puts [exec tail -n 5 $log]
