@@ -78,9 +78,11 @@ $(ECO_RESULTS)/5_2_eco.spef: $(ECO_RESULTS)/5_2_eco.odb eco/flow/extract.tcl
 	@$(ECO_ENV); export EXTRACT_DB=$< EXTRACT_SPEF=$@; \
 	$(ECO_OPENROAD) eco/flow/extract.tcl > $(ECO_RESULTS)/logs/extract_2.log 2>&1 || { tail $(ECO_RESULTS)/logs/extract_2.log; exit 1; }
 
-$(ECO_RESULTS)/5_3_eco_groute.odb: $(ECO_RESULTS)/5_2_eco.odb $(ECO_RESULTS)/5_2_eco.spef eco/flow/change.tcl eco/flow/fill.tcl $(FLOW_SDC)
+$(ECO_RESULTS)/5_3_eco_groute.odb: $(ECO_RESULTS)/5_2_eco.odb $(ECO_RESULTS)/5_2_eco.spef eco/flow/change.tcl eco/flow/fill.tcl \
+    eco/flow/clock_slew.tcl $(FLOW_SDC)
 	@$(ECO_ENV); export ECO_ROUND=2; \
-	/usr/bin/time -f "eco_change_2: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/change.tcl 2>&1 | tee $(ECO_RESULTS)/logs/change_2.log
+	/usr/bin/time -f "eco_change_2: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/change.tcl 2>&1 | tee $(ECO_RESULTS)/logs/change_2.log; \
+	$(ECO_OPENROAD) eco/flow/clock_slew.tcl 2>&1 | tee $(ECO_RESULTS)/logs/clock_slew.log | grep -E "^(clock_slew|Error)"
 
 $(ECO_RESULTS)/5_3_eco.odb: $(ECO_RESULTS)/5_3_eco_groute.odb eco/flow/route.tcl flow/eco_route.tcl
 	@$(ECO_ENV); export ECO_OUT=5_3_eco; \

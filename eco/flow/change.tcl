@@ -16,9 +16,9 @@ foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 # routed database with its extracted parasitics and repairs what routing took, since the
 # placement estimates of the changed nets read low (eco-5: -116.7 ps after routing against
 # +14.6 ps at global route).
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_out [dict get {1 5_2_eco 2 5_3_eco} $round]
-if {$round == 1} {
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_out [dict get {1 5_2_eco 2 5_3_eco} $eco_round]
+if {$eco_round == 1} {
   read_db $::env(ECO_START)/final.odb
 } else {
   read_db $::env(ECO_RESULTS)/5_2_eco.odb
@@ -47,7 +47,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -start_incremental
 
 # PATCH
-if {$round == 1} {
+if {$eco_round == 1} {
   source eco/flow/patch.tcl
 } else {
   set new_insts {}
@@ -64,7 +64,7 @@ foreach inst $new_insts {
 # over the estimate from a copy without the changed nets: read in full, the SPEF gave a
 # reused decode net only its old wire, and eco-3 routed a 71 um branch on it unrepaired. The
 # SDC takes its port budgets from arrivals, so the SPEF is read again after it.
-if {$round == 1} {
+if {$eco_round == 1} {
   set patched_nets [open $::env(ECO_RESULTS)/patched_nets.txt w]
   foreach net [$block getNets] {
     if {![$net isSpecial] && (![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [pins_of $net])} {
@@ -140,9 +140,11 @@ proc overlaps {inst rows} {
   return [list $cells $fill]
 }
 
-# Round 2 keeps 15 ps of setup margin for the nets that it routes again, whose estimates
-# read low as in round 1
-set setup_margin [expr {$round == 1 ? 5.0 : 15.0}]
+# Round 2 keeps 60 ps of setup margin, as the frozen flow does at global route and for the
+# same paths: the AHB-Lite read paths cross the die twice, and the nets that a round routes
+# again read 40 to 70 ps slower once routed than their estimates (eco-5: +15.3 ps at round 2's
+# global route with a 15 ps margin, -54.3 ps after its route).
+set setup_margin [expr {$eco_round == 1 ? 5.0 : 60.0}]
 set hold_margin 5.0
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_case_analysis [get_ports test_mode]
@@ -177,7 +179,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       incr restored
     }
   }
-  puts "change: round $round, repair pass $pass, $restored start cells given their old size back"
+  puts "change: round $eco_round, repair pass $pass, $restored start cells given their old size back"
   if {!$restored} {
     break
   }
@@ -185,8 +187,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 foreach inst $kept_size {
   $inst setDoNotTouch false
 }
-report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap fanout} > $reports/change_${round}_setup.rpt
-report_checks -path_delay min -corner FF -format full_clock_expanded -fields {slew cap fanout} > $reports/change_${round}_hold.rpt
+report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap fanout} > $reports/change_${eco_round}_setup.rpt
+report_checks -path_delay min -corner FF -format full_clock_expanded -fields {slew cap fanout} > $reports/change_${eco_round}_hold.rpt
 
 # LEGALIZATION OF THE REPAIR CELLS
 # New cells go to the nearest run of fill that holds them. A resized start cell that
@@ -273,10 +275,10 @@ foreach net $nets {
   }
 }
 global_route -end_incremental
-puts "change: round $round, [llength $nets] nets routed again"
+puts "change: round $eco_round, [llength $nets] nets routed again"
 
 # Nets routed again, for the report
-set file [open $::env(ECO_RESULTS)/[dict get {1 nets_rerouted.txt 2 nets_rerouted_2.txt} $round] w]
+set file [open $::env(ECO_RESULTS)/[dict get {1 nets_rerouted.txt 2 nets_rerouted_2.txt} $eco_round] w]
 foreach net $nets {
   puts $file [$net getName]
 }
