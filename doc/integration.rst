@@ -263,11 +263,18 @@ Late change
 -----------
 
 The late change makes the last beat of a read that the tile splits into several bursts carry the
-worst RRESP of the read, and sets STATUS.RD_SPLIT_ERR (bit 8), which software clears by writing 1.
-It is specified in *Rancagua-BIT interface*, section *Worst response of a split read*, and is
-brought into route-8's signed-off database as an ECO. Pins, outline and power pins do not change.
-The ECO's layout is not built yet, so the views of the changed block do not exist yet. The views
-in the repository are those of the frozen design, in which STATUS bit 8 reads 0.
+worst RRESP of the read, and sets STATUS.RD_SPLIT_ERR (bit 8 of STATUS), which software clears by
+writing 1. It is specified in *Rancagua-BIT interface*, section *Worst response of a split read*.
+It was brought into route-8's signed-off database as an ECO (`make eco-stage`, run eco-5): pins,
+pin order, outline, power pins and the place of every start cell do not change. The changed
+block is a second design in the same checkout, with `signoff/rancagua_bit_eco.toml` and
+`design_eco.json`; in the frozen design STATUS bit 8 reads 0.
+
+Its views are built by `make eco-views` into `build/views_eco`, with the same files and the same
+methods as the frozen design's, and its abstract and timing models are committed in
+`views/eco`. The ECO adds flops but no port, so the pin map, supply pins and port budgets above
+hold for both designs; the port timing and clock figures of the changed block are those of its
+own sign-off run (see `runs/`).
 
 Open items
 ----------

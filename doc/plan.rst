@@ -191,9 +191,28 @@ final database in these steps:
   within 30 um of it, and otherwise beside their connections; fill is taken out where they go.
 - New flops are swapped for scan flops, stitched into the nearest chain of their own clock, and
   clocked from the nearest leaf net of their clock's tree.
-- Repair runs on the changed nets, with the start database's extracted parasitics elsewhere.
-  Only the nets whose pins changed are routed again, first globally and then in detail, and
-  the frozen flow's finishing stage puts fill back and writes the GDS.
+- Repair runs on the whole design. The nets whose pins the patch changed, new ones and frozen
+  ones with new loads, are estimated from placement; every other net keeps the start
+  database's extracted parasitics, read from a copy of its SPEF without the changed nets.
+  Reading the whole SPEF gave a reused decode net only its old wire in eco-3, and a 71 um branch
+  on it went unbuffered.
+- No start cell moves. A start cell that repair makes wider than the free room beside it (fill
+  aside) gets its old size back and is kept from repair, and repair runs again.
+- Only the nets whose pins changed are routed again, first globally and then in detail.
+- A second round extracts the routed change and repairs it on those parasitics with 60 ps of
+  setup margin, and routes again only the nets whose pins it changed. The margin is the frozen
+  flow's global-route margin, for the same AHB-Lite read paths: the nets that a round routes
+  lose 40 to 70 ps against their estimates (eco-5: +15.3 ps at the second round's global route
+  with 15 ps of margin, -54.3 ps once routed).
+- A third round runs the second round's scripts once more on the second round's routed
+  database. Each round's repair is timed before its new buffers are legalized into the nearest
+  run of fill, so part of what it mends comes back once they move: eco-6's second round read
+  +60.5 ps at its global route and -13.5 ps (5 endpoints) once routed.
+- After the second and third rounds' repair, every clock pin above 57 ps of slew at TT has its driver made
+  one size stronger while it fits where it stands. The frozen design's worst clock pin read
+  58.8 ps against the 60 ps limit, and the change's new wires beside its leaf net took it to
+  60.6 ps in eco-5 without touching the net.
+- The frozen flow's finishing stage puts fill back and writes the GDS.
 - The stage writes the instance report: each added, removed and resized instance with its cell
   and location, and the sums that `runs/` records.
 

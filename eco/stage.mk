@@ -88,8 +88,38 @@ $(ECO_RESULTS)/5_3_eco.odb: $(ECO_RESULTS)/5_3_eco_groute.odb eco/flow/route.tcl
 	@$(ECO_ENV); export ECO_OUT=5_3_eco; \
 	/usr/bin/time -f "eco_route_2: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/route.tcl 2>&1 | tee $(ECO_RESULTS)/logs/route_2.log
 
-$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/5_3_eco.odb flow/finish.tcl flow/gds.py $(FLOW_SDC)
-	@$(ECO_ENV); export FINISH_DB=5_3_eco; \
+# THIRD ROUND
+# The second round's scripts once more, on the second round's routed database, in a folder of
+# their own where that database stands as 5_2_eco. The second round's repair is timed before
+# its new buffers are legalized, and they move to the nearest run of fill: eco-6's second
+# round read +60.5 ps at global route and -13.5 ps (5 endpoints) once routed. A third round on
+# the routed database repairs what is left.
+ECO_ROUND3 = $(ECO_RESULTS)/round3
+ECO_ENV_3 = $(ECO_ENV); export FLOW_RESULTS=$(ECO_ROUND3) ECO_RESULTS=$(ECO_ROUND3)
+
+$(ECO_ROUND3)/5_2_eco.odb: $(ECO_RESULTS)/5_3_eco.odb
+	@mkdir -p $(ECO_ROUND3)/logs $(ECO_ROUND3)/reports
+	cp $< $@
+
+$(ECO_ROUND3)/5_2_eco.spef: $(ECO_ROUND3)/5_2_eco.odb eco/flow/extract.tcl
+	@$(ECO_ENV_3); export EXTRACT_DB=$< EXTRACT_SPEF=$@; \
+	$(ECO_OPENROAD) eco/flow/extract.tcl > $(ECO_ROUND3)/logs/extract.log 2>&1 || { tail $(ECO_ROUND3)/logs/extract.log; exit 1; }
+
+$(ECO_ROUND3)/5_3_eco_groute.odb: $(ECO_ROUND3)/5_2_eco.odb $(ECO_ROUND3)/5_2_eco.spef eco/flow/change.tcl eco/flow/fill.tcl \
+    eco/flow/clock_slew.tcl $(FLOW_SDC)
+	@$(ECO_ENV_3); export ECO_ROUND=2; \
+	/usr/bin/time -f "eco_change_3: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/change.tcl 2>&1 | tee $(ECO_ROUND3)/logs/change.log; \
+	$(ECO_OPENROAD) eco/flow/clock_slew.tcl 2>&1 | tee $(ECO_ROUND3)/logs/clock_slew.log | grep -E "^(clock_slew|Error)"
+
+$(ECO_ROUND3)/5_3_eco.odb: $(ECO_ROUND3)/5_3_eco_groute.odb eco/flow/route.tcl flow/eco_route.tcl
+	@$(ECO_ENV_3); export ECO_OUT=5_3_eco; \
+	/usr/bin/time -f "eco_route_3: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/route.tcl 2>&1 | tee $(ECO_ROUND3)/logs/route.log
+
+$(ECO_RESULTS)/5_4_eco.odb: $(ECO_ROUND3)/5_3_eco.odb
+	cp $< $@
+
+$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/5_4_eco.odb flow/finish.tcl flow/gds.py $(FLOW_SDC)
+	@$(ECO_ENV); export FINISH_DB=5_4_eco; \
 	/usr/bin/time -f "eco_finish: %e s, peak memory %M KB" $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_RESULTS)/logs/finish.log
 
 # INSTANCE REPORT
@@ -97,9 +127,10 @@ eco-report: $(ECO_RESULTS)/eco_instances.tsv
 
 $(ECO_TABLES)/final.tsv: $(ECO_RESULTS)/final.odb eco/flow/netlist_table.tcl
 
-$(ECO_RESULTS)/eco_instances.tsv: $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/5_3_eco.odb eco/flow/instance_report.py
+$(ECO_RESULTS)/eco_instances.tsv: $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/5_4_eco.odb eco/flow/instance_report.py
 	@python3 eco/flow/instance_report.py $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/nets_rerouted.txt \
-	  $(ECO_RESULTS)/5_2_eco_extra_nets.txt $(ECO_RESULTS)/nets_rerouted_2.txt $(ECO_RESULTS)/5_3_eco_extra_nets.txt > $@.part
+	  $(ECO_RESULTS)/5_2_eco_extra_nets.txt $(ECO_RESULTS)/nets_rerouted_2.txt $(ECO_RESULTS)/5_3_eco_extra_nets.txt \
+	  $(ECO_ROUND3)/nets_rerouted_2.txt $(ECO_ROUND3)/5_3_eco_extra_nets.txt > $@.part
 	@mv $@.part $@
 	@sed -n '/^# summary/,$$p' $@
 
