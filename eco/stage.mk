@@ -118,8 +118,19 @@ $(ECO_ROUND3)/5_3_eco.odb: $(ECO_ROUND3)/5_3_eco_groute.odb eco/flow/route.tcl f
 $(ECO_RESULTS)/5_4_eco.odb: $(ECO_ROUND3)/5_3_eco.odb
 	cp $< $@
 
-$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/5_4_eco.odb flow/finish.tcl flow/gds.py $(FLOW_SDC)
-	@$(ECO_ENV); export FINISH_DB=5_4_eco; \
+# THRESHOLD SWAPS
+# The last setup misses of the routed change are mended by swapping the logic cells of their
+# paths for SLVT cells, which share footprint and pins, so nothing is routed again.
+$(ECO_RESULTS)/5_4_eco.spef: $(ECO_RESULTS)/5_4_eco.odb eco/flow/extract.tcl
+	@$(ECO_ENV); export EXTRACT_DB=$< EXTRACT_SPEF=$@; \
+	$(ECO_OPENROAD) eco/flow/extract.tcl > $(ECO_RESULTS)/logs/extract_4.log 2>&1 || { tail $(ECO_RESULTS)/logs/extract_4.log; exit 1; }
+
+$(ECO_RESULTS)/5_5_eco.odb: $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_4_eco.spef eco/flow/vt_swap.tcl $(FLOW_SDC)
+	@$(ECO_ENV); export ECO_IN=5_4_eco ECO_OUT=5_5_eco; \
+	$(ECO_OPENROAD) eco/flow/vt_swap.tcl 2>&1 | tee $(ECO_RESULTS)/logs/vt_swap.log | grep -E "^(vt_swap|Error)"
+
+$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/5_5_eco.odb flow/finish.tcl flow/gds.py $(FLOW_SDC)
+	@$(ECO_ENV); export FINISH_DB=5_5_eco; \
 	/usr/bin/time -f "eco_finish: %e s, peak memory %M KB" $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_RESULTS)/logs/finish.log
 
 # INSTANCE REPORT
@@ -127,7 +138,7 @@ eco-report: $(ECO_RESULTS)/eco_instances.tsv
 
 $(ECO_TABLES)/final.tsv: $(ECO_RESULTS)/final.odb eco/flow/netlist_table.tcl
 
-$(ECO_RESULTS)/eco_instances.tsv: $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/5_4_eco.odb eco/flow/instance_report.py
+$(ECO_RESULTS)/eco_instances.tsv: $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/5_5_eco.odb eco/flow/instance_report.py
 	@python3 eco/flow/instance_report.py $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/nets_rerouted.txt \
 	  $(ECO_RESULTS)/5_2_eco_extra_nets.txt $(ECO_RESULTS)/nets_rerouted_2.txt $(ECO_RESULTS)/5_3_eco_extra_nets.txt \
 	  $(ECO_ROUND3)/nets_rerouted_2.txt $(ECO_ROUND3)/5_3_eco_extra_nets.txt > $@.part
@@ -144,7 +155,7 @@ $(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env: $(ECO_RESULTS)/%: $(ECO_START)/
 
 ECO_VIEWS = $(BUILD)/views_eco
 # The run whose ECO database gave the committed views in views/eco
-ECO_VIEWS_RUN ?= eco-5
+ECO_VIEWS_RUN ?= eco-7
 ECO_KEPT = -o $(ECO_RESULTS)/final.odb -o $(ECO_RESULTS)/final.gds -o $(ECO_RESULTS)/orfs.env -o $(ECO_RESULTS)/late.env
 ECO_CHECK = $(MAKE) --no-print-directory FLOW_RESULTS=$(ECO_RESULTS) $(ECO_KEPT)
 
