@@ -115,7 +115,32 @@ $(ECO_ROUND3)/5_3_eco.odb: $(ECO_ROUND3)/5_3_eco_groute.odb eco/flow/route.tcl f
 	@$(ECO_ENV_3); export ECO_OUT=5_3_eco; \
 	/usr/bin/time -f "eco_route_3: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/route.tcl 2>&1 | tee $(ECO_ROUND3)/logs/route.log
 
-$(ECO_RESULTS)/5_4_eco.odb: $(ECO_ROUND3)/5_3_eco.odb
+# FOURTH ROUND
+# The same once more on the third round's routed database: eco-7's third round left 7 pins
+# over the slew limit at SS (up to 390 ps against 320 ps), on frozen nets that the change gave
+# new loads, which an SLVT swap does not mend (340 ps).
+ECO_ROUND4 = $(ECO_RESULTS)/round4
+ECO_ENV_4 = $(ECO_ENV); export FLOW_RESULTS=$(ECO_ROUND4) ECO_RESULTS=$(ECO_ROUND4)
+
+$(ECO_ROUND4)/5_2_eco.odb: $(ECO_ROUND3)/5_3_eco.odb
+	@mkdir -p $(ECO_ROUND4)/logs $(ECO_ROUND4)/reports
+	cp $< $@
+
+$(ECO_ROUND4)/5_2_eco.spef: $(ECO_ROUND4)/5_2_eco.odb eco/flow/extract.tcl
+	@$(ECO_ENV_4); export EXTRACT_DB=$< EXTRACT_SPEF=$@; \
+	$(ECO_OPENROAD) eco/flow/extract.tcl > $(ECO_ROUND4)/logs/extract.log 2>&1 || { tail $(ECO_ROUND4)/logs/extract.log; exit 1; }
+
+$(ECO_ROUND4)/5_3_eco_groute.odb: $(ECO_ROUND4)/5_2_eco.odb $(ECO_ROUND4)/5_2_eco.spef eco/flow/change.tcl eco/flow/fill.tcl \
+    eco/flow/clock_slew.tcl $(FLOW_SDC)
+	@$(ECO_ENV_4); export ECO_ROUND=2; \
+	/usr/bin/time -f "eco_change_4: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/change.tcl 2>&1 | tee $(ECO_ROUND4)/logs/change.log; \
+	$(ECO_OPENROAD) eco/flow/clock_slew.tcl 2>&1 | tee $(ECO_ROUND4)/logs/clock_slew.log | grep -E "^(clock_slew|Error)"
+
+$(ECO_ROUND4)/5_3_eco.odb: $(ECO_ROUND4)/5_3_eco_groute.odb eco/flow/route.tcl flow/eco_route.tcl
+	@$(ECO_ENV_4); export ECO_OUT=5_3_eco; \
+	/usr/bin/time -f "eco_route_4: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/route.tcl 2>&1 | tee $(ECO_ROUND4)/logs/route.log
+
+$(ECO_RESULTS)/5_4_eco.odb: $(ECO_ROUND4)/5_3_eco.odb
 	cp $< $@
 
 # THRESHOLD SWAPS
@@ -141,7 +166,8 @@ $(ECO_TABLES)/final.tsv: $(ECO_RESULTS)/final.odb eco/flow/netlist_table.tcl
 $(ECO_RESULTS)/eco_instances.tsv: $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/5_5_eco.odb eco/flow/instance_report.py
 	@python3 eco/flow/instance_report.py $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/nets_rerouted.txt \
 	  $(ECO_RESULTS)/5_2_eco_extra_nets.txt $(ECO_RESULTS)/nets_rerouted_2.txt $(ECO_RESULTS)/5_3_eco_extra_nets.txt \
-	  $(ECO_ROUND3)/nets_rerouted_2.txt $(ECO_ROUND3)/5_3_eco_extra_nets.txt > $@.part
+	  $(ECO_ROUND3)/nets_rerouted_2.txt $(ECO_ROUND3)/5_3_eco_extra_nets.txt $(ECO_ROUND4)/nets_rerouted_2.txt \
+	  $(ECO_ROUND4)/5_3_eco_extra_nets.txt > $@.part
 	@mv $@.part $@
 	@sed -n '/^# summary/,$$p' $@
 
