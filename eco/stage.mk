@@ -181,28 +181,36 @@ $(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env: $(ECO_RESULTS)/%: $(ECO_START)/
 
 ECO_VIEWS = $(BUILD)/views_eco
 # The run whose ECO database gave the committed views in views/eco
-ECO_VIEWS_RUN ?= eco-7
+ECO_VIEWS_RUN ?= eco-8
 ECO_KEPT = -o $(ECO_RESULTS)/final.odb -o $(ECO_RESULTS)/final.gds -o $(ECO_RESULTS)/orfs.env -o $(ECO_RESULTS)/late.env
 ECO_CHECK = $(MAKE) --no-print-directory FLOW_RESULTS=$(ECO_RESULTS) $(ECO_KEPT)
 
 .PHONY: eco-views eco-views-commit eco-liberty-check eco-vt-share eco-check-floorplan eco-check-scan
 
+# -o keeps the ECO's database from being rebuilt by the frozen rules, and also from making its
+# views stale, so views older than the database are removed first
+ECO_STALE_VIEWS = if [ -f $(ECO_VIEWS)/rancagua_bit.lef ] && [ $(ECO_RESULTS)/final.odb -nt $(ECO_VIEWS)/rancagua_bit.lef ]; then \
+  echo "eco-views: the ECO's database is newer than its views, which are built again"; rm -rf $(ECO_VIEWS); fi
+
 eco-views: $(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env
+	@$(ECO_STALE_VIEWS)
 	@$(ECO_CHECK) views VIEWS=$(ECO_VIEWS) VIEWS_RUN=$(ECO_VIEWS_RUN)
 
 eco-views-commit: $(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env
+	@$(ECO_STALE_VIEWS)
 	@$(ECO_CHECK) views VIEWS=$(ECO_VIEWS) VIEWS_RUN=$(ECO_VIEWS_RUN)
 	@mkdir -p views/eco
 	cp $(ECO_VIEWS)/rancagua_bit.lef $(ECO_VIEWS)/rancagua_bit_*.lib views/eco/
 
 eco-liberty-check: $(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env
+	@$(ECO_STALE_VIEWS)
 	@$(ECO_CHECK) liberty-check VIEWS=$(ECO_VIEWS) VIEWS_RUN=$(ECO_VIEWS_RUN)
 
 eco-clock-check: $(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env
 	@$(ECO_CHECK) clock-check CLOCK_DB=$(ECO_RESULTS)/final.odb
 
 eco-check-floorplan: $(ECO_RESULTS)/orfs.env
-	@$(ECO_CHECK) check-floorplan CHECK_DB=$(ECO_RESULTS)/final.odb
+	@$(ECO_CHECK) check-floorplan CHECK_DB=$(ECO_RESULTS)/final.odb CHECK_START_DB=$(ECO_START)/2_3_pdn.odb
 
 eco-check-scan: $(ECO_RESULTS)/orfs.env
 	@$(ECO_CHECK) check-scan SCAN_DB=$(ECO_RESULTS)/final.odb SCAN_ORDER=$(ECO_RESULTS)/scan_chains_final.tsv

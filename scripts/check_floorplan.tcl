@@ -52,7 +52,8 @@ proc utilization {block} {
   return [expr {100 * $used / (double([$core dx]) * [$core dy])}]
 }
 set start_db [odb::dbDatabase_create]
-odb::read_db $start_db $::env(FLOW_RESULTS)/2_3_pdn.odb
+# The start of placement; the ECO's check reads the frozen design's, since the ECO starts later
+odb::read_db $start_db [expr {[info exists ::env(CHECK_START_DB)] ? $::env(CHECK_START_DB) : "$::env(FLOW_RESULTS)/2_3_pdn.odb"}]
 set start [utilization [[$start_db getChip] getBlock]]
 result [expr {abs($start - 53.0) <= 1.0}] [format "starting utilization %.1f%% (53%% planned)" $start]
 puts [format "check_floorplan: utilization of this database %.1f%%" [utilization $block]]

@@ -156,6 +156,13 @@ set_case_analysis 0 [get_ports test_mode]
 # three passes. eco-3 moved two such cells to other rows.
 set kept_size {}
 for {set pass 1} {$pass <= 3} {incr pass} {
+  # A driver that got its old size back is kept from repair, so its slew is mended with
+  # buffers instead (eco-8: an INVx1 with six loads read 386 ps against 320 ps)
+  if {$pass > 1} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 15 -cap_margin 10
+    set_case_analysis 0 [get_ports test_mode]
+  }
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

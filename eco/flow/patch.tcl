@@ -394,6 +394,44 @@ while {[gets $file line] >= 0} {
   lappend chains [split $line "\t"]
 }
 close $file
+# The chains of a clock stay balanced, as the chain check asks (the longest at most the
+# shortest + 1 + 2%): a chain takes new flops only up to the mean length of its clock's chains
+# with the new flops counted in. eco-8 stitched by distance alone and ran its bus_clk chains
+# from 617 to 722 flops.
+set chain_of [dict create]
+set chain_count [dict create]
+foreach row $chains {
+  dict set chain_of [lindex $row 2] [lindex $row 0]
+  dict incr chain_count [lindex $row 0]
+}
+set new_in [dict create]
+foreach inst $new_insts {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict incr new_in [domain_of [dict get $leaf_of $inst]]
+  }
+}
+set chain_cap [dict create]
+dict for {domain entries} $scan_flops {
+  set domain_chains {}
+  foreach entry $entries {
+    set name [string map {\\ {}} [[lindex $entry 3] getName]]
+    if {[dict exists $chain_of $name]} {
+      lappend domain_chains [dict get $chain_of $name]
+    }
+  }
+  set domain_chains [lsort -unique $domain_chains]
+  if {![llength $domain_chains]} {
+    continue
+  }
+  set total [expr {[dict exists $new_in $domain] ? [dict get $new_in $domain] : 0}]
+  foreach chain $domain_chains {
+    incr total [dict get $chain_count $chain]
+  }
+  set cap [expr {($total + [llength $domain_chains] - 1) / [llength $domain_chains]}]
+  foreach chain $domain_chains {
+    dict set chain_cap $chain $cap
+  }
+}
 set stitched 0
 foreach inst $new_insts {
   if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -409,6 +447,14 @@ foreach inst $new_insts {
   }
   foreach entry [dict get $scan_flops $domain] {
     lassign $entry net cx cy candidate
+    set candidate_name [string map {\\ {}} [$candidate getName]]
+    if {![dict exists $chain_of $candidate_name]} {
+      continue
+    }
+    set chain [dict get $chain_of $candidate_name]
+    if {[dict get $chain_count $chain] >= [dict get $chain_cap $chain]} {
+      continue
+    }
     set distance [expr {abs($cx - $x) + abs($cy - $y) + ($net eq $leaf ? 0 : 1000000)}]
     if {$distance < $best_distance} {
       set best $candidate
@@ -438,6 +484,8 @@ foreach inst $new_insts {
     error "patch: $successor is not in the scan chain table"
   }
   set chains [linsert $chains $index [list [lindex $chains $index 0] 0 $name]]
+  dict set chain_of $name [lindex $chains $index 0]
+  dict incr chain_count [lindex $chains $index 0]
   puts "patch: [$inst getName] stitched ahead of [$best getName] in chain [lindex $chains $index 0]"
 }
 
