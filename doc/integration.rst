@@ -265,16 +265,16 @@ Late change
 The late change makes the last beat of a read that the tile splits into several bursts carry the
 worst RRESP of the read, and sets STATUS.RD_SPLIT_ERR (bit 8 of STATUS), which software clears by
 writing 1. It is specified in *Rancagua-BIT interface*, section *Worst response of a split read*.
-It was brought into route-8's signed-off database as an ECO (`make eco-stage`, run eco-5): pins,
-pin order, outline, power pins and the place of every start cell do not change. The changed
-block is a second design in the same checkout, with `signoff/rancagua_bit_eco.toml` and
-`design_eco.json`; in the frozen design STATUS bit 8 reads 0.
+It is brought into route-8's signed-off database as an ECO (`make eco-stage`): pins, pin order,
+outline, power pins and the place of every start cell do not change. The changed block is a
+second design in the same checkout, with `signoff/rancagua_bit_eco.toml` and `design_eco.json`.
+In the frozen design, which is the one released, STATUS bit 8 reads 0.
 
-Its views are built by `make eco-views` into `build/views_eco`, with the same files and the same
-methods as the frozen design's, and its abstract and timing models are committed in
-`views/eco`. The ECO adds flops but no port, so the pin map, supply pins and port budgets above
-hold for both designs; the port timing and clock figures of the changed block are those of its
-own sign-off run (see `runs/`).
+The ECO has not passed sign-off yet (run eco-8: seven pins over the slew limit, one fabric_clk
+branch at 356.7 ps of insertion at SS, and unbalanced scan chains; see the README). `make
+eco-views` builds its views into `build/views_eco` with the same files and methods as the
+frozen design's, but none is committed or handed off until the ECO passes. The ECO adds flops
+but no port, so the pin map, supply pins and port budgets above hold for both designs.
 
 Open items
 ----------

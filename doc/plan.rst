@@ -189,7 +189,7 @@ final database in these steps:
   would then fail, so such a miss cannot pass sign-off; the stage does not prove it by itself.
 - Gates left without loads are swept. New cells go into the room when their connections lie
   within 30 um of it, and otherwise beside their connections; fill is taken out where they go.
-- New flops are swapped for scan flops, stitched into the nearest chain of their own clock, and
+- New flops are swapped for scan flops, stitched into a chain of their own clock (below), and
   clocked from the nearest leaf net of their clock's tree.
 - Repair runs on the whole design. The nets whose pins the patch changed, new ones and frozen
   ones with new loads, are estimated from placement; every other net keeps the start
@@ -208,6 +208,16 @@ final database in these steps:
   database. Each round's repair is timed before its new buffers are legalized into the nearest
   run of fill, so part of what it mends comes back once they move: eco-6's second round read
   +60.5 ps at its global route and -13.5 ps (5 endpoints) once routed.
+- A fourth round runs them once more on the third round's routed database, and then the logic
+  cells of every setup path within 5 ps at SS are swapped for their SLVT flavour, which shares
+  footprint and pins, so nothing is routed again (eco-7: twelve cells on the new STATUS bit 8
+  path, from -1.4 ps to +22.0 ps).
+- In each later pass of a round's repair, repair_design runs again with the start cells that got
+  their old size back kept from repair, so that it buffers their nets instead. (Written after
+  eco-8, where an INVx1 with six new loads kept 386 ps of slew; not yet run.)
+- New flops are stitched into the nearest chain of their clock among the chains that are still
+  below the mean length with the new flops counted in, so the chains stay balanced. (Written
+  after eco-8, whose bus_clk chains ran from 617 to 722 flops; not yet run.)
 - After the second and third rounds' repair, every clock pin above 57 ps of slew at TT has its driver made
   one size stronger while it fits where it stands. The frozen design's worst clock pin read
   58.8 ps against the 60 ps limit, and the change's new wires beside its leaf net took it to

@@ -228,6 +228,66 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (router)
      - 51,165 (taps left out)
      - 7,417
+   * - eco-3
+     - ca2ca38, the ECO stage on a copy of route-8's signed-off final database
+     - ECO through fill and GDS, instance report
+     - -22.8 / -252.6
+     - -3,738.8
+     - +4.7 ps (FF)
+     - 
+     - 0 (router)
+     - 853 added, 49 removed
+     - 
+   * - eco-5
+     - 7e6a636 (first round), ab34807 (second round), on route-8's final database
+     - ECO, two rounds, through fill and GDS
+     - +2.0 / -116.7 after round 1; +106.1 / -54.3 after round 2
+     - -190.6
+     - +5.5 ps (FF)
+     - 
+     - 0 (router)
+     - 919 added, 49 removed
+     - 
+   * - eco-6
+     - efe174c, second round again on eco-5's first round
+     - ECO, second round with 60 ps margin and the clock slew guard
+     - +106.4 / -13.5
+     - -28.9
+     - +5.8 ps (FF)
+     - 
+     - 0 (router)
+     - 919 added, 49 removed
+     - 
+   * - eco-7
+     - 2d5665a (third round), 8a7a965 (SLVT swaps), on eco-6
+     - ECO, third round and SLVT swaps, through fill and GDS
+     - +106.4 / +22.0 (flow); sign-off slack passes
+     - 0
+     - +5.8 ps (FF)
+     - 
+     - 0 (judged rules)
+     - 924 added, 49 removed, 77 resized, 0 moved
+     - 
+   * - eco-8
+     - e08b833, fourth round, SLVT swaps and finishing on eco-7's third round
+     - ECO through fill and GDS, sign-off command and project scripts
+     - +106.4 / +19.7 (flow); +17.7 (sign-off)
+     - 0
+     - +5.8 ps (FF)
+     - 
+     - 0 (judged rules)
+     - 924 added, 49 removed, 87 resized, 0 moved
+     - 7,412
+   * - release-1
+     - ca2ca38 (flow from an empty build folder), e08b833 (sign-off)
+     - frozen design: make signoff-frozen with --release
+     - +147.1 (flow) / +18.5
+     - 0
+     - +5.2 ps (FF)
+     - 
+     - 0 (deck)
+     - 42,435 synthesized
+     - 7,290
 
 Records
 -------
@@ -252,3 +312,8 @@ Records
 - `route-8.rst`: the change stage's second round.
 - `signoff-6.rst`: make signoff on route-8, SIGNOFF PASS.
 - `eco-2.rst`: the late change as an ECO on route-6; a cone joined across the clocks.
+- `eco-3.rst`: the ECO on route-8 with proved reuse; a reused net read with its old wire; eco-4 stopped.
+- `eco-5.rst`: the ECO's first and second rounds (eco-5) and the second round with 60 ps of margin (eco-6).
+- `eco-7.rst`: the third round and the SLVT swaps; sign-off passes slack and fails on 7 slew pins.
+- `eco-8.rst`: the fourth round; the ECO's best so far, open on slew, chain balance and one late clock pin.
+- `release-1.rst`: the frozen design's release run, SIGNOFF PASS with --release.

@@ -13,13 +13,13 @@ south edge. A 32-bit AHB-Lite slave on the west edge holds the pin map and statu
 
 ## Status
 
-The frozen design is **signed off**: run signoff-6 of `make signoff` gave `SIGNOFF PASS` on
-route-8, with every check of the sign-off command passing and every project script passing on
-the same database (3d76621). Synthesis to detailed routing of that database were built from an
-empty build folder in route-7 (538f84d) and kept by their content stamps, since their scripts are
-unchanged; the change stage's two rounds, finishing and sign-off ran in route-8. The hand-off
-views in `views/` were built from route-8 afterwards. The outline is fixed at 286.20 x 71.55 um.
-See `runs/runs.rst`.
+The frozen design is **signed off and released**: release-1 ran `make signoff-frozen` with
+`SIGNOFF_ARGS=--release` in a fresh clone whose build folder started empty, and the sign-off
+command gave `SIGNOFF PASS` (29 passed; lock, frozen, antenna, levels and faults N/A), with every
+project script passing on the same database (commit e08b833; the flow from synthesis to GDS ran
+in that clone at ca2ca38, and no frozen stage's input changed between the two). Its layout and
+figures equal route-8's and signoff-6's. The hand-off views in `views/` are route-8's and equal
+the ones that release-1 rebuilt. The outline is fixed at 286.20 x 71.55 um. See `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -42,24 +42,45 @@ See `runs/runs.rst`.
 | gate-level simulation | the bench on both netlists | 24 of 24 | signoff-6 | met |
 | scan | 16 chains, shift through every chain | 8,507 flops in 16 chains, shift simulation passes | signoff-6 | met |
 | size | about 50,000 placed cells (planned size corrected from 48,000) | 50,050, taps left out | route-8 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | signoff-6 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 29 checks pass | release-1 | met |
 
 The late change (a split read's last beat carries its worst RRESP, and STATUS bit 8 records it)
 is specified in `doc/interface.rst` and reviewed in `doc/design_review.rst` (R16 to R19). Its RTL,
-bench and Murphi model stand as patches in `eco/`, and `signoff/rancagua_bit_eco.toml` passes
-lock, design, bench (16 of 16), coverage (100% and 100%) and mutants (29 of 30, 19 of 20) on the
-patched RTL. The ECO stage (`make eco-stage`) synthesizes the changed RTL, copies the changed
-cones into the frozen final database, makes the new flops scan flops, routes and finishes, and
-writes the instance report. It has run only on route-6's database (eco-2: 890 cells added, 48
-removed, 16 resized, 0 moved, 1,436 nets routed again), and that result is wrong: its cone
-matching joined a bus_clk net into the STATUS read path (-264.8 ps). The ECO is therefore
-**not signed off**, its views are not built, and release 1.0 has not been made.
+bench and Murphi model stand as patches in `eco/`, and `signoff/rancagua_bit_eco.toml` is the
+changed design's sign-off configuration. The ECO stage (`make eco-stage`) synthesizes the changed
+RTL, copies the changed cones into the frozen final database (a frozen net is reused only where
+z3 proves it equal), makes the new flops scan flops, repairs and routes in rounds, swaps the last
+setup paths to SLVT, finishes and writes the instance report. The plan's *Late change* section
+describes each step and why it is there.
+
+The changed design is **not signed off**. Its best result is eco-8 (stage scripts of e08b833,
+sign-off configuration and project scripts of 6566193, in a development build folder on a copy of
+route-8's final database):
+
+| Target | Specification | ECO eco-8 | State |
+|---|---|---|---|
+| setup at SS, 5% OCV | bus 1,176 ps, fabric 2,000 ps | +17.7 ps worst over modes and corners (flow: +106.4 bus, +19.7 fabric) | met |
+| hold | 8 ps uncertainty | +4.4 ps worst over modes and corners | met |
+| slew | 320 ps | 7 pins over at SS, worst 385.7 ps | **missed** |
+| clock insertion | at most 350 ps | 356.7 ps (fabric, SS, one AHB-Lite gated branch) | **missed** |
+| port registers about their mean | within 29 ps | 29.3 ps (fabric, SS) | **missed** |
+| clock slew | 60 ps | 56.6 ps at TT | met |
+| scan chains | balanced, shift through every chain | shift passes; bus_clk chains 617 to 722 flops | **missed** |
+| frozen table | outline, pins, pin order, ports, placement, clock tree kept | passes; 924 cells added, 49 removed, 87 resized, 0 moved | met |
+| function | equivalence, crossings, bench, coverage, mutants, gate-level simulation | equiv and rtl pass; crossings 14 of 14; bench 16 of 16; coverage and mutants pass; gatesim 24 of 24 | met |
+| layout | routing, DRC, LVS, grid, IR drop, power | pass; IR 2.64%; 124.88 mW | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, electrical fails | open |
+
+The causes, and the fixes written for the next run, are in `runs/eco-8.rst`. The ECO's views are
+built by `make eco-views` and are not committed until the ECO passes sign-off, and its release
+run has not been made.
 
 Open items and known weaknesses:
 
-- The late change's ECO is not correct or signed off (above), and release 1.0 waits on it.
-- signoff-6 ran in a clone outside the project's folder, where the lock check has nothing to
-  compare. CI compares the lock on every landing.
+- The late change's ECO is not signed off (above): slew on seven pins, one late fabric_clk
+  branch, and the scan chain balance. Release 1.0 holds the frozen design only.
+- signoff-6 and release-1 ran in clones outside the project's folder, where the lock check has
+  nothing to compare. CI compares the lock on every landing.
 - Hold is thin at FF: +5.2 ps in sign-off, and +5.8 ps on the stream outputs against the
   neighbours' clock.
 - `scan_en` and `test_mode` are held by case analysis in both modes, so their trees are built
@@ -69,6 +90,12 @@ Open items and known weaknesses:
 - The late change's bench reaches the held-notice path of STATUS bit 8, but only the window
   check watches it, so a lost second set would go unseen.
 - Two mutants survive in the frozen design, argued equivalent in the plan's *Verification*.
+- The ECO stage finds changed endpoints by random patterns, not by proof; a change seen only on
+  rare inputs would go unpatched, and only sign-off's equivalence check would catch it (it
+  passes on eco-8).
+- The ECO stage's two newest fixes (repair_design again after a start cell gets its old size
+  back, and balanced chain stitching) are written but have not run, and the ECO's rounds have no
+  guard for late clock pins yet.
 
 ## Documents
 
@@ -79,6 +106,7 @@ Open items and known weaknesses:
 - `doc/integration.rst`: clocks, port timing, supply, pins, resets and views for the SoC top.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `views/`: the LEF abstract and the Liberty timing models of route-8, written by `make views`.
+- `doc/release.rst`: release 1.0, its runs, and the views with their sizes and checksums.
 
 ## Tools
 
@@ -94,12 +122,17 @@ signed off. `make model` also needs Debian's rumur, which it installs.
     make place       # the project's own stages through detailed placement
     make finish      # routing, the change stage on the routed database, fill and GDS
     make early       # signoff's early checks on the placed database
-    make signoff     # the flow to GDS, the views, the sign-off command and the project's scripts
-                     # (ECO_REPAIR=0 passes the routed database on without the change stage)
+    make signoff     # both designs: the flow to GDS, the ECO stage, the views, the sign-off
+                     # command and the project's scripts (FLOW_THREADS defaults to 8, as in the
+                     # runs, so layouts repeat; SIGNOFF_ARGS=--release for a release run, --record in a run of
+                     # its own to renew runs/signoff.csv)
+    make signoff-frozen  # the frozen design's views and checks alone
     make views       # GDS, LEF, Liberty per corner, netlists, SPEF and SDC in build/views
     make liberty-check   # the timing models against flat timing of the final layout
     make model       # the Murphi models (outside CI)
     make eco-rtl eco-tb eco-model   # the late change's patched RTL, bench and model
     make eco-stage   # the late change as an ECO on the frozen final database
+    make eco-views   # the changed design's views in build/views_eco
+    make eco-cone-bad    # the ECO's cone comparison on bad inputs
 
 `build/` holds every result and is rebuilt from committed files.
