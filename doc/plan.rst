@@ -214,10 +214,12 @@ final database in these steps:
   path, from -1.4 ps to +22.0 ps).
 - In each later pass of a round's repair, repair_design runs again with the start cells that got
   their old size back kept from repair, so that it buffers their nets instead. (Written after
-  eco-8, where an INVx1 with six new loads kept 386 ps of slew; not yet run.)
+  eco-8, where an INVx1 with six new loads kept 386 ps of slew; run only through the first
+  round's change stage so far.)
 - New flops are stitched into the nearest chain of their clock among the chains that are still
   below the mean length with the new flops counted in, so the chains stay balanced. (Written
-  after eco-8, whose bus_clk chains ran from 617 to 722 flops; not yet run.)
+  after eco-8, whose bus_clk chains ran from 617 to 722 flops; run only through the first
+  round's change stage so far, where the chains came out at 631 to 635 and 445 to 447 flops.)
 - After the second and third rounds' repair, every clock pin above 57 ps of slew at TT has its driver made
   one size stronger while it fits where it stands. The frozen design's worst clock pin read
   58.8 ps against the 60 ps limit, and the change's new wires beside its leaf net took it to

@@ -84,7 +84,11 @@ Project scripts on the same database:
   pins, which the frozen flow's change stage has.
 - timing-model check on the ECO's views: LIBERTY CHECK PASS (SS, TT and FF within 15 ps).
 
-Causes and the fixes written after this run (not yet run):
+Causes and the fixes written after this run. Both ran once through the first round's change
+stage in a scratch build folder (commit 6566193, no routing): the chains came out at 631 to 635
+flops (bus_clk) and 445 to 447 (fabric_clk), and the second repair pass found 4 slew misses on
+the nets of the 3 start cells that got their old size back and buffered them (10 buffers). No
+later round, routing or sign-off has run with them:
 
 - electrical: the fourth round's repair did upsize the INVx1 that drives six of the seven pins,
   but the wider cell overlapped its neighbour, so the cell got its old size back and nothing

@@ -94,8 +94,8 @@ Open items and known weaknesses:
   rare inputs would go unpatched, and only sign-off's equivalence check would catch it (it
   passes on eco-8).
 - The ECO stage's two newest fixes (repair_design again after a start cell gets its old size
-  back, and balanced chain stitching) are written but have not run, and the ECO's rounds have no
-  guard for late clock pins yet.
+  back, and balanced chain stitching) have run only through the first round's change stage, not
+  through routing or sign-off, and the ECO's rounds have no guard for late clock pins yet.
 
 ## Documents
 
