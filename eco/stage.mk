@@ -79,7 +79,7 @@ $(ECO_RESULTS)/5_2_eco.spef: $(ECO_RESULTS)/5_2_eco.odb eco/flow/extract.tcl
 	$(ECO_OPENROAD) eco/flow/extract.tcl > $(ECO_RESULTS)/logs/extract_2.log 2>&1 || { tail $(ECO_RESULTS)/logs/extract_2.log; exit 1; }
 
 $(ECO_RESULTS)/5_3_eco_groute.odb: $(ECO_RESULTS)/5_2_eco.odb $(ECO_RESULTS)/5_2_eco.spef eco/flow/change.tcl eco/flow/fill.tcl \
-    eco/flow/clock_slew.tcl $(FLOW_SDC)
+    eco/flow/clock_slew.tcl eco/flow/clock_latency.tcl $(FLOW_SDC)
 	@$(ECO_ENV); export ECO_ROUND=2; \
 	/usr/bin/time -f "eco_change_2: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/change.tcl 2>&1 | tee $(ECO_RESULTS)/logs/change_2.log; \
 	$(ECO_OPENROAD) eco/flow/clock_slew.tcl 2>&1 | tee $(ECO_RESULTS)/logs/clock_slew.log | grep -E "^(clock_slew|Error)"
@@ -106,7 +106,7 @@ $(ECO_ROUND3)/5_2_eco.spef: $(ECO_ROUND3)/5_2_eco.odb eco/flow/extract.tcl
 	$(ECO_OPENROAD) eco/flow/extract.tcl > $(ECO_ROUND3)/logs/extract.log 2>&1 || { tail $(ECO_ROUND3)/logs/extract.log; exit 1; }
 
 $(ECO_ROUND3)/5_3_eco_groute.odb: $(ECO_ROUND3)/5_2_eco.odb $(ECO_ROUND3)/5_2_eco.spef eco/flow/change.tcl eco/flow/fill.tcl \
-    eco/flow/clock_slew.tcl $(FLOW_SDC)
+    eco/flow/clock_slew.tcl eco/flow/clock_latency.tcl $(FLOW_SDC)
 	@$(ECO_ENV_3); export ECO_ROUND=2; \
 	/usr/bin/time -f "eco_change_3: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/change.tcl 2>&1 | tee $(ECO_ROUND3)/logs/change.log; \
 	$(ECO_OPENROAD) eco/flow/clock_slew.tcl 2>&1 | tee $(ECO_ROUND3)/logs/clock_slew.log | grep -E "^(clock_slew|Error)"
@@ -131,7 +131,7 @@ $(ECO_ROUND4)/5_2_eco.spef: $(ECO_ROUND4)/5_2_eco.odb eco/flow/extract.tcl
 	$(ECO_OPENROAD) eco/flow/extract.tcl > $(ECO_ROUND4)/logs/extract.log 2>&1 || { tail $(ECO_ROUND4)/logs/extract.log; exit 1; }
 
 $(ECO_ROUND4)/5_3_eco_groute.odb: $(ECO_ROUND4)/5_2_eco.odb $(ECO_ROUND4)/5_2_eco.spef eco/flow/change.tcl eco/flow/fill.tcl \
-    eco/flow/clock_slew.tcl $(FLOW_SDC)
+    eco/flow/clock_slew.tcl eco/flow/clock_latency.tcl $(FLOW_SDC)
 	@$(ECO_ENV_4); export ECO_ROUND=2; \
 	/usr/bin/time -f "eco_change_4: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/change.tcl 2>&1 | tee $(ECO_ROUND4)/logs/change.log; \
 	$(ECO_OPENROAD) eco/flow/clock_slew.tcl 2>&1 | tee $(ECO_ROUND4)/logs/clock_slew.log | grep -E "^(clock_slew|Error)"

@@ -91,55 +91,17 @@ foreach corner {SS FF} {
 }
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 
+# LATE CLOCK PINS
+# From the second round on, on the routed change's parasitics, ahead of repair, so that repair
+# mends what the stronger clock buffers do to hold
+set clock_resized {}
+if {$eco_round == 2} {
+  source eco/flow/clock_latency.tcl
+}
+
 # REPAIR
 # On the whole design, as in the frozen change stage. Start cells that repair resizes are
 # reported with the new ones.
-# Cells by row, each as x0 x1 instance
-proc cells_by_row {} {
-  set rows [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  return $rows
-}
-proc cells_in {rows x0 y0 x1 y1} {
-  global fill_gone
-  set found {}
-  dict for {y entries} $rows {
-    if {$y < $y0 || $y > $y1} {
-      continue
-    }
-    foreach entry $entries {
-      lassign $entry left right inst
-      if {$left < $x1 && $right > $x0 && ![dict exists $fill_gone $inst]} {
-        lappend found $inst
-      }
-    }
-  }
-  return $found
-}
-proc overlaps {inst rows} {
-  set box [$inst getBBox]
-  set fill {}
-  set cells 0
-  foreach other [cells_in $rows [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - 1}]] {
-    if {$other eq $inst} {
-      continue
-    }
-    if {[[$other getMaster] isFiller]} {
-      lappend fill $other
-    } else {
-      incr cells
-    }
-  }
-  return [list $cells $fill]
-}
-
 # Round 2 keeps 60 ps of setup margin, as the frozen flow does at global route and for the
 # same paths: the AHB-Lite read paths cross the die twice, and the nets that a round routes
 # again read 40 to 70 ps slower once routed than their estimates (eco-5: +15.3 ps at round 2's

@@ -89,3 +89,49 @@ proc free_spot {x y width} {
   return $best
 }
 
+# Every placed cell by row, each as x0 x1 instance, and the cells and the fill that a cell
+# overlaps where it stands
+proc cells_by_row {} {
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  return $rows
+}
+proc cells_in {rows x0 y0 x1 y1} {
+  global fill_gone
+  set found {}
+  dict for {y entries} $rows {
+    if {$y < $y0 || $y > $y1} {
+      continue
+    }
+    foreach entry $entries {
+      lassign $entry left right inst
+      if {$left < $x1 && $right > $x0 && ![dict exists $fill_gone $inst]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+proc overlaps {inst rows} {
+  set box [$inst getBBox]
+  set fill {}
+  set cells 0
+  foreach other [cells_in $rows [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - 1}]] {
+    if {$other eq $inst} {
+      continue
+    }
+    if {[[$other getMaster] isFiller]} {
+      lappend fill $other
+    } else {
+      incr cells
+    }
+  }
+  return [list $cells $fill]
+}
