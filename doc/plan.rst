@@ -224,6 +224,15 @@ final database in these steps:
   one size stronger while it fits where it stands. The frozen design's worst clock pin read
   58.8 ps against the 60 ps limit, and the change's new wires beside its leaf net took it to
   60.6 ps in eco-5 without touching the net.
+- From the second round on, ahead of repair, every register or macro clock pin above 347 ps at
+  SS has the clock-tree buffers on its clock path (up to six stages above it, through clock
+  gates) tried at each stronger size, one trial at a time; the trial that takes the latest such
+  pin down most stays, where the cell fits where it stands, until no pin is above 347 ps. New
+  wires beside a frozen clock net load it through their coupling without touching it: in eco-8 a
+  new net added 3.6 fF to the 28.3 fF of an AHB-Lite gated branch's net, whose registers read
+  356.7 ps against the 350 ps insertion limit (348.0 ps at the start). On eco-8's database one
+  fabric_clk leaf buffer above that branch's clock gate, BUFx8 to BUFx12f, took them to 343.8 ps.
+  Repair runs after the guard, so it mends what the earlier clock does to hold.
 - The frozen flow's finishing stage puts fill back and writes the GDS.
 - The stage writes the instance report: each added, removed and resized instance with its cell
   and location, and the sums that `runs/` records.
