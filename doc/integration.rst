@@ -270,11 +270,12 @@ outline, power pins and the place of every start cell do not change. The changed
 second design in the same checkout, with `signoff/rancagua_bit_eco.toml` and `design_eco.json`.
 In the frozen design, which is the one released, STATUS bit 8 reads 0.
 
-The ECO has not passed sign-off yet (run eco-8: seven pins over the slew limit, one fabric_clk
-branch at 356.7 ps of insertion at SS, and unbalanced scan chains; see the README). `make
-eco-views` builds its views into `build/views_eco` with the same files and methods as the
-frozen design's, but none is committed or handed off until the ECO passes. The ECO adds flops
-but no port, so the pin map, supply pins and port budgets above hold for both designs.
+The ECO has not passed sign-off yet (run eco-9: pins over the slew limit on one scan-enable
+net and one logic net, and the fabric_clk port registers spread 31.6 ps about their mean against
+29 ps; see the README). `make eco-views` builds its views into `build/views_eco` with the same
+files and methods as the frozen design's, but none is committed or handed off until the ECO
+passes. The ECO adds flops but no port, so the pin map, supply pins and port budgets above hold
+for both designs.
 
 Open items
 ----------

@@ -214,12 +214,15 @@ final database in these steps:
   path, from -1.4 ps to +22.0 ps).
 - In each later pass of a round's repair, repair_design runs again with the start cells that got
   their old size back kept from repair, so that it buffers their nets instead. (Written after
-  eco-8, where an INVx1 with six new loads kept 386 ps of slew; run only through the first
-  round's change stage so far.)
+  eco-8, where an INVx1 with six new loads kept 386 ps of slew. In eco-9 it did not mend that
+  net: the INVx1 ends at its old size, and its net's pins still read up to
+  358.7 ps at SS at sign-off. The driver is kept from repair (dont_touch) while repair runs
+  again, and repair left its net unbuffered; a buffer inserted in front of such a net's loads
+  is the next fix, not yet written.)
 - New flops are stitched into the nearest chain of their clock among the chains that are still
   below the mean length with the new flops counted in, so the chains stay balanced. (Written
-  after eco-8, whose bus_clk chains ran from 617 to 722 flops; run only through the first
-  round's change stage so far, where the chains came out at 631 to 635 and 445 to 447 flops.)
+  after eco-8, whose bus_clk chains ran from 617 to 722 flops. In eco-9 the chains came out at
+  631 to 635 flops on bus_clk and 446 to 447 on fabric_clk, and the chain check passed.)
 - After the second and third rounds' repair, every clock pin above 57 ps of slew at TT has its driver made
   one size stronger while it fits where it stands. The frozen design's worst clock pin read
   58.8 ps against the 60 ps limit, and the change's new wires beside its leaf net took it to
@@ -227,12 +230,18 @@ final database in these steps:
 - From the second round on, ahead of repair, every register or macro clock pin above 347 ps at
   SS has the clock-tree buffers on its clock path (up to six stages above it, through clock
   gates) tried at each stronger size, one trial at a time; the trial that takes the latest such
-  pin down most stays, where the cell fits where it stands, until no pin is above 347 ps. New
-  wires beside a frozen clock net load it through their coupling without touching it: in eco-8 a
-  new net added 3.6 fF to the 28.3 fF of an AHB-Lite gated branch's net, whose registers read
-  356.7 ps against the 350 ps insertion limit (348.0 ps at the start). On eco-8's database one
-  fabric_clk leaf buffer above that branch's clock gate, BUFx8 to BUFx12f, took them to 343.8 ps.
-  Repair runs after the guard, so it mends what the earlier clock does to hold.
+  pin down most stays, where the cell fits where it stands and no register of any clock falls
+  below a floor (the mean of the clock's registers less 26 ps, or the earliest register at the
+  start where that is lower), until no pin is above 347 ps. New wires beside a frozen clock net
+  load it through their coupling without touching it: in eco-8 a new net added 3.6 fF to the
+  28.3 fF of an AHB-Lite gated branch's net, whose registers read 356.7 ps against the 350 ps
+  insertion limit (348.0 ps at the start). Repair runs after the guard, so it mends what the
+  earlier clock does to hold. In eco-9, without the floor, the guard made the fabric_clk leaf
+  buffer above that branch's clock gate stronger (BUFx8 to BUFx12f): the insertion limit was
+  met (346.5 ps), but the registers under that leaf fell to 295.8 ps, and the fabric_clk port
+  registers spread 31.6 ps about their mean against 29 ps. With the floor, the guard instead
+  makes the branch's last buffer stronger (BUFx12 to BUFx12f on eco-8's database: 346.1 ps);
+  this has not yet run through a whole ECO stage.
 - The frozen flow's finishing stage puts fill back and writes the GDS.
 - The stage writes the instance report: each added, removed and resized instance with its cell
   and location, and the sums that `runs/` records.

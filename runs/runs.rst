@@ -278,6 +278,16 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (judged rules)
      - 924 added, 49 removed, 87 resized, 0 moved
      - 7,412
+   * - eco-9
+     - 9a6dba8 (first round), 6910bbf (later rounds, finishing, sign-off), on release-1's frozen results
+     - ECO, whole stage with the late-clock guard, sign-off command and project scripts
+     - +82.8 / +20.8 (flow); +21.5 (sign-off)
+     - 0
+     - +5.4 ps (FF)
+     - 
+     - 0 (judged rules)
+     - 971 added, 49 removed, 60 resized, 0 moved
+     - 7,420
    * - release-1
      - ca2ca38 (flow from an empty build folder), e08b833 (sign-off)
      - frozen design: make signoff-frozen with --release
@@ -317,3 +327,5 @@ Records
 - `eco-7.rst`: the third round and the SLVT swaps; sign-off passes slack and fails on 7 slew pins.
 - `eco-8.rst`: the fourth round; the ECO's best so far, open on slew, chain balance and one late clock pin.
 - `release-1.rst`: the frozen design's release run, SIGNOFF PASS with --release.
+- `eco-9.rst`: the whole ECO stage with the late-clock guard; insertion and chains met, slew and
+  the fabric_clk port-register spread missed.

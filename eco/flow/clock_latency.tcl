@@ -11,9 +11,11 @@
 # paths of those pins, up to six stages above each pin and through clock gates, is tried at
 # each stronger size of its ladder, one at a time. The one trial that takes the latest of
 # those pins down most, by 0.5 ps at least, stays, if the cell fits where it stands (fill
-# aside). No cell moves and no clock net is routed again. On eco-8's routed database the
-# guard made one buffer stronger, clkbuf_leaf_4_fabric_clk (BUFx8 to BUFx12f), the fabric_clk
-# leaf above that branch's clock gate, and took the latest pin from 356.7 to 343.8 ps in 38 s.
+# aside) and no register of any clock falls below its floor (below). No cell moves and no
+# clock net is routed again. On eco-8's routed database the guard made one buffer stronger,
+# clkbuf_1_0__f_u_ahb_regs.g_map_in[4].u_gate.gated_clk (BUFx12 to BUFx12f), the last buffer
+# of that branch, and took the latest pin from 356.7 to 346.1 ps in 46 s; the fabric_clk
+# registers started at 310.7 ps against a floor of 300.5 ps.
 #
 # Needs the change stage's timing (SS corner, propagated clocks) and fill.tcl's helpers.
 # Leaves clock_resized: the names of the buffers made stronger.
@@ -104,6 +106,45 @@ proc clock_path_buffers {pin} {
   return $buffers
 }
 
+# The earliest register of each clock, and the floor that a trial may not take it below: the
+# mean of the clock's registers less 26 ps (the clock script allows the port registers 29 ps
+# about their mean; 3 ps kept), or the earliest register at the start where that is lower. In
+# eco-9, written without a floor, the guard took clkbuf_leaf_4_fabric_clk from BUFx8 to BUFx12f,
+# and the fabric_clk registers under it fell to 295.8 ps against a mean of 327.4 ps (31.6 ps).
+proc earliest_by_clock {} {
+  set earliest [dict create]
+  set sums [dict create]
+  dict for {clock sinks} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set low Inf
+    set sum 0.0
+    dict for {pin corners} $sinks {
+      set ps [expr {[dict get $corners SS] * 1e12}]
+      set low [expr {min($low, $ps)}]
+      set sum [expr {$sum + $ps}]
+    }
+    dict set earliest $clock $low
+    dict set sums $clock [expr {$sum / max(1, [dict size $sinks])}]
+  }
+  return [list $earliest $sums]
+}
+lassign [earliest_by_clock] clock_earliest clock_mean
+set clock_floor [dict create]
+dict for {clock low} $clock_earliest {
+  dict set clock_floor $clock [expr {min($low, [dict get $clock_mean $clock] - 26.0)}]
+  puts [format "clock_latency: %s registers from %.1f ps, mean %.1f ps, floor %.1f ps at SS" $clock $low \
+    [dict get $clock_mean $clock] [dict get $clock_floor $clock]]
+}
+proc above_floor {} {
+  global clock_floor
+  lassign [earliest_by_clock] earliest
+  dict for {clock low} $earliest {
+    if {[dict exists $clock_floor $clock] && $low < [dict get $clock_floor $clock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set clock_resized {}
 set clock_rows [cells_by_row]
 set late [late_clock_pins $clock_limit]
@@ -129,7 +170,7 @@ for {set step 1} {$step <= 12 && [llength $late]} {incr step} {
       lassign [overlaps $buffer $clock_rows] cells fill
       if {!$cells} {
         set ps [latest_of $late]
-        if {$ps < $best_ps} {
+        if {$ps < $best_ps && [above_floor]} {
           set best [list $buffer $name]
           set best_ps $ps
         }
@@ -138,7 +179,7 @@ for {set step 1} {$step <= 12 && [llength $late]} {incr step} {
     }
   }
   if {$best eq ""} {
-    puts [format "clock_latency: %d pins still above %.0f ps (latest %.1f ps), and no stronger buffer on their paths helps or fits" \
+    puts [format "clock_latency: %d pins still above %.0f ps (latest %.1f ps), and no stronger buffer on their paths helps, fits and keeps the floor" \
       [llength $late] $clock_limit $start]
     break
   }

@@ -53,32 +53,38 @@ z3 proves it equal), makes the new flops scan flops, repairs and routes in round
 setup paths to SLVT, finishes and writes the instance report. The plan's *Late change* section
 describes each step and why it is there.
 
-The changed design is **not signed off**. Its best result is eco-8 (stage scripts of e08b833,
-sign-off configuration and project scripts of 6566193, in a development build folder on a copy of
-route-8's final database):
+The changed design is **not signed off**. Its latest run is eco-9 (the whole ECO stage with
+the stage scripts of 9a6dba8 and 6910bbf and the sign-off configuration of 6910bbf, in a clone
+whose build folder held release-1's frozen results); eco-8 is shown beside it:
 
-| Target | Specification | ECO eco-8 | State |
-|---|---|---|---|
-| setup at SS, 5% OCV | bus 1,176 ps, fabric 2,000 ps | +17.7 ps worst over modes and corners (flow: +106.4 bus, +19.7 fabric) | met |
-| hold | 8 ps uncertainty | +4.4 ps worst over modes and corners | met |
-| slew | 320 ps | 7 pins over at SS, worst 385.7 ps | **missed** |
-| clock insertion | at most 350 ps | 356.7 ps (fabric, SS, one AHB-Lite gated branch) | **missed** |
-| port registers about their mean | within 29 ps | 29.3 ps (fabric, SS) | **missed** |
-| clock slew | 60 ps | 56.6 ps at TT | met |
-| scan chains | balanced, shift through every chain | shift passes; bus_clk chains 617 to 722 flops | **missed** |
-| frozen table | outline, pins, pin order, ports, placement, clock tree kept | passes; 924 cells added, 49 removed, 87 resized, 0 moved | met |
-| function | equivalence, crossings, bench, coverage, mutants, gate-level simulation | equiv and rtl pass; crossings 14 of 14; bench 16 of 16; coverage and mutants pass; gatesim 24 of 24 | met |
-| layout | routing, DRC, LVS, grid, IR drop, power | pass; IR 2.64%; 124.88 mW | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, electrical fails | open |
+| Target | Specification | ECO eco-9 | ECO eco-8 | State |
+|---|---|---|---|---|
+| setup at SS, 5% OCV | bus 1,176 ps, fabric 2,000 ps | +21.5 ps worst over modes and corners (flow: +82.8 bus, +20.8 fabric) | +17.7 ps | met |
+| hold | 8 ps uncertainty | +5.4 ps worst over modes and corners | +4.4 ps | met |
+| slew | 320 ps | 33 pins over at SS and FF, 27 at TT; worst 392.6 ps (FF), 364.6 ps (SS) | 7 pins over at SS, worst 385.7 ps | **missed** (pending) |
+| clock insertion | at most 350 ps | 346.5 ps (fabric, SS) | 356.7 ps | met in eco-9 |
+| port registers about their mean | within 29 ps | 31.6 ps (fabric, SS) | 29.3 ps | **missed** |
+| clock slew | 60 ps | 56.8 ps at TT | 56.6 ps | met |
+| scan chains | balanced, shift through every chain | chain check and shift pass; 631 to 635 and 446 to 447 flops | shift passes; bus_clk chains 617 to 722 | met in eco-9 |
+| frozen table | outline, pins, pin order, ports, placement, clock tree kept | passes; 971 cells added, 49 removed, 60 resized, 0 moved | passes; 924, 49, 87, 0 | met |
+| function | equivalence, crossings, bench, coverage, mutants, gate-level simulation | all pass; crossings 14 of 14, bench 16 of 16, gatesim 24 of 24 | all pass | met |
+| layout | routing, DRC, LVS, grid, IR drop, power | pass; IR 2.64%; 124.89 mW | pass; 2.64%; 124.88 mW | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, electrical fails (lock N/A outside the project's folder) | SIGNOFF FAIL, 28 pass | open |
 
-The causes, and the fixes written for the next run, are in `runs/eco-8.rst`. The ECO's views are
+eco-9's slew misses have two causes, traced in `runs/eco-9.rst`: a scan-enable net that the
+later rounds' repair buffered again each round, with the last buffer legalized away from where
+repair timed it and nothing repairing it afterwards, and a start cell kept at its old size whose
+net repair did not buffer. Slew is now missed for the third run in a row (eco-7, eco-8, eco-9)
+and stands in `signoff/pending`, with eco-8's figure as the best. The port-register spread is
+the late-clock guard's own doing (it made a leaf buffer stronger and took registers beneath it
+early); the guard now keeps a floor, which has run on eco-8's database only. The ECO's views are
 built by `make eco-views` and are not committed until the ECO passes sign-off, and its release
 run has not been made.
 
 Open items and known weaknesses:
 
-- The late change's ECO is not signed off (above): slew on seven pins, one late fabric_clk
-  branch, and the scan chain balance. Release 1.0 holds the frozen design only.
+- The late change's ECO is not signed off (above): slew, in `signoff/pending`, and the
+  fabric_clk port-register spread. Release 1.0 holds the frozen design only.
 - signoff-6 and release-1 ran in clones outside the project's folder, where the lock check has
   nothing to compare. CI compares the lock on every landing.
 - Hold is thin at FF: +5.2 ps in sign-off, and +5.8 ps on the stream outputs against the
@@ -92,10 +98,9 @@ Open items and known weaknesses:
 - Two mutants survive in the frozen design, argued equivalent in the plan's *Verification*.
 - The ECO stage finds changed endpoints by random patterns, not by proof; a change seen only on
   rare inputs would go unpatched, and only sign-off's equivalence check would catch it (it
-  passes on eco-8).
-- The ECO stage's two newest fixes (repair_design again after a start cell gets its old size
-  back, and balanced chain stitching) have run only through the first round's change stage, not
-  through routing or sign-off, and the ECO's rounds have no guard for late clock pins yet.
+  passes on eco-8 and eco-9).
+- The late-clock guard's floor has run on eco-8's database only, not through a whole ECO stage.
+  The fixes for the two slew causes are not written yet.
 
 ## Documents
 
