@@ -214,11 +214,12 @@ final database in these steps:
   path, from -1.4 ps to +22.0 ps).
 - In each later pass of a round's repair, repair_design runs again with the start cells that got
   their old size back kept from repair, so that it buffers their nets instead. (Written after
-  eco-8, where an INVx1 with six new loads kept 386 ps of slew. In eco-9 it did not mend that
-  net: the INVx1 ends at its old size, and its net's pins still read up to
-  358.7 ps at SS at sign-off. The driver is kept from repair (dont_touch) while repair runs
-  again, and repair left its net unbuffered; a buffer inserted in front of such a net's loads
-  is the next fix, not yet written.)
+  eco-8, where an INVx1 with six new loads kept 386 ps of slew. In eco-9 that net still read up to
+  358.7 ps at SS at sign-off. Run again on the fourth round's input, repair made the inverter
+  stronger, the stage gave it its old size back, and repair's buffers on its net brought its
+  estimated slew to 210.6 ps; routed, it read 358.7 ps. Repair's buffers are timed on placement
+  estimates before they are legalized into the nearest run of fill, and the last round is not
+  repaired again; repair timed again after legalization is the next fix, not yet written.)
 - New flops are stitched into the nearest chain of their clock among the chains that are still
   below the mean length with the new flops counted in, so the chains stay balanced. (Written
   after eco-8, whose bus_clk chains ran from 617 to 722 flops. In eco-9 the chains came out at

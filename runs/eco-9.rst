@@ -98,9 +98,17 @@ worst is 392.6 ps at FF and 364.6 ps at SS, both on SE pins. eco-8's misses were
   round's result is not repaired again. In eco-8 the same net kept its first round's driver and
   passed. Its new SE loads are not the difference: in both runs the first round left 28 (eco-8)
   and 27 (eco-9) new SE pins on it.
-- The 6 other pins at SS are on the net of INVx1 `_55877_` (up to 358.7 ps at `_69309_/A1`), eco-8's miss
-  (385.7 ps). repair_design in the later passes did not buffer it while the driver was kept
-  from repair.
+- The 6 other pins at SS are on the net of INVx1 `_55877_` (up to 358.7 ps at `_69309_/A1`),
+  eco-8's miss (385.7 ps). The fourth round's change stage was run again in a scratch folder on
+  the same input (the third round's routed database and its SPEF), from a copy of the stage
+  script that prints these slews (not committed): at
+  the start `_55877_/Y` read 343.9 ps; repair_design made the inverter stronger (112.1 ps), the
+  stage gave it its old size back since the stronger cell overlapped a neighbour, and the
+  buffers that repair had put on its net brought its estimated slew to 210.6 ps. Routed, the
+  same pins read up to 358.7 ps.
+
+Both causes are one: repair's new buffers are timed on placement estimates, before they are
+legalized into the nearest run of fill, and the last round's result is not repaired again.
 
 Project scripts on the same database:
 
@@ -123,10 +131,10 @@ What this run shows and what follows:
   lower). On eco-8's database the guard with the floor makes the branch's last buffer stronger
   instead (`clkbuf_1_0__f_u_ahb_regs.g_map_in[4].u_gate.gated_clk`, BUFx12 to BUFx12f) and takes
   the late pin from 356.7 to 346.1 ps. It has not run through a whole ECO stage.
-- Slew is still missed, now for the third run in a row (eco-7, eco-8 and eco-9), by two causes
-  that more rounds of the same repair do not remove: a start cell kept at its old size whose net
-  repair does not buffer, and a buffer that repair inserts on the routed parasitics but that
-  legalization places away from where repair timed it, after which nothing repairs it again. Not
-  yet written: a buffer inserted in front of the loads of a kept start cell's net, and
-  legalization of repair buffers beside the place that repair chose, or a last slew repair
-  judged on the routed database.
+- Slew is still missed, now for the third run in a row (eco-7, eco-8 and eco-9). More rounds of
+  the same repair do not remove the cause above. Not yet written: repair timed again after its
+  buffers are legalized (their nets estimated where they now stand, every other net on the
+  routed parasitics), and a last slew repair judged on the routed database. A buffer in front
+  of a kept start cell's loads (where a pin reads over 85% of the limit after repair) was tried
+  in the scratch folder and dropped: on the fourth round's input it found no such net, since
+  the estimate read 210.6 ps.

@@ -71,10 +71,10 @@ whose build folder held release-1's frozen results); eco-8 is shown beside it:
 | layout | routing, DRC, LVS, grid, IR drop, power | pass; IR 2.64%; 124.89 mW | pass; 2.64%; 124.88 mW | met |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, electrical fails (lock N/A outside the project's folder) | SIGNOFF FAIL, 28 pass | open |
 
-eco-9's slew misses have two causes, traced in `runs/eco-9.rst`: a scan-enable net that the
-later rounds' repair buffered again each round, with the last buffer legalized away from where
-repair timed it and nothing repairing it afterwards, and a start cell kept at its old size whose
-net repair did not buffer. Slew is now missed for the third run in a row (eco-7, eco-8, eco-9)
+eco-9's slew misses, on one scan-enable net and one logic net, have one cause, traced in
+`runs/eco-9.rst`: the later rounds' repair times its new buffers on placement estimates before
+they are legalized into the nearest run of fill, and the last round's result is not repaired
+again. Slew is now missed for the third run in a row (eco-7, eco-8, eco-9)
 and stands in `signoff/pending`, with eco-8's figure as the best. The port-register spread is
 the late-clock guard's own doing (it made a leaf buffer stronger and took registers beneath it
 early); the guard now keeps a floor, which has run on eco-8's database only. The ECO's views are
@@ -100,7 +100,7 @@ Open items and known weaknesses:
   rare inputs would go unpatched, and only sign-off's equivalence check would catch it (it
   passes on eco-8 and eco-9).
 - The late-clock guard's floor has run on eco-8's database only, not through a whole ECO stage.
-  The fixes for the two slew causes are not written yet.
+  The fix for the slew cause (repair timed again after legalization) is not written yet.
 
 ## Documents
 
