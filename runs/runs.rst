@@ -298,6 +298,16 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (deck)
      - 42,435 synthesized
      - 7,290
+   * - release-2
+     - 9a6dba8 (flow from an empty build folder), 6910bbf (sign-off)
+     - frozen design: make signoff-frozen with --release, lock compared
+     - +147.1 (flow) / +18.5
+     - 0
+     - +5.2 ps (FF)
+     - 
+     - 0 (deck)
+     - 42,435 synthesized
+     - 7,290
 
 Records
 -------
@@ -327,5 +337,7 @@ Records
 - `eco-7.rst`: the third round and the SLVT swaps; sign-off passes slack and fails on 7 slew pins.
 - `eco-8.rst`: the fourth round; the ECO's best so far, open on slew, chain balance and one late clock pin.
 - `release-1.rst`: the frozen design's release run, SIGNOFF PASS with --release.
+- `release-2.rst`: the frozen design's release run in a clone inside the project's folder, lock
+  compared, SIGNOFF PASS with --release.
 - `eco-9.rst`: the whole ECO stage with the late-clock guard; insertion and chains met, slew and
   the fabric_clk port-register spread missed.

@@ -13,13 +13,14 @@ south edge. A 32-bit AHB-Lite slave on the west edge holds the pin map and statu
 
 ## Status
 
-The frozen design is **signed off and released**: release-1 ran `make signoff-frozen` with
-`SIGNOFF_ARGS=--release` in a fresh clone whose build folder started empty, and the sign-off
-command gave `SIGNOFF PASS` (29 passed; lock, frozen, antenna, levels and faults N/A), with every
-project script passing on the same database (commit e08b833; the flow from synthesis to GDS ran
-in that clone at ca2ca38, and no frozen stage's input changed between the two). Its layout and
-figures equal route-8's and signoff-6's. The hand-off views in `views/` are route-8's and equal
-the ones that release-1 rebuilt. The outline is fixed at 286.20 x 71.55 um. See `runs/runs.rst`.
+The frozen design is **signed off and released**: release-2 ran `make signoff-frozen` with
+`SIGNOFF_ARGS=--release` in a fresh clone inside the project's folder, whose build folder started
+empty, and the sign-off command gave `SIGNOFF PASS` (30 passed, the lock and rebuilt among them;
+frozen, antenna, levels and faults N/A), with every project script passing on the same database
+(commit 6910bbf; the flow from synthesis to GDS ran in that clone at 9a6dba8, and no frozen
+stage's input changed between the two). Its layout and figures equal route-8's, signoff-6's and
+release-1's. The hand-off views in `views/` are route-8's and equal the ones that release-2
+rebuilt. The outline is fixed at 286.20 x 71.55 um. See `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -42,7 +43,7 @@ the ones that release-1 rebuilt. The outline is fixed at 286.20 x 71.55 um. See 
 | gate-level simulation | the bench on both netlists | 24 of 24 | signoff-6 | met |
 | scan | 16 chains, shift through every chain | 8,507 flops in 16 chains, shift simulation passes | signoff-6 | met |
 | size | about 50,000 placed cells (planned size corrected from 48,000) | 50,050, taps left out | route-8 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 29 checks pass | release-1 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 30 checks pass, lock compared | release-2 | met |
 
 The late change (a split read's last beat carries its worst RRESP, and STATUS bit 8 records it)
 is specified in `doc/interface.rst` and reviewed in `doc/design_review.rst` (R16 to R19). Its RTL,
@@ -85,8 +86,8 @@ Open items and known weaknesses:
 
 - The late change's ECO is not signed off (above): slew, in `signoff/pending`, and the
   fabric_clk port-register spread. Release 1.0 holds the frozen design only.
-- signoff-6 and release-1 ran in clones outside the project's folder, where the lock check has
-  nothing to compare. CI compares the lock on every landing.
+- eco-9 ran in a clone outside the project's folder, where the lock check had nothing to
+  compare; eco-8, release-2 and CI compared it.
 - Hold is thin at FF: +5.2 ps in sign-off, and +5.8 ps on the stream outputs against the
   neighbours' clock.
 - `scan_en` and `test_mode` are held by case analysis in both modes, so their trees are built
