@@ -37,6 +37,10 @@ Stage (`make eco-stage` log, 8 threads, run beside a flow from an empty build fo
   cells 50972, SLVT 5.5%, cell area 7420 um2
   # cells_added 971, cells_removed 49, cells_resized 60, cells_moved 0, nets_rerouted 1483
 
+The same stage ran again in the fresh clone of release-2 (`make eco-stage` at 6910bbf, on the
+frozen results that that clone built from an empty build folder): its final DEF, its instance
+report and its chain order equal this run's byte for byte.
+
 The first attempt of the second round stopped in repair with EST-0104 (inconsistent parasitics
 state) after the guard had swapped a cell on SPEF parasitics; 6910bbf sets the parasitics up
 again after a swap, and the stage went on from the second round.

@@ -56,7 +56,8 @@ describes each step and why it is there.
 
 The changed design is **not signed off**. Its latest run is eco-9 (the whole ECO stage with
 the stage scripts of 9a6dba8 and 6910bbf and the sign-off configuration of 6910bbf, in a clone
-whose build folder held release-1's frozen results); eco-8 is shown beside it:
+whose build folder held release-1's frozen results, and repeated byte for byte in release-2's
+fresh clone); eco-8 is shown beside it:
 
 | Target | Specification | ECO eco-9 | ECO eco-8 | State |
 |---|---|---|---|---|
