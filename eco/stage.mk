@@ -140,7 +140,39 @@ $(ECO_ROUND4)/5_3_eco.odb: $(ECO_ROUND4)/5_3_eco_groute.odb eco/flow/route.tcl f
 	@$(ECO_ENV_4); export ECO_OUT=5_3_eco; \
 	/usr/bin/time -f "eco_route_4: %e s, peak memory %M KB" $(ECO_OPENROAD) eco/flow/route.tcl 2>&1 | tee $(ECO_ROUND4)/logs/route.log
 
-$(ECO_RESULTS)/5_4_eco.odb: $(ECO_ROUND4)/5_3_eco.odb
+# SLEW ROUNDS
+# Two rounds of eco/flow/slew_round.tcl on the fourth round's routed database, each in a folder
+# of its own where the routed database before it stands as 5_2_eco. eco-9's last round left 33
+# pins over the slew limit on two nets whose new wiring read far better on placement estimates
+# than once routed. A slew round repairs only the pins over the target on the extracted
+# parasitics, and routes again only where it changed something; one that finds no pin over
+# passes the database on as it is.
+define slew_round
+$$(ECO_RESULTS)/$(1)/5_2_eco.odb: $(2)
+	@mkdir -p $$(ECO_RESULTS)/$(1)/logs $$(ECO_RESULTS)/$(1)/reports
+	cp $$< $$@
+
+$$(ECO_RESULTS)/$(1)/5_2_eco.spef: $$(ECO_RESULTS)/$(1)/5_2_eco.odb eco/flow/extract.tcl
+	@$$(ECO_ENV); export FLOW_RESULTS=$$(ECO_RESULTS)/$(1) ECO_RESULTS=$$(ECO_RESULTS)/$(1) EXTRACT_DB=$$< EXTRACT_SPEF=$$@; \
+	$$(ECO_OPENROAD) eco/flow/extract.tcl > $$(ECO_RESULTS)/$(1)/logs/extract.log 2>&1 || { tail $$(ECO_RESULTS)/$(1)/logs/extract.log; exit 1; }
+
+$$(ECO_RESULTS)/$(1)/5_3_eco.odb: $$(ECO_RESULTS)/$(1)/5_2_eco.odb $$(ECO_RESULTS)/$(1)/5_2_eco.spef eco/flow/slew_round.tcl eco/flow/fill.tcl \
+    eco/flow/spef_without.py eco/flow/route.tcl flow/eco_route.tcl $$(FLOW_SDC)
+	@$$(ECO_ENV); export FLOW_RESULTS=$$(ECO_RESULTS)/$(1) ECO_RESULTS=$$(ECO_RESULTS)/$(1) ECO_OUT=5_3_eco; \
+	rm -f $$(ECO_RESULTS)/$(1)/slew_clean $$(ECO_RESULTS)/$(1)/5_3_eco_groute.odb; \
+	/usr/bin/time -f "eco_$(1): %e s, peak memory %M KB" $$(ECO_OPENROAD) eco/flow/slew_round.tcl 2>&1 \
+	  | tee $$(ECO_RESULTS)/$(1)/logs/slew_round.log | grep -E "^(slew_round|eco_|Error|\[ERROR)"; \
+	if [ -f $$(ECO_RESULTS)/$(1)/slew_clean ]; then \
+	  cp $$(ECO_RESULTS)/$(1)/5_2_eco.odb $$@; \
+	else \
+	  test -f $$(ECO_RESULTS)/$(1)/5_3_eco_groute.odb || { echo "$(1): FAIL, no database written"; exit 1; }; \
+	  /usr/bin/time -f "eco_route_$(1): %e s, peak memory %M KB" $$(ECO_OPENROAD) eco/flow/route.tcl 2>&1 | tee $$(ECO_RESULTS)/$(1)/logs/route.log; \
+	fi
+endef
+$(eval $(call slew_round,slew1,$(ECO_ROUND4)/5_3_eco.odb))
+$(eval $(call slew_round,slew2,$(ECO_RESULTS)/slew1/5_3_eco.odb))
+
+$(ECO_RESULTS)/5_4_eco.odb: $(ECO_RESULTS)/slew2/5_3_eco.odb
 	cp $< $@
 
 # THRESHOLD SWAPS
@@ -167,7 +199,7 @@ $(ECO_RESULTS)/eco_instances.tsv: $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.ts
 	@python3 eco/flow/instance_report.py $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/nets_rerouted.txt \
 	  $(ECO_RESULTS)/5_2_eco_extra_nets.txt $(ECO_RESULTS)/nets_rerouted_2.txt $(ECO_RESULTS)/5_3_eco_extra_nets.txt \
 	  $(ECO_ROUND3)/nets_rerouted_2.txt $(ECO_ROUND3)/5_3_eco_extra_nets.txt $(ECO_ROUND4)/nets_rerouted_2.txt \
-	  $(ECO_ROUND4)/5_3_eco_extra_nets.txt > $@.part
+	  $(ECO_ROUND4)/5_3_eco_extra_nets.txt $(foreach r,slew1 slew2,$(ECO_RESULTS)/$(r)/nets_rerouted_2.txt $(ECO_RESULTS)/$(r)/5_3_eco_extra_nets.txt) > $@.part
 	@mv $@.part $@
 	@sed -n '/^# summary/,$$p' $@
 
