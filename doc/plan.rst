@@ -218,8 +218,27 @@ final database in these steps:
   358.7 ps at SS at sign-off. Run again on the fourth round's input, repair made the inverter
   stronger, the stage gave it its old size back, and repair's buffers on its net brought its
   estimated slew to 210.6 ps; routed, it read 358.7 ps. Repair's buffers are timed on placement
-  estimates before they are legalized into the nearest run of fill, and the last round is not
-  repaired again; repair timed again after legalization is the next fix, not yet written.)
+  estimates, and the last round is not repaired again: the slew rounds below mend that.)
+- After the fourth round, two slew rounds run on the routed change. Each extracts it, and its
+  own extraction equals sign-off's (eco-9's final database read 392.6 ps at the worst
+  scan-enable pin in both). A slew round lists every pin above 304 ps (95% of the Liberty limit
+  of 320 ps) at SS, TT or FF, since TT read above SS at that pin, and runs repair_design there.
+  The nets that it makes are estimated with the signal wire's resistance at 2.5 times and its
+  capacitance at 1.75 times the platform's figures. eco-9's two failing nets read far better on
+  placement estimates than routed: a repair buffer's scan-enable net with 77 loads over 30 um
+  read 168 ps against 393 ps with the same wire capacitance (15.0 and 16.3 fF), so its resistance
+  was under-read; a frozen INVx1 whose net the change took 30 um south read 211 ps against 359 ps,
+  with 13.9 fF of wire estimated and 24.3 fF routed, since the route detours. With both factors,
+  eco-9's final database estimates the first net at 421.7 ps (routed 392.6 ps) and the second at
+  347.3 ps (routed 358.7 ps, 3% above), which the 304 ps target and repair's 10% slew margin
+  cover. Of eco-9's nets with five pins or more, the
+  2,617 that read over 100 ps routed read at most 2.8 times (median 1.1) their estimate at the
+  platform's figures. New cells go into fill as in the change rounds, their nets are estimated again where they now stand, and repair
+  runs again while a pin is over, up to three passes; hold repair follows each pass. Only the
+  changed nets are routed again. A slew round that finds no pin over passes the routed database
+  on unchanged. On eco-9's fourth-round database, the first slew round found 42 pins over 304 ps,
+  inserted 6 buffers (a start cell that repair made stronger got its old size back), and the
+  second found none after routing (run eco-10a, `runs/eco-10.rst`).
 - New flops are stitched into the nearest chain of their clock among the chains that are still
   below the mean length with the new flops counted in, so the chains stay balanced. (Written
   after eco-8, whose bus_clk chains ran from 617 to 722 flops. In eco-9 the chains came out at

@@ -11,11 +11,13 @@ file mkdir $reports
 #    the same wire capacitance (15.0 and 16.3 fF), so the wire's resistance is under-read;
 #  - a frozen INVx1 whose net the change took 30 um south: 211 ps against 359 ps, with 13.9 and
 #    24.3 fF of wire, since the routed net detours.
-# Over the 5,409 nets with five pins or more, the routed slew was at most 2.8 times the estimate.
-# This round finds every pin over the target on the extracted parasitics at SS, TT and FF, and
-# repairs only there. The nets that repair makes are estimated with the signal wire's resistance
-# and capacitance scaled by ECO_SLEW_R_SCALE and ECO_SLEW_C_SCALE: at 2.5 and 1.75 both nets
-# above estimate at or over their routed slew. The new cells are legalized into fill, their nets
+# Of eco-9's nets with five pins or more, the 2,617 that read over 100 ps routed read at most
+# 2.8 times (median 1.1) their estimate. This round finds every pin over the target on the
+# extracted parasitics at SS, TT and FF, and repairs only there. The nets that repair makes are
+# estimated with the signal wire's resistance and capacitance scaled by ECO_SLEW_R_SCALE and
+# ECO_SLEW_C_SCALE: at 2.5 and 1.75, eco-9's final database estimates the first net above at
+# 421.7 ps and the second at 347.3 ps (3% under its routed slew, which the target below and
+# repair's 10% margin cover). The new cells are legalized into fill, their nets
 # estimated again where they now stand, and repair runs again while a pin is over, up to three
 # passes. A round that finds no pin over writes the file slew_clean and changes nothing.
 set slew_limit 320.0
