@@ -238,7 +238,7 @@ final database in these steps:
   changed nets are routed again. A slew round that finds no pin over passes the routed database
   on unchanged. On eco-9's fourth-round database, the first slew round found 42 pins over 304 ps,
   inserted 6 buffers (a start cell that repair made stronger got its old size back), and the
-  second found none after routing (run eco-10a, `runs/eco-10.rst`).
+  second found none after routing (run eco-10, `runs/eco-10.rst`).
 - New flops are stitched into the nearest chain of their clock among the chains that are still
   below the mean length with the new flops counted in, so the chains stay balanced. (Written
   after eco-8, whose bus_clk chains ran from 617 to 722 flops. In eco-9 the chains came out at
