@@ -254,7 +254,7 @@ The models are written with an ideal edge at the clock pins, and the slower edge
 delays the block's tree by a few picoseconds. The models therefore read input setup slightly
 pessimistic and input hold slightly optimistic. The SoC should keep the input hold difference of
 the table as margin on the block's inputs, or time the fabric and AHB-Lite inputs flat, where
-hold is thin. We chose the tolerance of 15 ps to cover these differences.
+hold is thin. The check's tolerance of 15 ps covers these differences.
 
 The SDC views refer their port delays to a register clock pin inside the block, so they serve
 timing of the block alone. The SoC top uses the budgets above.
@@ -268,14 +268,32 @@ writing 1. It is specified in *Rancagua-BIT interface*, section *Worst response 
 It is brought into route-8's signed-off database as an ECO (`make eco-stage`): pins, pin order,
 outline, power pins and the place of every start cell do not change. The changed block is a
 second design in the same checkout, with `signoff/rancagua_bit_eco.toml` and `design_eco.json`.
-In the frozen design, which is the one released, STATUS bit 8 reads 0.
+In the frozen design STATUS bit 8 reads 0.
 
-The ECO has not passed sign-off yet (run eco-9: pins over the slew limit on one scan-enable
-net and one logic net, and the fabric_clk port registers spread 31.6 ps about their mean against
-29 ps; see the README). `make eco-views` builds its views into `build/views_eco` with the same
-files and methods as the frozen design's, but none is committed or handed off until the ECO
-passes. The ECO adds flops but no port, so the pin map, supply pins and port budgets above hold
-for both designs.
+The changed design passed sign-off in run eco-11 (see the README and `runs/eco-11.rst`). Its
+abstract and timing models are committed in `views/eco/`, written from eco-11's final database
+by the same scripts as the frozen design's, one corner a session; `make eco-views` builds them
+and the other views into `build/views_eco`, and the changed design's sign-off compares the
+committed ones with that build. The ECO adds flops but no port, so the pin map, supply pins and
+port budgets above hold for both designs. Its clock tree keeps the frozen design's, with one
+AHB-Lite branch buffer and one bus_clk leaf buffer made stronger in place, and its port
+registers sit slightly later (eco-11, the project's clock script):
+
+=========== ====== ============================ ============================ ==============
+Clock       Corner Frozen, mean (ps, signoff-6) Changed, mean (ps, eco-11)   Spread (eco-11)
+=========== ====== ============================ ============================ ==============
+bus_clk     SS     303.4                        305.4                        24.0
+bus_clk     TT     221.9                        223.3                        14.8
+bus_clk     FF     175.0                        175.9                        10.9
+fabric_clk  SS     324.2                        326.9                        18.8
+fabric_clk  TT     238.4                        240.3                        16.2
+fabric_clk  FF     188.7                        190.1                        17.2
+=========== ====== ============================ ============================ ==============
+
+A top that takes the changed design balances to the right-hand means. Against the neighbours'
+350 ps, its fabric edge and NoC ports keep positive setup and hold at every corner, with +6.0 ps
+of hold at worst on `m_axis1_tkeep[0]` at FF (eco-11). STATUS bit 8 is in the AHB-Lite STATUS
+register at the address that *Rancagua-BIT interface* gives, and reads 0 in the frozen design.
 
 Open items
 ----------

@@ -54,3 +54,41 @@ The [frozen] except list was written again from this run's instance report
 (`eco/flow/frozen_except.py`): it names the branch buffer in place of eco-9's leaf buffer. The
 changed design's abstract and timing models in `views/eco` come from this run's final database
 (`make eco-views ECO_VIEWS_RUN=eco-11`).
+
+Sign-off command, in a run of its own to write the record (`make eco-signoff-command
+SIGNOFF_THREADS=7 SIGNOFF_ARGS=--record` at commit cbbb938, beside the frozen design's
+release-3 run)::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  rebuilt      7 of 7 items passed, 15 s
+  PASS  frozen       7 of 7 items passed, 399 s
+  PASS  electrical   13 of 13 items passed, 541 s
+  PASS  slack        39 of 39 items passed, 552 s
+  PASS  lvs          7 of 7 items passed, 663 s
+  PASS  ir           2 of 2 items passed, 1259 s
+  PASS  gatesim      24 of 24 items passed, 1642 s
+  PASS  drc          3 of 3 items passed, 1774 s
+  PASS  equiv        6 of 6 items passed, 1886 s
+  PASS  mutants      2 of 2 items passed, 2181 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS rancagua_bit-eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The other 19 checks passed as well (design, placement, size, structure, grid, crossings,
+coverage, parasitics, corners, bench, macros, power, routing, exceptions, clocks, constrained,
+sdc, rtl, goals). Items of note from its report:
+
+- setup/func/SS +4.7 ps, `ahb_haddr[8]` to `u_ahb_regs.ahb_hrdata[12]` (eco-9: +21.5 ps; the
+  cause of the difference was not traced)
+- hold/func/FF +5.3 ps (`queue_base_q[1][173]` to `rdata_word[114]/SI`)
+- slew: 0 pins over, worst 270.6 ps at FF (`slot_split_q[75]/SE`) and 269.1 ps at SS
+- clock slew 56.8 ps at TT; IR drop 2.64% (VDD) and 2.45% (VSS); power 124.89 mW
+
+The first attempt at this sign-off (inside `make signoff` at 53c814e, with `--release` and
+`--record` together) stopped with `SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own`, for both designs; the project scripts of that attempt
+all passed on both databases (scan shift, four-state simulation, clock script, SLVT share,
+floorplan, chain and timing-model checks). A second attempt with `--record` alone at 53c814e
+failed only `frozen`: the [frozen] except list gave the guard's bracketed buffer as
+`g_map_in?4?`, which matched nothing. Single-check runs (`--only frozen`) then showed that
+`?4?`, `[[]4[]]` and `??4??` match nothing and `[4]` as written matches, and
+`eco/flow/frozen_except.py` now writes names as they read (cbbb938).

@@ -308,6 +308,26 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (deck)
      - 42,435 synthesized
      - 7,290
+   * - eco-10
+     - ea9e374, on eco-9's fourth-round database
+     - ECO, the two slew rounds, finishing and sign-off (trial at 6 threads)
+     - +83.0 / +19.3 (flow); +18.6 (sign-off)
+     - 0
+     - +5.7 ps (FF)
+     - 
+     - 0 (judged rules)
+     - 977 added, 49 removed, 60 resized, 0 moved
+     - 7,421
+   * - eco-11
+     - ea9e374 (stage; slew rounds' script 962e73d), cbbb938 (sign-off), on release-2's frozen results
+     - ECO, whole stage with the guard's floor and the slew rounds; SIGNOFF PASS (record run)
+     - +82.8 / +5.6 (flow); +4.7 (sign-off)
+     - 0
+     - +5.3 ps (FF)
+     - 
+     - 0 (judged rules)
+     - 975 added, 49 removed, 59 resized, 0 moved
+     - 7,421
 
 Records
 -------
@@ -341,3 +361,6 @@ Records
   compared, SIGNOFF PASS with --release.
 - `eco-9.rst`: the whole ECO stage with the late-clock guard; insertion and chains met, slew and
   the fabric_clk port-register spread missed.
+- `eco-10.rst`: the slew rounds on eco-9's fourth round; slew met, the port-register spread still
+  eco-9's.
+- `eco-11.rst`: the whole ECO stage with the guard's floor and the slew rounds; SIGNOFF PASS.

@@ -22,16 +22,16 @@ rancagua_bit-eco,bench_reads_outstanding_max,64
 rancagua_bit-eco,bench_window_end_ns,9603.7
 rancagua_bit-eco,bench_window_start_ns,1411.7
 rancagua_bit-eco,bench_write_rate_pct,100
-rancagua_bit-eco,cell_area_um2,7419.89
+rancagua_bit-eco,cell_area_um2,7421.32
 rancagua_bit-eco,core_area_um2,19709.5
 rancagua_bit-eco,die_area_um2,20477.6
 rancagua_bit-eco,excepted_endpoints,706
 rancagua_bit-eco,exceptions,17
-rancagua_bit-eco,hold_slack_ns,0.005433
+rancagua_bit-eco,hold_slack_ns,0.005273
 rancagua_bit-eco,max_delays_ns,1.176
 rancagua_bit-eco,period_ns,1.176
-rancagua_bit-eco,power_mw,124.889
-rancagua_bit-eco,setup_slack_ns,0.021456
+rancagua_bit-eco,power_mw,124.888
+rancagua_bit-eco,setup_slack_ns,0.004699
 rancagua_bit-eco,synth_cells,42994
 rancagua_bit-eco,timed_endpoints,41482
-rancagua_bit-eco,wire_length_um,430320
+rancagua_bit-eco,wire_length_um,430183

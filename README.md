@@ -50,47 +50,42 @@ is specified in `doc/interface.rst` and reviewed in `doc/design_review.rst` (R16
 bench and Murphi model stand as patches in `eco/`, and `signoff/rancagua_bit_eco.toml` is the
 changed design's sign-off configuration. The ECO stage (`make eco-stage`) synthesizes the changed
 RTL, copies the changed cones into the frozen final database (a frozen net is reused only where
-z3 proves it equal), makes the new flops scan flops, repairs and routes in rounds, swaps the last
-setup paths to SLVT, finishes and writes the instance report. The plan's *Late change* section
-describes each step and why it is there.
+z3 proves it equal), makes the new flops scan flops, repairs and routes in four rounds, mends
+slew in two slew rounds on the routed change's own extraction, swaps the last setup paths to
+SLVT, finishes and writes the instance report. The plan's *Late change* section describes each
+step and why it is there.
 
-The changed design is **not signed off**. Its latest run is eco-9 (the whole ECO stage with
-the stage scripts of 9a6dba8 and 6910bbf and the sign-off configuration of 6910bbf, in a clone
-whose build folder held release-1's frozen results, and repeated byte for byte in release-2's
-fresh clone); eco-8 is shown beside it:
+The changed design is **signed off**: eco-11 ran the whole ECO stage (commit ea9e374, the slew
+rounds' script at 962e73d, whose change is to comments) in release-2's fresh clone inside the
+project's folder, on the frozen results that that clone had built from an empty build folder,
+and the sign-off command gave `SIGNOFF PASS` at commit cbbb938 (`--record`, 30 checks
+passed, the lock and rebuilt among them), with every project script passing on the same
+database. {RELEASE3_SENTENCE} Its views in `views/eco/` are eco-11's. eco-9, the last run before
+the slew rounds and the guard's floor, is shown beside it:
 
-| Target | Specification | ECO eco-9 | ECO eco-8 | State |
+| Target | Specification | ECO eco-11 | ECO eco-9 | State |
 |---|---|---|---|---|
-| setup at SS, 5% OCV | bus 1,176 ps, fabric 2,000 ps | +21.5 ps worst over modes and corners (flow: +82.8 bus, +20.8 fabric) | +17.7 ps | met |
-| hold | 8 ps uncertainty | +5.4 ps worst over modes and corners | +4.4 ps | met |
-| slew | 320 ps | 33 pins over at SS and FF, 27 at TT; worst 392.6 ps (FF), 364.6 ps (SS) | 7 pins over at SS, worst 385.7 ps | **missed** (pending) |
-| clock insertion | at most 350 ps | 346.5 ps (fabric, SS) | 356.7 ps | met in eco-9 |
-| port registers about their mean | within 29 ps | 31.6 ps (fabric, SS) | 29.3 ps | **missed** |
-| clock slew | 60 ps | 56.8 ps at TT | 56.6 ps | met |
-| scan chains | balanced, shift through every chain | chain check and shift pass; 631 to 635 and 446 to 447 flops | shift passes; bus_clk chains 617 to 722 | met in eco-9 |
-| frozen table | outline, pins, pin order, ports, placement, clock tree kept | passes; 971 cells added, 49 removed, 60 resized, 0 moved | passes; 924, 49, 87, 0 | met |
-| function | equivalence, crossings, bench, coverage, mutants, gate-level simulation | all pass; crossings 14 of 14, bench 16 of 16, gatesim 24 of 24 | all pass | met |
-| layout | routing, DRC, LVS, grid, IR drop, power | pass; IR 2.64%; 124.89 mW | pass; 2.64%; 124.88 mW | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, electrical fails (lock N/A outside the project's folder) | SIGNOFF FAIL, 28 pass | open |
-
-eco-9's slew misses, on one scan-enable net and one logic net, have one cause, traced in
-`runs/eco-9.rst`: the later rounds' repair times its new buffers on placement estimates before
-they are legalized into the nearest run of fill, and the last round's result is not repaired
-again. Slew is now missed for the third run in a row (eco-7, eco-8, eco-9)
-and stands in `signoff/pending`, with eco-8's figure as the best. The port-register spread is
-the late-clock guard's own doing (it made a leaf buffer stronger and took registers beneath it
-early); the guard now keeps a floor, which has run on eco-8's database only. The ECO's views are
-built by `make eco-views` and are not committed until the ECO passes sign-off, and its release
-run has not been made.
+| setup at SS, 5% OCV | bus 1,176 ps, fabric 2,000 ps | +4.7 ps worst over modes and corners (flow: +82.8 bus, +5.6 fabric) | +21.5 ps | met |
+| hold | 8 ps uncertainty | +5.3 ps worst over modes and corners | +5.4 ps | met |
+| slew | 320 ps | no pin over; worst 270.6 ps (FF), 269.1 ps (SS) | 33 pins over, worst 392.6 ps | met |
+| clock insertion | at most 350 ps | 345.7 ps (fabric, SS) | 346.5 ps | met |
+| port registers about their mean | within 29 ps | 18.8 ps (fabric), 24.0 ps (bus) at SS | 31.6 ps (fabric) | met |
+| ports against the neighbours' 350 ps | positive setup and hold | positive at SS, TT and FF (worst +6.0 ps, hold of m_axis1_tkeep[0] at FF) | positive | met |
+| clock slew | 60 ps | 56.8 ps at TT | 56.8 ps at TT | met |
+| scan chains | balanced, shift through every chain | chain check and shift pass; 8,645 scan flops in 16 chains | pass | met |
+| frozen table | outline, pins, pin order, ports, placement, clock tree kept | passes; 975 cells added, 49 removed, 59 resized, 0 moved | passes; 971, 49, 60, 0 | met |
+| function | equivalence, crossings, bench, coverage, mutants, gate-level simulation | all pass | all pass | met |
+| layout | routing, DRC, LVS, grid, IR drop, power | pass; IR 2.64%; 124.89 mW | pass; 2.64%; 124.89 mW | met |
+| SLVT share | at most 35% of cells | 5.5% | 5.5% | met |
+| sign-off | SIGNOFF PASS | {ECO_SIGNOFF_CELL} | SIGNOFF FAIL: electrical (slew) | met |
 
 Open items and known weaknesses:
 
-- The late change's ECO is not signed off (above): slew, in `signoff/pending`, and the
-  fabric_clk port-register spread. Release 1.0 holds the frozen design only.
-- eco-9 ran in a clone outside the project's folder, where the lock check had nothing to
-  compare; eco-8, release-2 and CI compared it.
-- Hold is thin at FF: +5.2 ps in sign-off, and +5.8 ps on the stream outputs against the
-  neighbours' clock.
+- Setup in the changed design is thin: +4.7 ps at SS on an AHB-Lite read path (`ahb_haddr[8]`
+  to `ahb_hrdata[12]`), against +18.5 ps in the frozen design. The flow's report read +5.6 ps,
+  just above the 5 ps below which the SLVT swap stage acts.
+- Hold is thin at FF: +5.2 ps in the frozen design's sign-off and +5.3 ps in the ECO's, and
+  +5.8 ps (frozen) and +6.0 ps (ECO) on the stream outputs against the neighbours' clock.
 - `scan_en` and `test_mode` are held by case analysis in both modes, so their trees are built
   and reported for slew only, not timed as data (see the plan's *Clocking*).
 - The crossing check judges structure only. The settling of a FIFO pointer's clear before the
@@ -100,9 +95,12 @@ Open items and known weaknesses:
 - Two mutants survive in the frozen design, argued equivalent in the plan's *Verification*.
 - The ECO stage finds changed endpoints by random patterns, not by proof; a change seen only on
   rare inputs would go unpatched, and only sign-off's equivalence check would catch it (it
-  passes on eco-8 and eco-9).
-- The late-clock guard's floor has run on eco-8's database only, not through a whole ECO stage.
-  The fix for the slew cause (repair timed again after legalization) is not written yet.
+  passes on eco-8, eco-9 and eco-11).
+- The slew rounds' wire scaling rests on two nets of eco-9 (`doc/plan.rst`, *Late change*); a
+  net that routes worse than 2.5 times the estimated resistance and 1.75 times the estimated
+  capacitance would be found by the second slew round, which routes again, but not after it.
+- The ECO stage takes about 3 h 10 min with 8 threads; each slew round that changes something
+  adds a detailed route of about 25 minutes.
 
 ## Documents
 
