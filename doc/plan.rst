@@ -260,8 +260,10 @@ final database in these steps:
   buffer above that branch's clock gate stronger (BUFx8 to BUFx12f): the insertion limit was
   met (346.5 ps), but the registers under that leaf fell to 295.8 ps, and the fabric_clk port
   registers spread 31.6 ps about their mean against 29 ps. With the floor, the guard instead
-  makes the branch's last buffer stronger (BUFx12 to BUFx12f on eco-8's database: 346.1 ps);
-  this has not yet run through a whole ECO stage.
+  makes the branch's last buffer stronger (BUFx12 to BUFx12f on eco-8's database: 346.1 ps). In
+  eco-11, the whole stage with the floor, it made the same choice (351.9 to 341.7 ps at the
+  latest pin), the insertion came out at 345.7 ps and the fabric_clk port registers spread
+  18.8 ps.
 - The frozen flow's finishing stage puts fill back and writes the GDS.
 - The stage writes the instance report: each added, removed and resized instance with its cell
   and location, and the sums that `runs/` records.

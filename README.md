@@ -19,8 +19,10 @@ empty, and the sign-off command gave `SIGNOFF PASS` (30 passed, the lock and reb
 frozen, antenna, levels and faults N/A), with every project script passing on the same database
 (commit 6910bbf; the flow from synthesis to GDS ran in that clone at 9a6dba8, and no frozen
 stage's input changed between the two). Its layout and figures equal route-8's, signoff-6's and
-release-1's. The hand-off views in `views/` are route-8's and equal the ones that release-2
-rebuilt. The outline is fixed at 286.20 x 71.55 um. See `runs/runs.rst`.
+release-1's. Release-3 ran the same sign-off with `--release` again at commit cbbb938 and gave
+`SIGNOFF PASS` (30 passed, the record compared) with every project script passing. The hand-off
+views in `views/` are route-8's and equal the ones that release-2 and release-3 rebuilt. The
+outline is fixed at 286.20 x 71.55 um. See `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -43,7 +45,7 @@ rebuilt. The outline is fixed at 286.20 x 71.55 um. See `runs/runs.rst`.
 | gate-level simulation | the bench on both netlists | 24 of 24 | signoff-6 | met |
 | scan | 16 chains, shift through every chain | 8,507 flops in 16 chains, shift simulation passes | signoff-6 | met |
 | size | about 50,000 placed cells (planned size corrected from 48,000) | 50,050, taps left out | route-8 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 30 checks pass, lock compared | release-2 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 30 checks pass, lock compared | release-2, release-3 | met |
 
 The late change (a split read's last beat carries its worst RRESP, and STATUS bit 8 records it)
 is specified in `doc/interface.rst` and reviewed in `doc/design_review.rst` (R16 to R19). Its RTL,
@@ -110,7 +112,8 @@ Open items and known weaknesses:
 - `doc/model.rst`: the Murphi models of the read ordering rules.
 - `doc/integration.rst`: clocks, port timing, supply, pins, resets and views for the SoC top.
 - `runs/`: the table of runs and a record of each run that decided something.
-- `views/`: the LEF abstract and the Liberty timing models of route-8, written by `make views`.
+- `views/`: the LEF abstract and the Liberty timing models of route-8, written by `make views`,
+  and in `views/eco/` those of the changed design from eco-11, written by `make eco-views`.
 - `doc/release.rst`: release 1.0, its runs, and the views with their sizes and checksums.
 
 ## Tools
