@@ -328,6 +328,16 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (judged rules)
      - 975 added, 49 removed, 59 resized, 0 moved
      - 7,421
+   * - release-3
+     - cbbb938 (frozen), 95f8655 (changed design), on release-2's frozen results and eco-11
+     - both designs: sign-off with --release and the project scripts
+     - +147.1 (flow) / +18.5 (frozen); +4.7 (changed)
+     - 0
+     - +5.2 ps (frozen), +5.3 ps (changed), FF
+     - 
+     - 0 (deck)
+     - 42,435 synthesized (frozen)
+     - 7,290 (frozen), 7,421 (changed)
 
 Records
 -------
@@ -364,3 +374,4 @@ Records
 - `eco-10.rst`: the slew rounds on eco-9's fourth round; slew met, the port-register spread still
   eco-9's.
 - `eco-11.rst`: the whole ECO stage with the guard's floor and the slew rounds; SIGNOFF PASS.
+- `release-3.rst`: both designs with --release, SIGNOFF PASS for each.

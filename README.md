@@ -57,13 +57,14 @@ slew in two slew rounds on the routed change's own extraction, swaps the last se
 SLVT, finishes and writes the instance report. The plan's *Late change* section describes each
 step and why it is there.
 
-The changed design is **signed off**: eco-11 ran the whole ECO stage (commit ea9e374, the slew
-rounds' script at 962e73d, whose change is to comments) in release-2's fresh clone inside the
-project's folder, on the frozen results that that clone had built from an empty build folder,
-and the sign-off command gave `SIGNOFF PASS` at commit cbbb938 (`--record`, 30 checks
-passed, the lock and rebuilt among them), with every project script passing on the same
-database. {RELEASE3_SENTENCE} Its views in `views/eco/` are eco-11's. eco-9, the last run before
-the slew rounds and the guard's floor, is shown beside it:
+The changed design is **signed off and released**. eco-11 ran the whole ECO stage (commit
+ea9e374, the slew rounds' script at 962e73d, whose change is to comments) in release-2's fresh
+clone inside the project's folder, on the frozen results that that clone had built from an empty
+build folder. The sign-off command gave `SIGNOFF PASS` on it at commit cbbb938 (`--record`, 30
+checks passed, the lock and rebuilt among them), and release-3 gave `SIGNOFF PASS` with
+`--release` at commit 95f8655 (31 passed, the record compared), with every project script passing
+on the same database. Its views in `views/eco/` are eco-11's. eco-9, the last run before the slew
+rounds and the guard's floor, is shown beside it:
 
 | Target | Specification | ECO eco-11 | ECO eco-9 | State |
 |---|---|---|---|---|
@@ -79,7 +80,7 @@ the slew rounds and the guard's floor, is shown beside it:
 | function | equivalence, crossings, bench, coverage, mutants, gate-level simulation | all pass | all pass | met |
 | layout | routing, DRC, LVS, grid, IR drop, power | pass; IR 2.64%; 124.89 mW | pass; 2.64%; 124.89 mW | met |
 | SLVT share | at most 35% of cells | 5.5% | 5.5% | met |
-| sign-off | SIGNOFF PASS | {ECO_SIGNOFF_CELL} | SIGNOFF FAIL: electrical (slew) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass (eco-11's record run); SIGNOFF PASS with --release, 31 pass (release-3) | SIGNOFF FAIL: electrical (slew) | met |
 
 Open items and known weaknesses:
 
@@ -98,9 +99,11 @@ Open items and known weaknesses:
 - The ECO stage finds changed endpoints by random patterns, not by proof; a change seen only on
   rare inputs would go unpatched, and only sign-off's equivalence check would catch it (it
   passes on eco-8, eco-9 and eco-11).
-- The slew rounds' wire scaling rests on two nets of eco-9 (`doc/plan.rst`, *Late change*); a
-  net that routes worse than 2.5 times the estimated resistance and 1.75 times the estimated
+- The slew rounds' wire scaling rests on two nets of eco-9 (the plan's *Late change*). A net
+  that routes worse than 2.5 times the estimated resistance and 1.75 times the estimated
   capacitance would be found by the second slew round, which routes again, but not after it.
+- The four-state simulation of the RTL and netlist runs for the frozen design only. The changed
+  design has no such step.
 - The ECO stage takes about 3 h 10 min with 8 threads; each slew round that changes something
   adds a detailed route of about 25 minutes.
 
