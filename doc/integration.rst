@@ -270,8 +270,8 @@ outline, power pins and the place of every start cell do not change. The changed
 second design in the same checkout, with `signoff/rancagua_bit_eco.toml` and `design_eco.json`.
 In the frozen design STATUS bit 8 reads 0.
 
-The changed design passed sign-off in run eco-11 (see the README and `runs/eco-11.rst`). Its
-abstract and timing models are committed in `views/eco/`, written from eco-11's final database
+The changed design passed sign-off in run eco-11 and in its release run, release-3 (see the
+README). Its abstract and timing models are committed in `views/eco/`, written from eco-11's final database
 by the same scripts as the frozen design's, one corner a session; `make eco-views` builds them
 and the other views into `build/views_eco`, and the changed design's sign-off compares the
 committed ones with that build. The ECO adds flops but no port, so the pin map, supply pins and
