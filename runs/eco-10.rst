@@ -38,7 +38,7 @@ branches (net12056 to net12063), the INVx1 net `_26292_`, and six more.
 
 Sign-off command (`signoff run signoff/rancagua_bit_eco.toml`, 6 cores)::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (nothing to compare: the clone stood outside the project's folder)
   N/A   rebuilt      no [[rebuilt]] view is listed
   FAIL  electrical   13 of 14 items passed
         slew/func/SS pass: 0 pins over; worst _56777_/A1 0.2727 ns (at most 0.32)

@@ -47,7 +47,7 @@ again after a swap, and the stage went on from the second round.
 
 Sign-off command (`signoff run signoff/rancagua_bit_eco.toml --record`)::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (nothing to compare: the clone stood outside the project's folder)
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  design       14 of 14 items passed, 3 s
   N/A   antenna      the kit has no antenna rules

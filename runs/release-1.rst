@@ -18,7 +18,7 @@ Sign-off command (`--release`), as printed:
 
 ::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (nothing to compare: the clone stood outside the project's folder)
   N/A   frozen       the configuration freezes nothing
   PASS  design       14 of 14 items passed, 7 s
   PASS  rebuilt      7 of 7 items passed, 14 s
