@@ -8,6 +8,12 @@ set_thread_count $::env(FLOW_THREADS)
 # flavour. If hold at FF or SS falls below the lower of its value before and the hold margin,
 # the last path's swaps are taken back and the stage stops. Third round of eco-7: -1.4 ps on
 # one endpoint after routing.
+#
+# The margin is the frozen design's sign-off setup slack (+18.5 ps), so that the change gives
+# none of it away, with 6.5 ps kept for the difference between this stage's timing and
+# sign-off's (0.9 ps on eco-11's worst path). With a 5 ps margin, eco-11 left its repair
+# rounds' two new LVT buffers on the AHB-Lite address decode (rebuffer12049, wire12009) and
+# signed off at +4.7 ps.
 source $::env(PLATFORM_TCL)
 define_corners SS FF
 foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
@@ -29,7 +35,7 @@ foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
 
-set setup_margin 5.0
+set setup_margin 25.0
 set hold_margin 5.0
 proc setup_paths {} {
   global setup_margin
