@@ -5,6 +5,8 @@ module rbit_xcheck;
   parameter int BUS_PERIOD_PS = 1176;
   parameter int FABRIC_PERIOD_PS = 2000;
   parameter int CHECK_CYCLES = 400;   // fabric cycles after the resets end
+  parameter int STATUS_READS = 0;     // back-to-back STATUS reads from the end of the AHB-Lite reset
+  parameter int BUS_START_PS = 0;     // bus_clk held low until then
 
   // Minimum low time of bus_rst_n and fabric_rst_n: 8 cycles of the slower clock
   localparam int RESET_CYCLES = 8;
@@ -20,7 +22,17 @@ module rbit_xcheck;
   logic bus_clk = 1'b0;
   logic fabric_clk = 1'b0;
 
-  always #(BUS_PERIOD_PS / 2000.0) bus_clk = !bus_clk;
+  // A late bus clock leaves the bus-side registers unknown in the first fabric cycles
+  logic bus_clock_on = (BUS_START_PS == 0);
+
+  initial begin
+    if (BUS_START_PS > 0) begin
+      #(BUS_START_PS / 1000.0);
+      bus_clock_on = 1'b1;
+    end
+  end
+
+  always #(BUS_PERIOD_PS / 2000.0) bus_clk = !bus_clk & bus_clock_on;
   always #(FABRIC_PERIOD_PS / 2000.0) fabric_clk = !fabric_clk;
 
   // INPUTS
@@ -264,6 +276,15 @@ module rbit_xcheck;
     end
   end
 
+  // A late bus clock must still leave the bus reset its minimum length
+  int bus_reset_edges = 0;
+
+  always @(posedge bus_clk) begin
+    if (bus_rst_n === 1'b0) begin
+      bus_reset_edges++;
+    end
+  end
+
   // Each group is checked from the first edge of its clock after its reset ends
   initial begin
     @(posedge bus_rst_n);
@@ -319,6 +340,84 @@ module rbit_xcheck;
     @(posedge fabric_clk);
   endtask
 
+  // STATUS IN THE FIRST CYCLES
+  // Bits 0 and 4 to 7 come from bus-side registers through synchronizers without reset. They
+  // are checked from the address phase at the third fabric_clk edge after the first bus_clk
+  // edge, once both have flushed. The sticky bits are cleared by the one-cycle AHB-Lite reset
+  // and must be known at once.
+
+  localparam int LIVE_LAG = 3;
+  localparam logic [31:0] LIVE_BITS = 32'h0000_00F1;
+  localparam logic [31:0] ZERO_BITS = 32'hFFFF_FF0E;   // reserved, RD_SPLIT_ERR, IRQ_ANY, WR_ERR, RD_ERR
+
+  int   fabric_edges = 0;
+  int   live_edge = 1 << 30;
+  int   status_reads = 0;
+  bit   status_seen [32];
+  logic status_done = (STATUS_READS == 0);
+
+  always @(posedge fabric_clk) begin
+    fabric_edges++;
+  end
+
+  initial begin
+    @(posedge bus_clk);
+    live_edge = fabric_edges + LIVE_LAG;
+  end
+
+  // The seen flag is copied through a local variable, because vvp 13 crashes when an
+  // automatic task passes an array element on to an inout argument
+  task automatic check_status(input logic [31:0] value, input logic bus_reset, input int edge_number);
+    logic [31:0] known;
+    logic [31:0] fixed;
+    bit          seen;
+    known = (edge_number >= live_edge) ? 32'hFFFF_FFFF : ~LIVE_BITS;
+    fixed = (edge_number >= live_edge) ? (ZERO_BITS | 32'h1) : ZERO_BITS;
+    status_reads++;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (known[bit_index] && $isunknown(value[bit_index])) begin
+        seen = status_seen[bit_index];
+        unknown($sformatf("STATUS[%0d]", bit_index), value[bit_index], seen);
+        status_seen[bit_index] = seen;
+      end
+    end
+    if (!$isunknown(value & known) && (value & fixed) !== ({31'd0, bus_reset} & fixed)) begin
+      fail($sformatf("STATUS reads %h with its address phase at fabric_clk edge %0d, bits 31:8 and 3:1 should be 0 and BUS_RESET %b",
+                     value, edge_number, bus_reset));
+    end
+  endtask
+
+  task automatic early_status_reads();
+    int edge_number;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_haddr = STATUS_ADDRESS;
+    do @(posedge fabric_clk); while (!ahb_hready);
+    for (int read = 0; read < STATUS_READS; read++) begin
+      @(negedge fabric_clk);
+      edge_number = fabric_edges;
+      if (read == STATUS_READS - 1) begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      while (!ahb_hready) @(negedge fabric_clk);
+      check_status(ahb_hrdata, 1'b1, edge_number);
+      @(posedge fabric_clk);
+    end
+    status_done = 1'b1;
+  endtask
+
+  // Address phases back to back from the first edge after ahb_hresetn rises. The sequence
+  // below holds ahb_hresetn low at one edge only, its minimum length.
+  initial begin
+    if (STATUS_READS > 0) begin
+      @(posedge ahb_hresetn);
+      early_status_reads();
+    end
+  end
+
   // SEQUENCE
 
   logic [31:0] ctrl;
@@ -337,6 +436,7 @@ module rbit_xcheck;
 
     // Edge enabled and the power-up bus reset acknowledged, once BUS_LIVE has risen
     repeat (40) @(posedge fabric_clk);
+    wait (status_done);
     ahb_write(CTRL_ADDRESS, 32'h1);
     ahb_write(STATUS_ADDRESS, 32'h1);
     repeat (4) @(posedge fabric_clk);
@@ -348,6 +448,9 @@ module rbit_xcheck;
     if (status[0] !== 1'b0 || status[7] !== 1'b1) begin
       fail($sformatf("STATUS reads %h, BUS_RESET should be 0 and BUS_LIVE 1", status));
     end
+    if (STATUS_READS > 0) begin
+      check_status(status, 1'b0, fabric_edges);
+    end
 
     repeat (CHECK_CYCLES - 60) @(posedge fabric_clk);
 
@@ -357,8 +460,16 @@ module rbit_xcheck;
       fail($sformatf("status lane fabric_out[7:0] is %b, the edge did not leave reset", fabric_out[7:0]));
     end
 
+    if (bus_reset_edges < RESET_CYCLES) begin
+      fail($sformatf("bus_rst_n was low for %0d bus_clk edges only", bus_reset_edges));
+    end
+
     $display("xcheck: %0d bus_clk and %0d fabric_clk samples, %0d unknown", bus_samples, fabric_samples, unknown_samples);
-    if (unknown_samples == 0 && failures == 0 && bus_samples > 0 && fabric_samples > 0) begin
+    if (STATUS_READS > 0) begin
+      $display("xcheck: %0d STATUS reads, the first %0d from the first edge after the AHB-Lite reset", status_reads, STATUS_READS);
+    end
+    if (unknown_samples == 0 && failures == 0 && bus_samples > 0 && fabric_samples > 0 &&
+        status_reads == STATUS_READS + (STATUS_READS > 0)) begin
       $display("XCHECK PASS");
     end else begin
       $display("XCHECK FAIL");

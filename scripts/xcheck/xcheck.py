@@ -26,18 +26,23 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--build", default="build")
 parser.add_argument("--netlist", help="gate-level netlist in place of the RTL")
 parser.add_argument("--cells", help="cell models for the netlist")
-parser.add_argument("--sed", help="sed script that makes a faulty copy of the RTL top")
+parser.add_argument("--design", default="design.json", help="design file, its build/ paths taken from --build")
+parser.add_argument("--folder", default="xcheck", help="work folder under --build")
+parser.add_argument("--sed", action="append", help="sed script that makes a faulty copy of a design file, the top by default")
+parser.add_argument("--sed-file", help="design file that --sed edits in place of the top, by its name")
 parser.add_argument("--expect-unknown", help="output that the faulty copy must leave unknown")
 parser.add_argument("--name", default="rtl")
 parser.add_argument("--cycles", type=int, default=400)
+parser.add_argument("--status-reads", type=int, default=0, help="STATUS reads from the end of the AHB-Lite reset")
+parser.add_argument("--bus-start", type=float, default=0.0, help="ns before bus_clk starts")
 arguments = parser.parse_args()
 
 for tool in ("iverilog", "vvp"):
     if shutil.which(tool) is None:
         fail(f"{tool} is not on PATH")
 
-design = json.loads(pathlib.Path("design.json").read_text())
-work = pathlib.Path(arguments.build) / "xcheck" / arguments.name
+design = json.loads(pathlib.Path(arguments.design).read_text())
+work = pathlib.Path(arguments.build) / arguments.folder / arguments.name
 work.mkdir(parents=True, exist_ok=True)
 
 # SOURCES
@@ -46,24 +51,30 @@ if arguments.netlist:
         fail("a netlist needs --cells")
     sources = [arguments.netlist, arguments.cells] + [str(model) for model in MACRO_MODELS]
 else:
-    sources = list(design["files"])
+    # A patched copy is named under build/, which stands for the build folder
+    sources = [arguments.build + name[len("build"):] if name.startswith("build/") else name for name in design["files"]]
 
-# FAULTY COPY OF THE TOP
-# Made at run time, so that no modified RTL is kept. The copy must differ from the top,
+# FAULTY COPY
+# Made at run time, so that no modified RTL is kept. The copy must differ from the original,
 # or the run below would test nothing.
 if arguments.sed:
-    top = f"rtl/{design['top']}.sv"
-    if arguments.netlist or top not in sources:
-        fail(f"--sed needs the RTL run with {top} in design.json")
-    if not pathlib.Path(arguments.sed).is_file():
-        fail(f"{arguments.sed} not found")
-    copy = work / pathlib.Path(top).name
+    edited = arguments.sed_file or f"{design['top']}.sv"
+    matches = [source for source in sources if pathlib.Path(source).name == edited]
+    if arguments.netlist or len(matches) != 1:
+        fail(f"--sed needs the RTL run with one {edited} in {arguments.design}")
+    original = matches[0]
+    scripts = ", ".join(arguments.sed)
+    for script in arguments.sed:
+        if not pathlib.Path(script).is_file():
+            fail(f"{script} not found")
+    copy = work / pathlib.Path(original).name
     with open(copy, "w") as output:
-        result = subprocess.run(["sed", "-f", arguments.sed, top], stdout=output)
-    if result.returncode != 0 or copy.read_text() == pathlib.Path(top).read_text():
-        fail(f"{arguments.sed} did not change {top}")
-    sources[sources.index(top)] = str(copy)
-    print(f"xcheck: {top} replaced by {copy}, made by {arguments.sed}")
+        result = subprocess.run(["sed"] + [word for script in arguments.sed for word in ("-f", script)] + [original],
+                                stdout=output)
+    if result.returncode != 0 or copy.read_text() == pathlib.Path(original).read_text():
+        fail(f"{scripts} did not change {original}")
+    sources[sources.index(original)] = str(copy)
+    print(f"xcheck: {original} replaced by {copy}, made by {scripts}")
 for source in sources + [str(DRIVER)]:
     if not pathlib.Path(source).is_file():
         fail(f"{source} not found")
@@ -81,6 +92,8 @@ compile_command = [
     f"-Prbit_xcheck.BUS_PERIOD_PS={periods['bus_clk']}",
     f"-Prbit_xcheck.FABRIC_PERIOD_PS={periods['fabric_clk']}",
     f"-Prbit_xcheck.CHECK_CYCLES={arguments.cycles}",
+    f"-Prbit_xcheck.STATUS_READS={arguments.status_reads}",
+    f"-Prbit_xcheck.BUS_START_PS={round(arguments.bus_start * 1000)}",
 ] + [f"-I{folder}" for folder in design.get("inc") or []] + sources + [str(DRIVER)]
 code, text = run(compile_command, work / "compile.log")
 # Constructs that Icarus only approximates are listed, those of the cell models counted
@@ -96,6 +109,8 @@ if code != 0:
 
 # RUN
 code, text = run(["vvp", "-n", str(image)], work / "run.log")
+if code != 0:
+    print(f"xcheck: vvp stopped with code {code}, see {work / 'run.log'}")
 # Assertions of the RTL count as failures too
 lines = text.splitlines()
 errors = [index for index, line in enumerate(lines) if line.startswith("ERROR:")]
