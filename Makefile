@@ -15,6 +15,7 @@ test:
 
 # PROJECT CHECKS
 include scripts/checks.mk
+include scripts/settle.mk
 
 # HAND-OFF VIEWS AND THE LATE CHANGE
 -include flow/views.mk
@@ -39,10 +40,10 @@ early: $(BUILD)/rancagua_bit/3_place.odb
 # $(BUILD)/signoff_steps_eco. Every step runs, and the target fails if any step failed.
 SIGNOFF_THREADS ?= 8
 ECO_CONFIG := signoff/rancagua_bit_eco.toml
-SIGNOFF_STEPS = signoff-command scan-shift xcheck xcheck-netlist clock-check vt-share check-floorplan-final check-scan-final \
-  liberty-check
+SIGNOFF_STEPS = signoff-command scan-shift xcheck xcheck-netlist pointer-settle clock-check vt-share check-floorplan-final \
+  check-scan-final liberty-check
 ECO_SIGNOFF_STEPS = eco-signoff-command eco-scan-shift eco-xcheck eco-xcheck-netlist eco-clock-check eco-vt-share \
-  eco-check-floorplan eco-check-scan eco-liberty-check
+  eco-pointer-settle eco-check-floorplan eco-check-scan eco-liberty-check
 STEP_LINES = ^(SIGNOFF|PASS|FAIL|ERROR|N/A|figures|[a-z_]+: (pass|PASS|FAIL)|[A-Z ]+ (PASS|FAIL)|check_floorplan: (FAIL|all)|check_scan: (PASS|FAIL)|vt_share: (pass|FAIL)|scan_shift: (final|FAIL)|xcheck: .*(PASS|FAIL)|clock_check: FAIL)
 
 # run_steps FOLDER STEP...: the steps side by side, then each one's lines and status
