@@ -175,8 +175,10 @@ got the same review from the requirements, the plan and the change itself, and a
      - `split_notice_q` is loaded with 1 while `ahb_hresetn` is low, and a
        rising notice sets the bit only while BUS_LIVE is 1. The AHB-Lite reset then masks the
        first edge and the bus reset the later ones, until the synchronizer holds a known value.
-     - to be covered by the late change's bench: power-up with a one-cycle AHB-Lite reset and a
-       STATUS read in the first cycles after it
+     - the changed design's four-state steps of `make signoff` (`eco-xcheck` on the patched RTL,
+       `eco-xcheck-netlist` on the ECO's final netlist): power-up with a one-cycle AHB-Lite reset
+       and bus_clk starting 4 ns late, STATUS read in every cycle after it. Without the fix
+       (either mask taken out, or both), `make eco-xcheck-bad` reads STATUS[8] unknown
 
 These cases were also worked through the late change and showed no fault:
 

@@ -477,7 +477,13 @@ response FIFO.
   files cross inside the macros, which the crossing check does not see.
 
 Sign-off checks only the structure of each crossing. Gray coding follows from the RTL, in which a
-pointer moves by at most one step per cycle outside a clear.
+pointer moves by at most one step per cycle outside a clear. The settling of a cleared pointer
+is timed on each final layout by the project's pointer check (`make pointer-settle` and
+`make eco-pointer-settle`, steps of `make signoff`). With resets at their minimum length, the
+zero has 22,000 ps from its launch to the far synchronizer's first flop for a fabric pointer
+into bus_clk, and 29,296 ps for a bus pointer into fabric_clk; the derivation stands in the
+script. Every pointer bit arrives within 500 ps at SS. `make pointer-settle-bad` gives both
+resets 2 cycles and fails on the nine fabric pointers.
 
 Power
 -----
