@@ -22,6 +22,7 @@ include scripts/settle.mk
 -include eco/eco.mk
 -include eco/stage.mk
 -include eco/xcheck.mk
+-include eco/bench_cases.mk
 
 # MODELS
 model:

@@ -142,8 +142,10 @@ got the same review from the requirements, the plan and the change itself, and a
        request order. The table carries only a split flag for the request-last burst, kept as one
        flag per reorder-buffer slot. The plan gives this reason for leaving the requirements'
        wording.
-     - to be covered by the late change's bench: split read at 0x0F8, later burst first, SLVERR
-       on the first beat only
+     - the changed design's bench, run `split_errors` (seed 12), first case: a 12-beat read at
+       0x0F8 returned second burst first, all OKAY, then SLVERR on the first beat only; the model
+       expects SLVERR as the last beat's RD_RESP and RD_SPLIT_ERR set. `make eco-review-bad`
+       shows the run failing on a copy whose last beat leaves with its own RRESP
    * - R17
      - The same read returns ID 0 first, with SLVERR on its first beat, and software clears
        RD_ERR before the beats of ID 1 arrive. The last beat's own RRESP is OKAY but its RD_RESP
@@ -152,8 +154,10 @@ got the same review from the requirements, the plan and the change itself, and a
      - minor
      - The interface note defines RD_ERR by RD_RESP and states that the last beat
        of such a read sets it again. The RTL stays as it is.
-     - to be covered by the late change's bench: RD_ERR cleared between the erroring beat and
-       the last beat of a split read
+     - the changed design's bench, run `split_status` (seed 13): RD_ERR is cleared after the
+       SLVERR on the first beat of that read and before its second burst returns, and RD_ERR and
+       RD_SPLIT_ERR must read 1 after the last beat. `make eco-review-bad` shows the run failing
+       on a copy that sets RD_ERR from each beat's own RRESP
    * - R18
      - The change adds two crossings, `notice_q` into `u_split_notice_sync` on `fabric_clk` and
        that synchronizer's output into `u_split_echo_sync` on `bus_clk`. The plan's crossing

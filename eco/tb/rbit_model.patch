@@ -39,7 +39,7 @@
    typedef struct {
      int bursts;
      int done;
-@@ -163,6 +193,26 @@
+@@ -163,6 +193,30 @@
    real irq_bound [32];
    real irq_bound_before [32];
    longint irq_checks = 0;
@@ -63,10 +63,14 @@
 +  longint split_strict = 0;
 +  longint split_errors_seen = 0;
 +  bit split_reported = 0;
++  split_observation_t split_history [$];
++  longint split_owed [longint][2];   // windows of the second notice, by the pair that owes it
++  real split_quiet_from = 0.0;       // last start or end of a reset
++  longint split_held = 0;
    logic [31:0] irq_reported = '0;
    bit status_reported [2][8];
  
-@@ -345,6 +395,216 @@
+@@ -345,6 +399,279 @@
      end
    endfunction
  
@@ -105,6 +109,67 @@
 +      split_errors_seen++;
 +    end
 +    split_reads.delete(number);
++    foreach (split_owed[owed]) begin
++      longint first;
++      longint second;
++      first = split_owed[owed][0];
++      second = split_owed[owed][1];
++      if (!split_windows[first].certain || !split_windows[second].certain)
++        split_windows[owed].certain = 0;
++      if (split_windows[owed].close == PENDING && split_windows[first].close < PENDING
++          && split_windows[second].close < PENDING)
++        split_windows[owed].close = split_windows[first].close > split_windows[second].close ?
++                                    split_windows[first].close : split_windows[second].close;
++    end
++  endfunction
++
++  // HELD NOTICE
++  // Two rising edges of the synchronized notice are more than 4 bus and 2 fabric cycles apart, because the echo
++  // must rise and fall and the notice fall and rise again in between, each through two flops. A clear that soon
++  // after the first of two erroring split reads set the bit therefore comes before the second set, and the bit
++  // must be 1 once both windows have closed. The rule is applied only where nothing else sets or clears the bit
++  // meanwhile, and where the first error can't have waited behind an older handshake.
++  function automatic void split_held_clear(real clear_time);
++    split_observation_t low_read;
++    split_observation_t high_read;
++    longint first;
++    longint second;
++    real first_open;
++    real margin;
++    longint owed;
++    if (split_history.size() < 2 || split_window_next < 2)
++      return;
++    low_read = split_history[split_history.size() - 2];
++    high_read = split_history[split_history.size() - 1];
++    if (low_read.value || !high_read.value || high_read.to_ns >= clear_time
++        || clear_time > low_read.from_ns + 4.0 * bus_ns + 2.0 * fabric_ns)
++      return;
++
++    first = split_window_next - 2;
++    second = split_window_next - 1;
++    if (split_owed.exists(first) || split_owed.exists(second))
++      return;
++    if (!split_windows[first].certain || !split_windows[second].certain)
++      return;
++    first_open = split_windows[first].open;
++    if (low_read.from_ns < split_windows[second].open)
++      return;
++
++    // A handshake ends within 6 fabric and 8 bus cycles of its notice, and a held one within twice that
++    margin = 8.0 * fabric_ns + 16.0 * bus_ns;
++    if (split_quiet_from + margin >= first_open)
++      return;
++    foreach (split_windows[i])
++      if (i != first && i != second && split_windows[i].close + margin >= first_open)
++        return;
++    foreach (split_clears[i])
++      if (split_clears[i] >= first_open)
++        return;
++
++    owed = split_window_add(clear_time + 0.001, PENDING, 1);
++    split_owed[owed][0] = first;
++    split_owed[owed][1] = second;
++    split_held++;
 +  endfunction
 +
 +  // A read cut by a reset can still set the bit if it has met an error, or meets one on a beat that the bus side
@@ -112,6 +177,7 @@
 +  function automatic void split_reads_cut(real when, real close);
 +    bit erroring;
 +    erroring = 0;
++    split_quiet_from = when;
 +    foreach (split_reads[number]) begin
 +      longint window;
 +      window = split_reads[number].window;
@@ -159,6 +225,7 @@
 +      if (split_windows[i].certain && split_windows[i].close > edge_time)
 +        split_windows[i].certain = 0;
 +    split_reset_from.push_back(edge_time);
++    split_quiet_from = edge_time;
 +    split_reset_to.push_back(PENDING);
 +  endfunction
 +
@@ -283,7 +350,7 @@
    // Bus-side live bits reach the fabric domain through synchronizers and the lane through two flops.
    function automatic real bus_late();
      return 5.0 * fabric_ns + 6.0 * bus_ns;
-@@ -477,6 +737,7 @@
+@@ -477,6 +804,7 @@
      end
      fabric_cut_pending = 1;
      fabric_cut_time = when + lag;
@@ -291,7 +358,7 @@
      set_status(STATUS_DRAIN, 1, 0.0, bus_late(), when);
      busy_update(when);
    endfunction
-@@ -531,11 +792,14 @@
+@@ -531,11 +859,15 @@
      cause[CAUSE_EDGE] = 1;
      set_status(STATUS_RD_ERR, 0, 0.0, 0.0, edge_time, 1);
      set_status(STATUS_WR_ERR, 0, 0.0, 0.0, edge_time, 1);
@@ -303,10 +370,11 @@
    function automatic void ahb_reset_end(real when);
 +    if (split_reset_to.size() > 0)
 +      split_reset_to[split_reset_to.size() - 1] = when;
++    split_quiet_from = when;
      cause[CAUSE_AHB] = 0;
      causes_update(when, 0.0);
    endfunction
-@@ -550,6 +814,7 @@
+@@ -550,6 +882,7 @@
      write_epoch_base = base;
      write_data.delete();
      bus_resets++;
@@ -314,7 +382,7 @@
      bus_in_reset = 1;
      bus_live = 0;
      ar_expect.delete();
-@@ -716,10 +981,20 @@
+@@ -716,10 +1049,20 @@
        return;
      if (!write) begin
        read_request_t entry;
@@ -336,7 +404,7 @@
        read_beat_next += longint'(request.len) + 1;
        read_request_next++;
      end
-@@ -774,10 +1049,19 @@
+@@ -774,10 +1117,19 @@
      if (!read_beats.exists(beat))
        fail($sformatf("fabric rdata: beat %0d of a request delivered before the NoC returned it", read_delivered));
      else begin
@@ -358,7 +426,7 @@
        read_beats.delete(beat);
      end
      if (last != (read_delivered == head.count - 1))
-@@ -786,6 +1070,8 @@
+@@ -786,6 +1138,8 @@
        set_status(STATUS_RD_ERR, 1, 3.0 * fabric_ns, 2.0 * fabric_ns, $realtime);
      read_delivered++;
      if (read_delivered == head.count) begin
@@ -367,7 +435,7 @@
        void'(read_expect.pop_front());
        read_delivered = 0;
      end
-@@ -865,6 +1151,7 @@
+@@ -865,6 +1219,7 @@
               && lane_time > alone_since + 4.0 * fabric_ns && lane_time > enter_time + 20.0 * fabric_ns)
        observe_status(lane_time, lout[7:0], 8'hFF, 1);
      judge_observations();
@@ -375,7 +443,7 @@
    endfunction
  
    function automatic string first_bits(logic [327:0] bits);
-@@ -998,7 +1285,10 @@
+@@ -998,7 +1353,10 @@
        beat.data = data;
        beat.resp = resp;
        read_beats[burst.beat + longint'(read_position[id])] = beat;
@@ -386,16 +454,19 @@
      read_position[id]++;
      if (last) begin
        void'(read_issued[id].pop_front());
-@@ -1238,6 +1528,8 @@
+@@ -1238,6 +1596,11 @@
        end
      end
      else if (addr == ADDR_STATUS) begin
 +      if (data[STATUS_RD_SPLIT_ERR])
++      begin
++        split_held_clear(edge_time);
 +        split_clears.push_back(edge_time);
++      end
        if (data[STATUS_RD_ERR])
          set_status(STATUS_RD_ERR, 0, 0.0, 0.0, edge_time, 1);
        if (data[STATUS_WR_ERR])
-@@ -1309,9 +1601,16 @@
+@@ -1309,9 +1672,19 @@
      // read data
      if (!write) begin
        if (addr == ADDR_STATUS) begin
@@ -411,10 +482,13 @@
 +        observation.from_ns = observation.to_ns - (after_write ? waits : waits + 1) * fabric_ns;
 +        observation.value = rdata[STATUS_RD_SPLIT_ERR];
 +        split_observations.push_back(observation);
++        split_history.push_back(observation);
++        if (split_history.size() > 2)
++          void'(split_history.pop_front());
        end
        else if (addr == ADDR_IRQ_RAW) begin
          if (!raw_accepts(rdata, $realtime))
-@@ -1376,6 +1675,7 @@
+@@ -1376,6 +1749,7 @@
          fail($sformatf("end: m_axis%0d packet open at a fabric reset was never closed with a null beat", channel));
      end
      judge_observations();

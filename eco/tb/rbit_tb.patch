@@ -51,7 +51,7 @@
  
      // write errors, then reset
      u_axi.rresp_error_percent = 0;
-@@ -1909,8 +1924,457 @@
+@@ -1909,8 +1924,559 @@
          edge_requests(cause, round);
    endtask
  
@@ -150,6 +150,23 @@
 +      fail($sformatf("STATUS.RD_SPLIT_ERR is %0d %s", status[STATUS_RD_SPLIT_ERR], when));
 +  endtask
 +
++  // One read whose beats return in address order from beat first, then from beat 0
++  task automatic split_rotated(logic [27:0] addr, int beats, int first, int bursts);
++    longint ar_before;
++    longint r_before;
++    u_axi.r_scripted = 1;
++    u_axi.r_script.delete();
++    u_axi.r_release_cycle = 0;
++    ar_before = u_axi.ar_count;
++    r_before = u_axi.r_count;
++    add_read(addr, beats);
++    wait_ar(ar_before + bursts, 800);
++    for (int i = 0; i < beats; i++)
++      u_axi.r_script.push_back(addr + 28'((first + i) % beats));
++    wait_r(r_before + beats, 2000);
++    u_axi.r_scripted = 0;
++  endtask
++
 +  task automatic split_read_quiet(int offset, int beats, int error_at, logic [1:0] resp);
 +    logic [27:0] addr;
 +    addr = fresh_address(offset);
@@ -166,6 +183,15 @@
 +    agents_calm();
 +    u_axi.read_latency_min = 2;
 +    u_axi.read_latency_max = 12;
++
++    // 12 beats at 0x0F8 leave as bursts of 8 and 4. The second burst returns first, all OKAY, so its table
++    // entry is freed before the SLVERR on the first beat of the first burst arrives.
++    a = fresh_address(248);
++    respond(a, SLVERR);
++    split_rotated(a, 12, 8, 2);
++    wait_quiet(20000);
++    expect_split_bit(1, "after a split read at 0x0F8 with SLVERR on its first beat, returned second burst first");
++    ahb_write(ADDR_STATUS, 32'h102);
 +
 +    // an error in a burst before the last
 +    a = fresh_address(0);
@@ -252,6 +278,7 @@
 +    logic [31:0] status;
 +    logic [27:0] a;
 +    logic [27:0] b;
++    longint held_before;
 +    agents_calm();
 +    u_axi.read_latency_min = 2;
 +    u_axi.read_latency_max = 12;
@@ -331,6 +358,81 @@
 +      ahb_write(ADDR_STATUS, 32'h100);
 +      expect_split_bit(0, "after a write of 1 to it");
 +    end
++
++    // A clear just after the first of two close notices has set the bit comes before the second set, which
++    // can't follow within 4 bus and 2 fabric cycles. The clear moves by one fabric cycle per round and the
++    // clocks drift against each other, so that some rounds put it there and the model then expects the bit
++    // set again.
++    held_before = u_model.split_held;
++    for (int round = 0; round < 24; round++) begin
++      longint ar_before;
++      longint r_before;
++      a = fresh_address(252);
++      b = fresh_address(254);
++      respond(a + 28'd6, SLVERR);
++      respond(b + 28'd1, DECERR);
++      u_axi.r_scripted = 1;
++      u_axi.r_script.delete();
++      u_axi.r_release_cycle = 0;
++      ar_before = u_axi.ar_count;
++      r_before = u_axi.r_count;
++      add_read(a, 8);
++      add_read(b, 3);
++      wait_ar(ar_before + 4, 800);
++      fabric_cycles(20);
++      for (int i = 0; i < 8; i++)
++        u_axi.r_script.push_back(a + 28'(i));
++      for (int i = 0; i < 3; i++)
++        u_axi.r_script.push_back(b + 28'(i));
++      wait_r(r_before + 8, 800);
++      for (int i = 0; i < 40; i++)
++        if (i == 3 + round % 4)
++          void'(u_ahb.push_write(ADDR_STATUS, 32'h100));
++        else
++          void'(u_ahb.push_read(ADDR_STATUS));
++      u_ahb.wait_done();
++      wait_r(r_before + 11, 800);
++      u_axi.r_scripted = 0;
++      wait_quiet(20000);
++      ahb_write(ADDR_STATUS, 32'h100);
++      expect_split_bit(0, "after a write of 1 to it");
++    end
++    if (u_model.split_held == held_before)
++      fail("no clear fell between the two notices of close split read errors");
++
++    // RD_ERR cleared after the SLVERR on the first beat and before the second burst returns. The last beat's
++    // own RRESP is OKAY, but its RD_RESP is SLVERR, which sets RD_ERR again.
++    a = fresh_address(248);
++    respond(a, SLVERR);
++    begin
++      longint ar_before;
++      longint r_before;
++      u_axi.r_scripted = 1;
++      u_axi.r_script.delete();
++      u_axi.r_release_cycle = 0;
++      ar_before = u_axi.ar_count;
++      r_before = u_axi.r_count;
++      add_read(a, 12);
++      wait_ar(ar_before + 2, 800);
++      for (int i = 0; i < 8; i++)
++        u_axi.r_script.push_back(a + 28'(i));
++      wait_r(r_before + 8, 800);
++      fabric_cycles(60);
++      ahb_write(ADDR_STATUS, 32'h2);
++      ahb_read(ADDR_STATUS, status);
++      if (status[STATUS_RD_ERR])
++        fail($sformatf("STATUS %03x after a write of 1 to RD_ERR", status[8:0]));
++      for (int i = 8; i < 12; i++)
++        u_axi.r_script.push_back(a + 28'(i));
++      wait_r(r_before + 12, 800);
++      u_axi.r_scripted = 0;
++    end
++    wait_quiet(20000);
++    ahb_read(ADDR_STATUS, status);
++    if (!status[STATUS_RD_ERR] || !status[STATUS_RD_SPLIT_ERR])
++      fail($sformatf("STATUS %03x after a split read whose last beat carries SLVERR from its first, with RD_ERR cleared in between: RD_ERR and RD_SPLIT_ERR must be 1",
++                     status[8:0]));
++    ahb_write(ADDR_STATUS, 32'h102);
 +
 +    // ahb_hresetn clears it
 +    split_read_quiet(0, 20, 19, SLVERR);
@@ -509,7 +611,7 @@
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", bus_period));
-@@ -1945,29 +2409,34 @@
+@@ -1945,29 +2511,34 @@
        end
      join_none
  
@@ -560,12 +662,12 @@
  
      u_model.final_check();
      $display("fabric sent: %0d reads, %0d writes, %0d write beats, %0d tx beats", u_fabric.presented[CHANNEL_RREQ],
-@@ -1980,6 +2449,8 @@
+@@ -1980,6 +2551,8 @@
               u_s_axis0.beats + u_s_axis1.beats);
      $display("checks: %0d AHB-Lite transfers (%0d ERROR responses), %0d status samples, %0d irq samples", u_ahb.transfers,
               u_model.ahb_errors, u_model.status_checks, u_model.irq_checks);
-+    $display("split reads: %0d ended with an error; %0d RD_SPLIT_ERR samples, %0d of them with one value allowed",
-+             u_model.split_errors_seen, u_model.split_checks, u_model.split_strict);
++    $display("split reads: %0d ended with an error; %0d RD_SPLIT_ERR samples, %0d of them with one value allowed; %0d clears between two notices",
++             u_model.split_errors_seen, u_model.split_checks, u_model.split_strict, u_model.split_held);
      $display("resets: %0d of the fabric side, %0d of the bus side", u_model.fabric_resets, u_model.bus_resets);
      $display("after resets: %0d padded W beats, %0d null beats, %0d s_axis beats dropped, %0d BRST_ACK, %0d junk cycles",
               u_model.padded_beats, u_model.null_beats, u_model.dropped_rx, u_fabric.acks, u_fabric.junk_beats);
