@@ -208,10 +208,16 @@ final database in these steps:
   database. Each round's repair is timed before its new buffers are legalized into the nearest
   run of fill, so part of what it mends comes back once they move: eco-6's second round read
   +60.5 ps at its global route and -13.5 ps (5 endpoints) once routed.
-- A fourth round runs them once more on the third round's routed database, and then the logic
-  cells of every setup path within 5 ps at SS are swapped for their SLVT flavour, which shares
-  footprint and pins, so nothing is routed again (eco-7: twelve cells on the new STATUS bit 8
-  path, from -1.4 ps to +22.0 ps).
+- A fourth round runs them once more on the third round's routed database.
+- Last, after the slew rounds below, the logic cells of every setup path within 25 ps at SS are
+  swapped for their SLVT flavour, which shares footprint and pins, so nothing is routed again.
+  The margin is the frozen design's sign-off setup slack (+18.5 ps) with 6.5 ps for the
+  difference between the stage's timing and sign-off's, so that the change gives none of the
+  frozen margin away. (eco-7, at a 5 ps margin: twelve cells on the new STATUS bit 8 path, from
+  -1.4 ps to +22.0 ps. eco-11, at 5 ps, read its worst path at +5.6 ps, swapped nothing and
+  signed off at +4.7 ps, because the repair rounds had put two LVT buffers on the AHB-Lite
+  address decode, which the change loads. eco-12, at 25 ps on eco-11's routed database: eight
+  cells, and the flow's fabric_clk setup went from +5.6 to +37.2 ps; see `runs/eco-12.rst`.)
 - In each later pass of a round's repair, repair_design runs again with the start cells that got
   their old size back kept from repair, so that it buffers their nets instead. (Written after
   eco-8, where an INVx1 with six new loads kept 386 ps of slew. In eco-9 that net still read up to

@@ -338,6 +338,16 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (deck)
      - 42,435 synthesized (frozen)
      - 7,290 (frozen), 7,421 (changed)
+   * - eco-12
+     - 4b88257, on eco-11's routed database (release-3's build folder, copied)
+     - ECO: the threshold swaps at a 25 ps margin, finishing and views; SIGNOFF PASS (record run)
+     - +82.8 / +37.2 (flow); +36.3 (sign-off)
+     - 0
+     - +5.3 ps (FF)
+     - 
+     - 0 (judged rules)
+     - 975 added, 49 removed, 64 resized, 0 moved
+     - 7,421
 
 Records
 -------
@@ -375,3 +385,7 @@ Records
   eco-9's.
 - `eco-11.rst`: the whole ECO stage with the guard's floor and the slew rounds; SIGNOFF PASS.
 - `release-3.rst`: both designs with --release, SIGNOFF PASS for each.
+- `eco-12.rst`: the changed design's setup margin traced to the repair rounds' LVT buffers and
+  restored by threshold swaps at a 25 ps margin; SIGNOFF PASS.
+- `bench-3.rst`: the late change's bench, with STATUS bit 8's held notice and review rows R16
+  and R17, and the broken copies that fail it.

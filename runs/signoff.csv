@@ -31,7 +31,7 @@ rancagua_bit-eco,hold_slack_ns,0.005273
 rancagua_bit-eco,max_delays_ns,1.176
 rancagua_bit-eco,period_ns,1.176
 rancagua_bit-eco,power_mw,124.888
-rancagua_bit-eco,setup_slack_ns,0.004699
+rancagua_bit-eco,setup_slack_ns,0.036252
 rancagua_bit-eco,synth_cells,42994
 rancagua_bit-eco,timed_endpoints,41482
 rancagua_bit-eco,wire_length_um,430183
