@@ -34,7 +34,7 @@ script passing. Release 1.0.1's run of both designs from an empty build folder w
 | slew, capacitance | Liberty's limits, 320 ps | no pin over; worst 272.5 ps at `_69330_/A1` (SS) | no pin over; worst 270.6 ps at `u_read_path.u_rob.slot_split_q[75]$_DFFE_PP_/SE` (FF) | met |
 | clock slew | 60 ps | 58.8 ps at TT | 56.8 ps at TT | met |
 | static IR drop | at most 3% per rail | 2.64% (VDD), 2.45% (VSS) | 2.64% (VDD), 2.45% (VSS) | met |
-| power on the workload | (recorded) | 124.5 mW | 124.9 mW | recorded |
+| power on the workload | no limit; recorded | 124.5 mW | 124.9 mW | recorded |
 | SLVT share | at most 35% of cells | 5.5% | 5.5% | met |
 | outline, pins, layers | 286.20 x 71.55 um; pins on their edges; signals M2 to M7 | met, fixed at freeze | kept (frozen table) | met |
 | size | about 50,000 placed cells | 50,050 placed, 42,435 synthesized | 975 added, 49 removed, 64 resized, 0 moved | met |
@@ -44,7 +44,7 @@ script passing. Release 1.0.1's run of both designs from an empty build folder w
 | scan | 16 chains, shift through every chain | 8,507 flops in 16 chains, shift passes | 8,645 flops in 16 chains, shift passes | met |
 | four-state simulation after reset | no control output unknown | RTL and final netlist pass | RTL and final netlist pass, STATUS read from a one-cycle AHB-Lite reset | met |
 | FIFO pointer clear before the far side leaves its flush | resets at their minimum length | 118 of 118 bits settle, worst margin 21,507.9 ps | 118 of 118 bits, worst margin 21,505.8 ps | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with --release | SIGNOFF PASS with --release | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with --release (release-3) | SIGNOFF PASS in eco-12's record run; not yet run with --release | met; changed design's release open |
 
 Frozen figures are from release-3 (commit cbbb938, `SIGNOFF PASS` with `--release`) and the
 project's scripts on its database; changed-design figures are from eco-12's record run (commit
