@@ -270,17 +270,18 @@ outline, power pins and the place of every start cell do not change. The changed
 second design in the same checkout, with `signoff/rancagua_bit_eco.toml` and `design_eco.json`.
 In the frozen design STATUS bit 8 reads 0.
 
-The changed design passed sign-off in run eco-11 and in its release run, release-3 (see the
-README). Its abstract and timing models are committed in `views/eco/`, written from eco-11's final database
-by the same scripts as the frozen design's, one corner a session; `make eco-views` builds them
-and the other views into `build/views_eco`, and the changed design's sign-off compares the
-committed ones with that build. The ECO adds flops but no port, so the pin map, supply pins and
-port budgets above hold for both designs. Its clock tree keeps the frozen design's, with one
-AHB-Lite branch buffer and one bus_clk leaf buffer made stronger in place, and its port
-registers sit slightly later (eco-11, the project's clock script):
+The changed design passed sign-off in run eco-12 and in its release run, release-5 (see the
+README). Its abstract and timing models are committed in `views/eco/`, written from eco-12's
+final database by the same scripts as the frozen design's, one corner a session; `make eco-views`
+builds them and the other views into `build/views_eco`, and the changed design's sign-off
+compares the committed ones with that build. The ECO adds flops but no port, so the pin map,
+supply pins and port budgets above hold for both designs. Its clock tree keeps the frozen
+design's, with one AHB-Lite branch buffer and one bus_clk leaf buffer made stronger in place, and
+its port registers sit slightly later (eco-12, the project's clock script; eco-12 changed no
+clock cell of eco-11's layout, so these figures equal eco-11's):
 
 =========== ====== ============================ ============================ ==============
-Clock       Corner Frozen, mean (ps, signoff-6) Changed, mean (ps, eco-11)   Spread (eco-11)
+Clock       Corner Frozen, mean (ps, signoff-6) Changed, mean (ps, eco-12)   Spread (eco-12)
 =========== ====== ============================ ============================ ==============
 bus_clk     SS     303.4                        305.4                        24.0
 bus_clk     TT     221.9                        223.3                        14.8
@@ -292,7 +293,7 @@ fabric_clk  FF     188.7                        190.1                        17.
 
 A top that takes the changed design balances to the right-hand means. Against the neighbours'
 350 ps, its fabric edge and NoC ports keep positive setup and hold at every corner, with +6.0 ps
-of hold at worst on `m_axis1_tkeep[0]` at FF (eco-11). STATUS bit 8 is in the AHB-Lite STATUS
+of hold at worst on `m_axis1_tkeep[0]` at FF (eco-12). STATUS bit 8 is in the AHB-Lite STATUS
 register at the address that *Rancagua-BIT interface* gives, and reads 0 in the frozen design.
 
 Open items

@@ -348,6 +348,27 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (judged rules)
      - 975 added, 49 removed, 64 resized, 0 moved
      - 7,421
+   * - release-4
+     - 6714865 (frozen flow from an empty build folder), 81b6221 (make signoff)
+     - frozen design: SIGNOFF PASS with --release and the project scripts; the ECO stage from
+       nothing, stopped unfinished
+     - +147.1 (flow) / +18.5 (frozen)
+     - 0
+     - +5.2 ps (FF)
+     - 
+     - 0 (deck)
+     - 42,435 synthesized, 50,050 placed
+     - 7,290
+   * - release-5
+     - dbd59c8, on eco-12's build folder
+     - changed design: SIGNOFF PASS with --release and the project scripts
+     - +82.8 (flow) / +36.3
+     - 0
+     - +5.3 ps (FF)
+     - 
+     - 0 (judged rules)
+     - 975 added, 49 removed, 64 resized, 0 moved
+     - 7,421
 
 Records
 -------
@@ -389,3 +410,6 @@ Records
   restored by threshold swaps at a 25 ps margin; SIGNOFF PASS.
 - `bench-3.rst`: the late change's bench, with STATUS bit 8's held notice and review rows R16
   and R17, and the broken copies that fail it.
+- `release-4.rst`: release 1.0.1's run from an empty build folder; the frozen design with
+  --release, SIGNOFF PASS, and the ECO stage from nothing.
+- `release-5.rst`: the changed design with --release on eco-12's layout, SIGNOFF PASS.

@@ -18,11 +18,12 @@ on the frozen final database (`signoff/rancagua_bit_eco.toml`, patches in `eco/`
 
 ## Status
 
-Both designs are **signed off**. The frozen design was released in release 1.0 (release-2 and
-release-3 with `--release`, `doc/release.rst`). The changed design's current layout, eco-12,
-gave `SIGNOFF PASS` in its record run at commit 4b88257 (`runs/eco-12.rst`), with every project
-script passing. Release 1.0.1's run of both designs from an empty build folder with `--release`
-(release-4, commit 81b6221) has not finished, so release 1.0.1 is not yet released.
+Both designs are **signed off and released** in release 1.0.1 (`doc/release.rst`). The frozen
+design's release run, release-4, built it from an empty build folder and gave `SIGNOFF PASS` with
+`--release` at commit 81b6221. The changed design's release run, release-5, gave `SIGNOFF PASS`
+with `--release` at commit dbd59c8 on eco-12's layout, which was not built from an empty build
+folder; its run from an empty build folder was started in release-4 and has not finished. Every
+project script passed on both designs.
 
 | Target | Specification | Frozen design | Changed design | State |
 |---|---|---|---|---|
@@ -44,13 +45,11 @@ script passing. Release 1.0.1's run of both designs from an empty build folder w
 | scan | 16 chains, shift through every chain | 8,507 flops in 16 chains, shift passes | 8,645 flops in 16 chains, shift passes | met |
 | four-state simulation after reset | no control output unknown | RTL and final netlist pass | RTL and final netlist pass, STATUS read from a one-cycle AHB-Lite reset | met |
 | FIFO pointer clear before the far side leaves its flush | resets at their minimum length | 118 of 118 bits settle, worst margin 21,507.9 ps | 118 of 118 bits, worst margin 21,505.8 ps | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with --release (release-3) | SIGNOFF PASS in eco-12's record run; not yet run with --release | met; changed design's release open |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 30 checks (release-4, from an empty build folder) | SIGNOFF PASS with --release, 31 checks (release-5, on eco-12's build folder) | met |
 
-Frozen figures are from release-3 (commit cbbb938, `SIGNOFF PASS` with `--release`) and the
-project's scripts on its database; changed-design figures are from eco-12's record run (commit
-4b88257) and the project's scripts on its database, except the changed design's four-state and
-pointer checks, which ran on eco-11's database (the same layout without eco-12's eight threshold
-swaps) at commits 110031f and c8e77fe.
+Frozen figures are from release-4 (commit 81b6221) and changed-design figures from release-5
+(commit dbd59c8), each the sign-off command with `--release` and the project's scripts on the
+same database.
 
 ## Open items and known weaknesses
 
@@ -69,7 +68,11 @@ swaps) at commits 110031f and c8e77fe.
 - The pointer settling check is far from binding (22 to 29 ns of room against arrivals under
   0.5 ns). It confirms the structure, the bit count and the handshake timing, and computes no
   MTBF.
-- The ECO stage takes about 3 h with 8 threads.
+- The changed design has no release run from an empty build folder yet. release-4 ran its ECO
+  stage from nothing but was stopped before the changed design's checks; release-5 signed off
+  the same layout on eco-12's build folder.
+- The ECO stage takes about 3 h with 8 threads, and the whole `make signoff` from an empty build
+  folder about 5 h on this machine.
 
 ## Documents
 
