@@ -1,5 +1,5 @@
-release-4: both designs from an empty build folder, with --release
-==================================================================
+release-4: from an empty build folder, the frozen design with --release
+=======================================================================
 
 A fresh clone of the project inside the project's folder, with its build folder a link to a new
 empty folder under /var/cache, at 8 threads throughout.
@@ -11,8 +11,8 @@ interpreter that PYTHON_EXE names had gone from the machine (`couldn't execute
 ran again and kept every stage through the clock tree by its content stamp. The clone was then
 brought to commit 81b6221, whose changes to 6714865 touch none of the frozen flow's inputs (no
 file under rtl/, flow/ or constraints/, nor design.json), and `make signoff SIGNOFF_ARGS=--release`
-ran there: every frozen stage was kept ("inputs unchanged, final.odb kept"), and the ECO stage,
-the views and both designs' checks ran from nothing.
+ran there: every frozen stage was kept ("inputs unchanged, final.odb kept"), and the frozen
+design's views and checks and the ECO stage ran from nothing.
 
 Time taken by each part:
 
@@ -37,7 +37,8 @@ Time taken by each part:
      - 44 min 37 s (views 11 min, sign-off command 2,002 s)
    * - ECO stage, beside the frozen design's checks and then alone
      - 81b6221
-     - still running in the third round when this record was written (started 05:58 UTC)
+     - 3 h 2 min until it was stopped in the first slew round's detailed route (started 05:55 UTC,
+       stopped 08:57 UTC; routes 2,534 s, 1,926 s, 1,454 s and 1,097 s)
 
 
 Frozen design::
@@ -84,9 +85,19 @@ Changed design (ECO stage from its synthesis on)::
   clock_slew: clkbuf_leaf_146_bus_clk_regs now BUFx10_ASAP7_75t_L, 56.7 ps at TT
   eco_route_2: 1925.53 s
   change: round 2, 39 nets routed again          (third round; guard: 0 pins above 347 ps)
+  eco_route_3: 1454.37 s
+  change: round 2, 16 nets routed again          (fourth round; guard: 0 pins above 347 ps)
+  eco_route_4: 1097.33 s
+  slew_round: pins over 304.0 ps on the routed parasitics at SS, TT or FF: 58 pins,
+              worst u_read_path.u_rob.slot_split_q[114]$_DFFE_PP_/SE 405.6 ps
+  slew_round: pass 1, 6 new cells legalized, 6 in all, 65 fill cells taken out in all
+  slew_round: pass 1, pins over 304.0 ps after legalization: none
+  slew_round: 12 nets routed again
 
-So far, the ECO stage repeated eco-11 line for line: the same cone
-comparison, the same guard choice, and 96 and 39 nets in the second and third rounds. Its later
-rounds, the threshold swaps and the changed design's views and checks had not run when this
-record was written, so this run signs off the frozen design only. The changed design's `--release` run is release-5,
+Up to where it was stopped, the ECO stage repeated eco-11 line for line: the same cone
+comparison, the same guard choice, 96, 39 and 16 nets in the second to fourth rounds, and 58
+slew pins, 6 new cells and 12 nets in the first slew round. It was stopped during that round's
+detailed route, so that the work could be recorded within the session; the second slew round,
+the threshold swaps, the finishing and the changed design's views and checks did not run in this
+clone, and this run signs off the frozen design only. The changed design's `--release` run is release-5,
 on eco-12's build folder.

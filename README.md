@@ -22,7 +22,8 @@ Both designs are **signed off and released** in release 1.0.1 (`doc/release.rst`
 design's release run, release-4, built it from an empty build folder and gave `SIGNOFF PASS` with
 `--release` at commit 81b6221. The changed design's release run, release-5, gave `SIGNOFF PASS`
 with `--release` at commit dbd59c8 on eco-12's layout, which was not built from an empty build
-folder; its run from an empty build folder was started in release-4 and has not finished. Every
+folder; its run from an empty build folder was started in release-4 and stopped in the ECO stage's
+first slew round. Every
 project script passed on both designs.
 
 | Target | Specification | Frozen design | Changed design | State |
