@@ -369,6 +369,16 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (judged rules)
      - 975 added, 49 removed, 64 resized, 0 moved
      - 7,421
+   * - release-6
+     - 44f64ce, from an empty build folder
+     - both designs from nothing: SIGNOFF PASS with --release and the project scripts for each
+     - +147.1 / +82.8 (flow, bus_clk, frozen / changed); +18.5 / +36.3 (sign-off)
+     - 0
+     - +5.2 ps (frozen), +5.3 ps (changed), FF
+     - 
+     - 0 (deck)
+     - 42,435 synthesized, 50,050 placed (frozen); 975 added, 49 removed, 64 resized (changed)
+     - 7,290 (frozen), 7,421 (changed)
 
 Records
 -------
@@ -413,3 +423,5 @@ Records
 - `release-4.rst`: release 1.0.1's run from an empty build folder; the frozen design with
   --release, SIGNOFF PASS, and the ECO stage from nothing.
 - `release-5.rst`: the changed design with --release on eco-12's layout, SIGNOFF PASS.
+- `release-6.rst`: release 1.0.1's run: both designs from an empty build folder at one commit,
+  SIGNOFF PASS with --release for each, 3 h 28 min.

@@ -18,13 +18,10 @@ on the frozen final database (`signoff/rancagua_bit_eco.toml`, patches in `eco/`
 
 ## Status
 
-Both designs are **signed off and released** in release 1.0.1 (`doc/release.rst`). The frozen
-design's release run, release-4, built it from an empty build folder and gave `SIGNOFF PASS` with
-`--release` at commit 81b6221. The changed design's release run, release-5, gave `SIGNOFF PASS`
-with `--release` at commit dbd59c8 on eco-12's layout, which was not built from an empty build
-folder; its run from an empty build folder was started in release-4 and stopped in the ECO stage's
-first slew round. Every
-project script passed on both designs.
+Both designs are **signed off and released** in release 1.0.1 (`doc/release.rst`). Its release
+run, release-6, ran `make signoff SIGNOFF_ARGS=--release` in a fresh clone of commit 44f64ce with
+an empty build folder: both designs were built from nothing and gave `SIGNOFF PASS` with
+`--release`, and every project script passed on both (3 h 28 min at 8 threads).
 
 | Target | Specification | Frozen design | Changed design | State |
 |---|---|---|---|---|
@@ -46,11 +43,11 @@ project script passed on both designs.
 | scan | 16 chains, shift through every chain | 8,507 flops in 16 chains, shift passes | 8,645 flops in 16 chains, shift passes | met |
 | four-state simulation after reset | no control output unknown | RTL and final netlist pass | RTL and final netlist pass, STATUS read from a one-cycle AHB-Lite reset | met |
 | FIFO pointer clear before the far side leaves its flush | resets at their minimum length | 118 of 118 bits settle, worst margin 21,507.9 ps | 118 of 118 bits, worst margin 21,505.8 ps | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 30 checks (release-4, from an empty build folder) | SIGNOFF PASS with --release, 31 checks (release-5, on eco-12's build folder) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 30 checks | SIGNOFF PASS with --release, 31 checks | met |
 
-Frozen figures are from release-4 (commit 81b6221) and changed-design figures from release-5
-(commit dbd59c8), each the sign-off command with `--release` and the project's scripts on the
-same database.
+Every figure is from release-6 (commit 44f64ce, `runs/release-6.rst`): the sign-off command with
+`--release` and the project's scripts, on databases built from an empty build folder. They equal
+the earlier records (release-4 for the frozen design, eco-12 and release-5 for the changed one).
 
 ## Open items and known weaknesses
 
@@ -69,11 +66,8 @@ same database.
 - The pointer settling check is far from binding (22 to 29 ns of room against arrivals under
   0.5 ns). It confirms the structure, the bit count and the handshake timing, and computes no
   MTBF.
-- The changed design has no release run from an empty build folder yet. release-4 ran its ECO
-  stage from nothing but was stopped before the changed design's checks; release-5 signed off
-  the same layout on eco-12's build folder.
-- The ECO stage takes about 3 h with 8 threads, and the whole `make signoff` from an empty build
-  folder about 5 h on this machine.
+- `make signoff` from an empty build folder takes about 3 h 30 min at 8 threads on this machine
+  with nothing else beside it (release-6), of which the ECO stage is about 1 h 50 min.
 
 ## Documents
 
