@@ -14,7 +14,7 @@ Clocks and resets
 ============== ===== ======================================================================
 Port           Dir   Meaning
 ============== ===== ======================================================================
-bus_clk        in    NoC clock, 850 MHz
+bus_clk        in    NoC clock, 850 MHz (1 GHz in the 1 GHz grade, `rancagua_bit_1g`)
 bus_rst_n      in    asynchronous active-low reset of the NoC side
 fabric_clk     in    fabric clock, 100 to 500 MHz, asynchronous to `bus_clk`; also HCLK
 fabric_rst_n   in    asynchronous active-low reset of the fabric edge
@@ -322,17 +322,31 @@ split read ended with one.
 Throughput
 ~~~~~~~~~~
 
-With `fabric_clk` at 500 MHz and `bus_clk` at 850 MHz, the tile sustains one 128-bit read beat
-and one 128-bit write beat per fabric cycle at the same time, when:
+With `fabric_clk` at 500 MHz, the tile sustains one 128-bit read beat and one 128-bit write beat
+per fabric cycle at the same time, when:
 
 - the fabric presents requests and data as the credit rules allow, and keeps RD_READY and
   WRESP_READY at 1,
 - the NoC accepts AR, AW and W at one per bus cycle and returns a beat per bus cycle,
-- the read latency, from AR handshake to the first R beat of the burst, is at most 96 bus cycles,
-  and the write latency, from the last W beat to its B response, is at most 96 bus cycles.
+- the read latency, from AR handshake to the first R beat of the burst, and the write latency,
+  from the last W beat to its B response, are each at most the NoC latency limit in the table
+  below.
 
 Read data may return out of order across IDs within that latency. With single-beat reads at this
 rate, up to 64 read bursts are outstanding.
+
+The limit comes from the 64 read tags. At one beat per fabric cycle, 64 single-beat reads take
+64 fabric cycles (128 ns), so each tag must be free again 128 ns after it was taken. About 12 bus
+cycles of a tag's life are spent inside the tile, in the request path up to AR and from the R port
+to the tag's release, and both are clocked by `bus_clk`. The NoC may take the rest, which is
+floor(128 ns / T\ :sub:`bus`) - 12 bus cycles.
+
+======= ========= ======================== ===================
+Grade   `bus_clk` 128 ns in bus cycles       NoC latency limit
+======= ========= ======================== ===================
+850 MHz 1.176 ns  108                      96 bus cycles
+1 GHz   1.000 ns  128                      116 bus cycles
+======= ========= ======================== ===================
 
 AXI4-Stream ports
 -----------------

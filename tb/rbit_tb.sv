@@ -862,10 +862,10 @@ module rbit_tb;
     agents_calm();
     u_fabric.irq_level = 32'h0000_0F0F;
     ahb_write(ADDR_IRQ_ENABLE, 32'h0000_00FF);
-    u_axi.read_latency_min = 72;
-    u_axi.read_latency_max = 96;
-    u_axi.write_latency_min = 40;
-    u_axi.write_latency_max = 96;
+    u_axi.read_latency_min = noc_latency_limit(fabric_ns, bus_ns) - 24;
+    u_axi.read_latency_max = noc_latency_limit(fabric_ns, bus_ns);
+    u_axi.write_latency_min = noc_latency_limit(fabric_ns, bus_ns) - 56;
+    u_axi.write_latency_max = noc_latency_limit(fabric_ns, bus_ns);
     u_axi.interleave = 1;
     u_axi.oldest_first = 1;
     u_s_axis0.gap_percent = 50;
@@ -905,8 +905,8 @@ module rbit_tb;
     note($sformatf("reads outstanding at most: %0d in the first 512 cycles, %0d after them", backlog_most, steady_most));
     note($sformatf("NoC latency in the window: read %0d and write %0d bus cycles at most", u_axi.read_latency_seen,
                    u_axi.write_latency_seen));
-    if (u_axi.read_latency_seen > 96 || u_axi.write_latency_seen > 96)
-      fail("the NoC latency left the stated range of 96 bus cycles");
+    if (u_axi.read_latency_seen > u_axi.read_latency_max || u_axi.write_latency_seen > u_axi.write_latency_max)
+      fail($sformatf("the NoC latency left the stated range of %0d bus cycles", u_axi.read_latency_max));
     $display("FIGURE read_rate_pct %0d", reads_in * 100 / 4096);
     $display("FIGURE write_rate_pct %0d", writes_in * 100 / 4096);
     $display("FIGURE reads_outstanding_max %0d", backlog_most > steady_most ? backlog_most : steady_most);

@@ -198,4 +198,11 @@ package rbit_tb_pkg;
     $display("%0.3f ns: %s", $realtime, message);
   endfunction
 
+  // NOC LATENCY
+  // 64 single-beat reads at one a fabric cycle keep every tag busy. About 12 bus cycles of a tag's life
+  // are the tile's own, so the rest is the longest NoC latency at which the rates hold.
+  function automatic int noc_latency_limit(real fabric_cycle_ns, real bus_cycle_ns);
+    return int'($floor(64.0 * fabric_cycle_ns / bus_cycle_ns)) - 12;
+  endfunction
+
 endpackage
