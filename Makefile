@@ -3,8 +3,10 @@ SHELL := /bin/bash
 BUILD ?= build
 CONFIG := signoff/rancagua_bit.toml
 
-.PHONY: test model early signoff signoff-frozen signoff-eco signoff-command eco-signoff-command check-floorplan-final \
-  check-scan-final
+.PHONY: test model early signoff signoff-released signoff-1g signoff-frozen signoff-eco signoff-command eco-signoff-command check-floorplan-final \
+  check-scan-final grade-test grade-synth grade-place grade-finish grade-flow-ci grade-check-pins grade-check-pins-bad \
+  grade-check-floorplan grade-early grade-signoff-command grade-clock-check grade-check-pins-final \
+  grade-check-floorplan-final
 
 # CI TEST COMMAND
 test:
@@ -24,6 +26,21 @@ include scripts/settle.mk
 -include eco/xcheck.mk
 -include eco/bench_cases.mk
 
+# THE 1 GHZ GRADE
+# The changed design's RTL on the released outline and pins with bus_clk at 1 GHz. Its flow
+# is the released one with GRADE=1g (flow/grades.mk), on its own pinned thread count.
+GRADE_CONFIG := signoff/rancagua_bit_1g.toml
+
+grade-test:
+	@$(MAKE) --no-print-directory eco-rtl eco-tb
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -D build=$(BUILD) --out $(BUILD)/signoff/rancagua_bit_1g_test
+
+grade-synth grade-place grade-finish grade-flow-ci grade-check-pins grade-check-pins-bad grade-check-floorplan:
+	@$(MAKE) --no-print-directory $(patsubst grade-%,%,$@) GRADE=1g
+
+grade-early: grade-place
+	signoff run $(GRADE_CONFIG) --early $(BUILD)/rancagua_bit_1g/3_place.odb -D build=$(BUILD)
+
 # MODELS
 model:
 	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
@@ -34,11 +51,13 @@ early: $(BUILD)/rancagua_bit/3_place.odb
 	signoff run $(CONFIG) --early $<
 
 # FULL SIGN-OFF
-# Both designs. The frozen flow runs to GDS. Then, side by side, the frozen design's views and
-# checks, and the late change's ECO stage on the frozen final database followed by the
-# changed design's views and checks. Each check is the sign-off command on every check, or
-# one of the project's scripts, with its log and exit status in $(BUILD)/signoff_steps or
-# $(BUILD)/signoff_steps_eco. Every step runs, and the target fails if any step failed.
+# All three designs. The frozen flow runs to GDS. Then, side by side, the frozen design's views
+# and checks, and the late change's ECO stage on the frozen final database followed by the
+# changed design's views and checks. The 1 GHz grade runs from RTL to GDS beside all of it on
+# its own thread count, followed by its checks. Each check is the sign-off command on every
+# check, or one of the project's scripts, with its log and exit status in $(BUILD)/signoff_steps,
+# $(BUILD)/signoff_steps_eco or $(BUILD)/signoff_steps_1g. Every step runs, and the target fails
+# if any step failed.
 SIGNOFF_THREADS ?= 8
 ECO_CONFIG := signoff/rancagua_bit_eco.toml
 SIGNOFF_STEPS = signoff-command scan-shift xcheck xcheck-netlist pointer-settle clock-check vt-share check-floorplan-final \
@@ -66,6 +85,19 @@ RUN_STEPS = run_steps() { \
 }
 
 signoff:
+	@$(MAKE) --no-print-directory eco-rtl eco-tb
+	@mkdir -p $(BUILD)/signoff_steps_1g; \
+	( $(MAKE) --no-print-directory signoff-1g > $(BUILD)/signoff_steps_1g/grade.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_steps_1g/grade.status ) & \
+	grade=$$!; \
+	$(MAKE) --no-print-directory signoff-released; released=$$?; \
+	wait $$grade; \
+	echo "=== 1 GHz grade"; \
+	cat $(BUILD)/signoff_steps_1g/grade.log | grep -vE "^\[INFO" | tail -60; \
+	[ $$released = 0 ] && [ "$$(cat $(BUILD)/signoff_steps_1g/grade.status)" = 0 ] || { echo "make signoff: FAIL"; exit 1; }; \
+	echo "make signoff: all three designs passed every step"
+
+signoff-released:
 	@$(MAKE) --no-print-directory finish
 	@$(MAKE) --no-print-directory check-cells
 	@mkdir -p $(BUILD)/signoff_steps; \
@@ -87,8 +119,27 @@ signoff:
 	else \
 	  tail -20 $(BUILD)/signoff_steps/eco-stage.log; echo "make signoff: FAIL, the ECO stage failed"; changed=1; \
 	fi; \
-	[ $$frozen = 0 ] && [ "$$changed" = 0 ] || { echo "make signoff: FAIL"; exit 1; }; \
-	echo "make signoff: both designs passed every step"
+	[ $$frozen = 0 ] && [ "$$changed" = 0 ] || { echo "make signoff: FAIL in the released designs"; exit 1; }; \
+	echo "make signoff: both released designs passed every step"
+
+# The grade's flow to GDS, then its checks. Its views, scan shift, four-state simulation of the
+# netlist, pointer settling, SLVT share, chain and Liberty checks join with its timing work.
+GRADE_SIGNOFF_STEPS = grade-signoff-command grade-clock-check grade-check-pins-final grade-check-floorplan-final
+signoff-1g:
+	@$(MAKE) --no-print-directory grade-finish
+	@$(RUN_STEPS); run_steps $(BUILD)/signoff_steps_1g $(GRADE_SIGNOFF_STEPS)
+
+grade-signoff-command:
+	signoff run $(GRADE_CONFIG) -D build=$(BUILD) -j $(GRADE_THREADS) --out $(BUILD)/signoff/rancagua_bit_1g $(SIGNOFF_ARGS)
+
+grade-clock-check:
+	@$(MAKE) --no-print-directory clock-check GRADE=1g
+
+grade-check-pins-final:
+	@$(MAKE) --no-print-directory check-pins GRADE=1g PINS_DB=$(BUILD)/rancagua_bit_1g/final.odb
+
+grade-check-floorplan-final:
+	@$(MAKE) --no-print-directory check-floorplan GRADE=1g CHECK_DB=$(BUILD)/rancagua_bit_1g/final.odb
 
 signoff-frozen:
 	@$(MAKE) --no-print-directory views

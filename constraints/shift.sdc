@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] grades.tcl]
+
 # CLOCKS
 create_clock -name bus_clk -period 10000 [get_ports bus_clk]
 create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
@@ -48,7 +50,9 @@ set_output_delay {*}$bus -min 0 [concat $axi_outputs $stream_outputs $irq_output
 # The clocks come from separate tester channels and are not aligned. No chain crosses
 # between them, but the functional crossings stay in the timing graph, so they keep the
 # bound of the functional mode without clock latency, and hold does not apply across them.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks bus_clk] -to [get_clocks fabric_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks bus_clk]
+set_max_delay [dict get $grade crossing] -ignore_clock_latency -from [get_clocks bus_clk] -to [get_clocks fabric_clk]
+set_max_delay [dict get $grade crossing] -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks bus_clk]
 set_false_path -hold -from [get_clocks bus_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks bus_clk]
+
+unset speed_grade

@@ -13,9 +13,10 @@ export VERILOG_INCLUDE_DIRS = $(shell jq -r '(.inc // [])[]' $(DESIGN_JSON))
 export SYNTH_HDL_FRONTEND = slang
 
 # CONSTRAINTS
-# ABC maps for the bus clock period, given here rather than read out of the SDC
+# ABC maps for the bus clock period, given here rather than read out of the SDC. The
+# project's make passes each grade's period on the command line.
 export SDC_FILE ?= constraints/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ABC_CLOCK_PERIOD_IN_PS ?= 1176
 
 # MACROS
 MACROS = fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64

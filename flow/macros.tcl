@@ -118,17 +118,20 @@ foreach inst $row {
 
 # ROOM FOR THE LATE CHANGE
 # Hard blockages keep free area for the ECO: 4.5 um x the table height in the middle of
-# the request table channel, and 4 x 4 um in the middle of the AHB-Lite column.
-set box [$table getBBox]
-set table_west [expr {[$box xMin] / double($dbu)}]
-set table_south [expr {[$box yMin] / double($dbu)}]
-set table_north [expr {[$box yMax] / double($dbu)}]
-set centre [expr {$table_west - $table_channel / 2}]
-create_blockage -region [list [expr {$centre - 2.25}] $table_south [expr {$centre + 2.25}] $table_north]
+# the request table channel, and 4 x 4 um in the middle of the AHB-Lite column. A grade
+# built from the changed RTL has the change in its netlist and needs no room.
+if {$::env(MACRO_ECO_ROOM)} {
+  set box [$table getBBox]
+  set table_west [expr {[$box xMin] / double($dbu)}]
+  set table_south [expr {[$box yMin] / double($dbu)}]
+  set table_north [expr {[$box yMax] / double($dbu)}]
+  set centre [expr {$table_west - $table_channel / 2}]
+  create_blockage -region [list [expr {$centre - 2.25}] $table_south [expr {$centre + 2.25}] $table_north]
 
-set centre [expr {$core_west + $ahb_column / 2}]
-set middle [expr {$bottom + $macro_height / 2}]
-create_blockage -region [list [expr {$centre - 2}] [expr {$middle - 2}] [expr {$centre + 2}] [expr {$middle + 2}]]
+  set centre [expr {$core_west + $ahb_column / 2}]
+  set middle [expr {$bottom + $macro_height / 2}]
+  create_blockage -region [list [expr {$centre - 2}] [expr {$middle - 2}] [expr {$centre + 2}] [expr {$middle + 2}]]
+}
 
 # REPORT
 foreach inst $row {

@@ -43,11 +43,13 @@ add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
-# M5 straps at half the core pitch cross the macros' M4 rails, two pairs a macro at least
+# M5 straps at half the core pitch or closer cross the macros' M4 rails, two pairs a macro at
+# least. The register files draw most of the block's power, and their rails between the straps
+# hold the worst drop.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64} \
   -orient {R0 MY} -halo {2 2 2 2} -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_MACRO_PITCH) -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

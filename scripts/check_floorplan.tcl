@@ -55,7 +55,8 @@ set start_db [odb::dbDatabase_create]
 # The start of placement; the ECO's check reads the frozen design's, since the ECO starts later
 odb::read_db $start_db [expr {[info exists ::env(CHECK_START_DB)] ? $::env(CHECK_START_DB) : "$::env(FLOW_RESULTS)/2_3_pdn.odb"}]
 set start [utilization [[$start_db getChip] getBlock]]
-result [expr {abs($start - 53.0) <= 1.0}] [format "starting utilization %.1f%% (53%% planned)" $start]
+set planned $::env(PLANNED_UTILIZATION)
+result [expr {abs($start - $planned) <= 1.0}] [format "starting utilization %.1f%% (%.1f%% planned)" $start $planned]
 puts [format "check_floorplan: utilization of this database %.1f%%" [utilization $block]]
 
 # MACRO ROW
@@ -158,8 +159,12 @@ if {$filled} {
     }
   }
   set inside [expr {$legalized ? "$intruders cells inside" : "cells not judged"}]
-  result [expr {$beside_table == 1 && $in_ahb_column == 1 && $intruders == 0}] \
-    "room for the late change beside the request table and in the AHB-Lite column, $inside"
+  if {$::env(MACRO_ECO_ROOM)} {
+    result [expr {$beside_table == 1 && $in_ahb_column == 1 && $intruders == 0}] \
+      "room for the late change beside the request table and in the AHB-Lite column, $inside"
+  } else {
+    result [expr {[llength $hard] == 0}] "no room kept for the late change, which this grade's netlist holds"
+  }
 }
 
 # PIN SIDES AND LAYERS

@@ -60,7 +60,7 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   parasitics $spef
   source /opt/signoff/sdc.tcl
   set ::clock_tree_built 1
-  source constraints/$mode.sdc
+  source $::env(SDC_DIR)/$mode.sdc
   set_propagated_clock [all_clocks]
   set_operating_conditions -analysis_type on_chip_variation
   parasitics $spef

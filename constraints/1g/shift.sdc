@@ -1,0 +1,2 @@
+set speed_grade 1g
+source [file join [file dirname [info script]] .. shift.sdc]

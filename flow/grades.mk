@@ -1,0 +1,35 @@
+# SPEED GRADES
+# GRADE=1g builds the 1 GHz grade from the changed design's RTL, in a results folder of its
+# own and on its own pinned thread count. Without GRADE every setting is the released one.
+GRADE ?=
+GRADE_THREADS ?= 4
+
+ifeq ($(GRADE),1g)
+FLOW_RESULTS = $(BUILD)/rancagua_bit_1g
+DESIGN_JSON = design_1g.json
+FLOW_SDC = constraints/1g/func.sdc
+SDC_DIR = constraints/1g
+FLOW_THREADS = $(GRADE_THREADS)
+GRADE_RTL = $(BUILD)/eco/rtl/.applied
+
+# Synthesis
+SYNTH_PERIOD_PS = 1000
+
+# Floorplan and macros
+PLANNED_UTILIZATION = 53.5
+MACRO_ECO_ROOM = 0
+
+# Power grid
+PDN_MACRO_PITCH = 2.7
+else ifneq ($(GRADE),)
+$(error GRADE=$(GRADE) is not a grade; the only one besides the released designs is 1g)
+endif
+
+# RELEASED SETTINGS
+FLOW_RESULTS ?= $(BUILD)/rancagua_bit
+SDC_DIR ?= constraints
+SYNTH_PERIOD_PS ?= 1176
+PLANNED_UTILIZATION ?= 53.0
+MACRO_ECO_ROOM ?= 1
+PDN_MACRO_PITCH ?= 2.7
+GRADE_RTL ?=
