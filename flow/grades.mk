@@ -20,7 +20,7 @@ PLANNED_UTILIZATION = 53.5
 MACRO_ECO_ROOM = 0
 
 # Power grid
-PDN_MACRO_PITCH = 2.7
+PDN_MACRO_PITCH = 1.35
 else ifneq ($(GRADE),)
 $(error GRADE=$(GRADE) is not a grade; the only one besides the released designs is 1g)
 endif
