@@ -601,3 +601,141 @@ Known gaps of the bench:
 - The workload reaches 64 reads outstanding while it serves a backlog at the start of its
   window. In steady state at the 96-cycle latency limit about 57 are outstanding, which is what
   one beat per fabric cycle needs.
+
+Speed grade at 1 GHz
+--------------------
+
+The SoC's faster grade runs the NoC at 1 GHz while the fabric stays at up to 500 MHz.
+`rancagua_bit_1g` is a second implementation of the changed design (the late change included),
+built from RTL on the released outline with the released pins, so that the SoC top can place
+either grade in the same slot. The released designs keep every input and result.
+
+Budgets
+~~~~~~~
+
+Each bus-clock interface keeps its share of the period, since the NoC endpoint and the interrupt
+controller close their side of each boundary at the same grade.
+
+=================================== =============== ===============
+Item                                850 MHz grade   1 GHz grade
+=================================== =============== ===============
+`bus_clk` period, func              1,176 ps        1,000 ps
+AXI4 and stream ports, in and out   470 ps (40%)    400 ps (40%)
+interrupts, out                     530 ps (45%)    450 ps (45%)
+crossings and reset inputs          1,176 ps        1,000 ps
+READY inputs to the output and      671 ps          565 ps
+skid enables (period - input delay
+- setup uncertainty)
+=================================== =============== ===============
+
+The fabric clock, the fabric edge and AHB-Lite budgets, the uncertainties, shift mode and the
+clock targets (350 ps insertion, 80 ps skew, port registers within 29 ps of their mean and a mean
+of at least 300 ps at SS) are those of the 850 MHz grade. The constraints are the released files
+with the period and the bus-side budgets as settings of each grade (`constraints/grades.tcl`).
+The grade's own SDC files in `constraints/1g` set the grade and read the shared ones.
+
+Throughput
+~~~~~~~~~~
+
+One beat per 2 ns fabric cycle is 0.5 beats per bus cycle, so 64 single-beat reads span 128 bus
+cycles from AR issue to RLAST. The tile's own part of a tag's life is the same 12 bus cycles as
+at 850 MHz, so the NoC may take 116 bus cycles, which the interface note states as the grade's
+NoC latency limit. At that latency the reorder buffer holds about 0.5 x (116 + 18) = 67 of its
+128 slots, and single-beat writes hold about 60 of the 64 write IDs. The response loop's rules
+are unchanged: an arriving beat's slot comes from the registered RID in one bus cycle, and a beat
+that completes the head reaches the read-data FIFO within 7 bus cycles of the R port register.
+
+The bench's workload draws its NoC latencies below the grade's limit. At 1.0 ns it passes every
+run of the changed design with both rates at 100% and 64 reads outstanding (64 in the first 512
+fabric cycles of the window, 59 after them, run `bench-4`).
+
+Power and grid
+~~~~~~~~~~~~~~
+
+The workload drew 124.9 mW on the changed design at 850 MHz (release-6): 88.9 mW of cell and
+macro power, 70.8 mW of it in the register files, plus the specification's 2 mW for each of the
+18 macros. At 1 GHz the register files' clock pins on `bus_clk` (21 of 36) and the bus side's
+flops and tree switch 18% faster:
+
+================================================== ==========
+Part                                               Added
+================================================== ==========
+register files, 70.8 mW x 21 / 36 x 0.176          7.3 mW
+standard cells, 18.1 mW x 59% on bus_clk x 0.176   1.9 mW
+================================================== ==========
+
+That is about 134 mW on the workload, 9 mW more, before the grade's own sizing.
+
+The block's share of the static IR drop is 2.7% per rail in this grade, so that the SoC top
+keeps 0.3% at the straps with either grade in the slot. In release-6 the changed design's worst
+drop was 2.64% on VDD, at the read-request FIFO's register file, and 2.20% at the write-request
+FIFO's. Both are the 6.08 um wide macros, crossed by only two pairs of M5 straps at the macro
+grid's 2.7 um pitch, and the drop there lies in their own M4 rails between the straps. The
+standard-cell area stayed below 0.8% everywhere. The request FIFOs are read on `bus_clk`, so their
+current rises by about 9% and the released grid would give about 2.85%.
+
+The grade therefore halves the macro grid's M5 pitch to 1.35 um (`PDN_MACRO_PITCH`). The narrow
+macros then have three or four pairs instead of two, and at the read-request FIFO's worst point,
+3.0 um from the macro's west edge, the rail run between straps falls from 2.7 to 1.35 um. The core grid, the M8
+and M9 mesh and the supply pins stay as released, and the project's pin check holds the grade's
+pins to the released abstract. Over the macros the straps then take 23% of the M5 tracks instead
+of 12%. On global routes (trial-1g-2) that took 2% of the block's M5 resources and left no
+overflow. This is an estimate: a drop analysis of our
+own on the placed database did not reproduce sign-off's figure of the released layout (it read
+40.8% where sign-off read 2.64%), so no number from it is used, and the grade's sign-off IR check
+is the measurement.
+
+Utilization
+~~~~~~~~~~~
+
+Synthesis at 1,000 ps gave exactly the netlist of the changed design's synthesis at 1,176 ps
+(43,012 cells with the macros, 9,691 um2), because ABC's delay script meets its own target at both
+periods. The late change alone therefore sets the starting utilization: 6,396 um2 of standard
+cells after the scan swap, and 53.5% of the core with taps and macros on the grade's first
+floorplan, against 53.1% for the frozen design. The floorplan check holds the grade to 53.5%
+plus or minus 1%. The grade needs no room kept for the late change, whose logic it already
+holds, so its floorplan has no hard blockages.
+
+Flow
+~~~~
+
+The grade runs the released stages with `GRADE=1g` (`flow/grades.mk`) in its own results folder,
+`build/rancagua_bit_1g`, on 4 threads, so that it can run beside the released designs at 8.
+
+=============== ======================================= ========================
+Stage           Setting                                 1 GHz grade
+=============== ======================================= ========================
+synthesis       RTL                                     the changed design's
+synthesis       ABC period                              1,000 ps
+floorplan       outline, pins, macro places             as released
+floorplan       planned starting utilization            53.5%
+floorplan       room for the late change                none
+power grid      macro grid M5 pitch                     1.35 um
+every stage     SDC                                     `constraints/1g`
+every stage     threads                                 4
+=============== ======================================= ========================
+
+`make signoff` builds and signs off all three designs: the frozen design and the ECO stage as
+before, and the grade from RTL to GDS beside them on its own 4 threads, followed by the sign-off
+command on `signoff/rancagua_bit_1g.toml` and the project's scripts for the grade. CI runs the
+grade's lock, design and bench checks, its flow through global placement, its early checks and
+the pin check beside the released design's steps.
+
+Where the margin is
+~~~~~~~~~~~~~~~~~~~
+
+At 850 MHz the changed design's worst `bus_clk` path had +82.8 ps at sign-off, from the reorder
+buffer's head pointer to its slot valid flags, which ran 992 ps through a hold buffer and the
+repair rounds' wire buffers of the ECO. Built from RTL, the same path is shorter: the grade's
+trial placement had +121.6 ps on `bus_clk` at 1,000 ps with ideal clocks, and +63.4 ps once the
+trees were built and the nets globally routed (trial-1g-1). Of the worst 20 endpoints at global
+routing, 19 are reached from `u_rob.head_q` through 13 or 14 cells and 700 ps of cell delay to
+`u_rob.slot_valid_q`, and no path needs an RTL change. The frozen design lost 105 ps of `bus_clk` slack from placement to
+sign-off and the grade lost 58 ps from placement to global routing, so the timing work of the
+grade starts with a positive margin on both clocks.
+
+The fabric clock tree is the open point. In the grade's first tree the latest fabric sink came
+out at 395.1 ps on the tree stage's estimate, and on global routes the fabric port registers
+spread 33.4 ps about their mean (29 ps allowed) with a mean of 291.4 ps (300 ps floor), where the
+frozen design's tree met both. The tree stage's targets and passes are the released ones, so the
+grade's timing work starts there.

@@ -379,6 +379,36 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (deck)
      - 42,435 synthesized, 50,050 placed (frozen); 975 added, 49 removed, 64 resized (changed)
      - 7,290 (frozen), 7,421 (changed)
+   * - bench-4
+     - 6bfb087 (bench), 15352d7 (grade's configuration)
+     - signoff lock, design, bench on all three designs; coverage and mutants on the released two
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - trial-1g-1
+     - 15352d7
+     - 1 GHz grade, global route (released grid)
+     - +121.6 / +149.7 (placed); +63.4 / +46.3 (global routes)
+     - 0
+     - +14.6 ps (FF, global routes)
+     - 0
+     - not run
+     - 43,012 synthesized, 43,467 placed, 50,721 after global routing
+     - 6,453 (placed)
+   * - trial-1g-2
+     - c7856db
+     - 1 GHz grade, global route (macro grid at 1.35 um)
+     - +121.6 / +149.7 (placed); +59.9 / +26.7 (global routes)
+     - 0
+     - +13.3 ps (FF, global routes)
+     - 0
+     - not run
+     - 43,467 placed, 50,942 after global routing
+     - 6,453 (placed)
 
 Records
 -------
@@ -425,3 +455,8 @@ Records
 - `release-5.rst`: the changed design with --release on eco-12's layout, SIGNOFF PASS.
 - `release-6.rst`: release 1.0.1's run: both designs from an empty build folder at one commit,
   SIGNOFF PASS with --release for each, 3 h 28 min.
+- `bench-4.rst`: the workload's NoC latency follows the bus period; the released figures
+  unchanged and the 1 GHz grade's workload at 64 reads outstanding.
+- `trial-1g-1.rst`: the 1 GHz grade synthesized and placed on the released floorplan, then taken
+  through the trees and global routing; no RTL change needed, the fabric tree open.
+- `trial-1g-2.rst`: the grade's macro grid at half the M5 pitch, judged at global routing.

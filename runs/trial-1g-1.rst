@@ -56,24 +56,42 @@ repair_timing found no setup violation, so no lever was used: synthesis at the n
 changed nothing, and sizing, threshold swaps and placement settings were not needed for the aim
 of -50 ps. The worst 20 `bus_clk` endpoints (`make paths GRADE=1g`):
 
-==== ======== ======================================== ============================================ =========================
-#    slack    startpoint                               endpoint                                     what limits it
-==== ======== ======================================== ============================================ =========================
-1-5  +121.6   `u_write_path.response_id_q[0]`          `u_record.done_q[54]`, 62, 55, 37, 45        13 cells, 676 ps of cells
-     to                                                                                             and 34 ps of wire: the
-     +139.4                                                                                         BID decode, fanout 33 and
-                                                                                                    a NAND3 at fanout 12
-6    +139.4   `u_record.head_q[0]`                     `u_record.wresp_word[1]`                     13 cells, 668 ps
-7-10 +140.6   `u_write_path.response_id_q[0]`          `u_record.done_q[13]`, 29, 21, 5             as 1 to 5
-     to
-     +144.8
-11   +146.1   `u_record.head_q[0]`                     `u_record.wresp_word[0]`                     as 6
-12-20 +148.5  `u_write_path.response_id_q[0]`          `done_q` 63, 7, 46, 6, 23 and `code_q` 37,   12 or 13 cells, as 1 to 5
-     to                                                45
-     +151.7
-==== ======== ======================================== ============================================ =========================
+.. list-table::
+   :header-rows: 1
 
-All 20 lie in the write engine's response record, where a B response's ID is decoded to one of
+   * - Endpoints
+     - Slack (ps)
+     - Startpoint
+     - Endpoints in `u_record`
+     - What limits them
+   * - 1-5
+     - +121.6 to +139.4
+     - `response_id_q[0]`
+     - `done_q` 54, 62, 55, 37, 45
+     - 13 cells, 657 to 676 ps of cells, 33 to 34 ps of wire; fanout 33 and a NAND3 at fanout 12 in the BID decode
+   * - 6
+     - +139.4
+     - `u_record.head_q[0]`
+     - `wresp_word[1]`
+     - 13 cells, 668 ps of cells, 15 ps of wire
+   * - 7-10
+     - +140.6 to +144.8
+     - `response_id_q[0]`
+     - `done_q` 13, 29, 21, 5
+     - as 1 to 5
+   * - 11
+     - +146.1
+     - `u_record.head_q[0]`
+     - `wresp_word[0]`
+     - as 6
+   * - 12-20
+     - +148.5 to +151.7
+     - `response_id_q[0]`
+     - `done_q` 63, 7, 46, 6, 23, `code_q` 37, 45
+     - 12 or 13 cells, as 1 to 5
+
+The startpoint `response_id_q` is in `u_write_path`, and `u_record` is the write engine's
+response record. All 20 lie in that record, where a B response's ID is decoded to one of
 64 records. The paths are logic depth, not wire: 640 to 676 ps in cells against 14 to 34 ps in
 wires. The worst of other groups at placement:
 
@@ -84,10 +102,12 @@ reorder buffer endpoints            +169.8   `u_rob.head_q[1]` to `u_rob.slot_va
 read engine endpoints               +162.4   `occupancy_q[0][7]` to `queue_base_q[1][217]`
 AXI4 READY inputs (565 ps)          +264.3   `m_axi_awready` to `u_write_path.outstanding_q[6]`
 AXI4 outputs                        +174.2   bus reset synchronizer to `m_axi_arvalid`
-stream inputs, outputs              +389.4, +230.6
-interrupt outputs                   +354.6
+stream inputs                       +389.4   `m_axis0_tready` to `u_tx0.open_q`
+stream outputs                      +230.6   bus reset synchronizer to `s_axis1_tready`
+interrupt outputs                   +354.6   `u_irq.irq[4]` to `irq[4]`
 register-file outputs               +384.4   request table to `u_rob.slot_last_q[18]`
-crossings, bus to fabric and back   +496.0, +786.6 (against 1,000 ps)
+bus to fabric crossings (1,000 ps)  +496.0   bus reset synchronizer to `u_bus_live_sync`
+fabric to bus crossings (1,000 ps)  +786.6   `fside_rst_q` to `u_fabric_down_sync`
 AHB-Lite inputs (fabric_clk)        +149.7   `ahb_haddr[11]` to `ahb_hrdata[24]`
 =================================== ======== ============================================================
 

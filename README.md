@@ -12,16 +12,24 @@ south edge. A 32-bit AHB-Lite slave on the west edge holds the pin map and statu
 The block is delivered as two designs from one checkout. The frozen design is the block as
 signed off at RTL freeze (`signoff/rancagua_bit.toml`). The changed design brings in the late
 change (a split read's last beat carries its worst RRESP, and STATUS bit 8 records it) as an ECO
-on the frozen final database (`signoff/rancagua_bit_eco.toml`, patches in `eco/`).
+on the frozen final database (`signoff/rancagua_bit_eco.toml`, patches in `eco/`). A third
+design, the 1 GHz speed grade `rancagua_bit_1g` (`signoff/rancagua_bit_1g.toml`), builds the
+changed design's RTL from synthesis with `bus_clk` at 1 GHz, on the released outline and pins.
 
 ![routed layout of route-8 before fill](runs/layout.png)
 
 ## Status
 
-Both designs are **signed off and released** in release 1.0.1 (`doc/release.rst`). Its release
-run, release-6, ran `make signoff SIGNOFF_ARGS=--release` in a fresh clone of commit 44f64ce with
-an empty build folder: both designs were built from nothing and gave `SIGNOFF PASS` with
-`--release`, and every project script passed on both (3 h 28 min at 8 threads).
+Both released designs are **signed off and released** in release 1.0.1 (`doc/release.rst`). Its
+release run, release-6, ran `make signoff SIGNOFF_ARGS=--release` in a fresh clone of commit
+44f64ce with an empty build folder: both designs were built from nothing and gave `SIGNOFF PASS`
+with `--release`, and every project script passed on both (3 h 28 min at 8 threads).
+
+The 1 GHz grade is **open and not signed off**. Its bench passes at 1.0 ns with both rates at
+100% and 64 reads outstanding (bench-4), and its trial on the released floorplan (trial-1g-1,
+commit 15352d7) placed at +121.6 ps (`bus_clk`) and +149.7 ps (`fabric_clk`) at SS, and kept
++63.4 ps and +46.3 ps on global routes with no overflow. It has not been routed in detail or run
+through the whole sign-off command.
 
 | Target | Specification | Frozen design | Changed design | State |
 |---|---|---|---|---|
@@ -50,6 +58,16 @@ Every figure is from release-6 (commit 44f64ce, `runs/release-6.rst`): the sign-
 the earlier records (release-4 for the frozen design, eco-12 and release-5 for the changed one).
 
 ## Open items and known weaknesses
+
+- The 1 GHz grade is placed and globally routed only. On global routes its fabric port
+  registers spread 33.4 ps about their mean (29 ps allowed) with a mean of 291.4 ps (300 ps
+  floor), and the tree stage reported a latest fabric sink of 395.1 ps (trial-1g-1). Its IR drop
+  against 2.7% is estimated in the plan, not measured. Its views, scan shift, four-state
+  simulation of the netlist, pointer settling, SLVT share, chain and Liberty checks are not yet
+  steps of `make signoff`, which now fails until the grade is closed.
+- The workload shows that both rates hold with NoC latencies up to each grade's stated limit; it
+  does not show that the limit is the largest such latency. At 1 GHz it reaches 64 reads
+  outstanding while serving its start-up backlog and 59 in steady state.
 
 - Hold is thin at FF in both designs: +5.2 ps (frozen) and +5.3 ps (changed), and +5.8 ps and
   +6.0 ps on the stream outputs against the neighbours' clock.
@@ -95,14 +113,22 @@ signed off. `make model` also needs Debian's rumur, which it installs.
     make place       # the project's own stages through detailed placement
     make finish      # routing, the change stage on the routed database, fill and GDS
     make early       # signoff's early checks on the placed database
-    make signoff     # both designs: the flow to GDS, the ECO stage, the views, the sign-off
-                     # command and the project's scripts (FLOW_THREADS defaults to 8, as in the
-                     # runs, so layouts repeat; SIGNOFF_ARGS=--release for a release run, --record
-                     # in a run of its own to renew runs/signoff.csv)
+    make signoff     # all three designs: the flow to GDS, the ECO stage, the views, the sign-off
+                     # command and the project's scripts, the grade beside them (FLOW_THREADS
+                     # defaults to 8 and GRADE_THREADS to 4, as in the runs, so layouts repeat;
+                     # SIGNOFF_ARGS=--release for a release run, --record in a run of its own to
+                     # renew runs/signoff.csv)
+    make signoff-released  # the two released designs alone, as release 1.0.1 was signed off
+    make signoff-1g  # the grade alone: its flow to GDS and its checks
     make signoff-frozen  # the frozen design's views and checks alone
     make views       # GDS, LEF, Liberty per corner, netlists, SPEF and SDC in build/views
     make liberty-check   # the timing models against flat timing of the final layout
     make model       # the Murphi models (outside CI)
+    make grade-test grade-place grade-early   # the 1 GHz grade: lock, design and bench; the flow to
+                     # detailed placement on 4 threads (GRADE=1g); signoff's early checks on it
+    make place GRADE=1g  # any flow stage or check of the grade, in build/rancagua_bit_1g
+    make grade-check-pins grade-check-pins-bad   # the grade's pins against the released LEF
+    make paths GRADE=1g  # the worst 20 bus_clk endpoints of a database
     make eco-rtl eco-tb eco-model   # the late change's patched RTL, bench and model
     make eco-stage   # the late change as an ECO on the frozen final database
     make eco-views   # the changed design's views in build/views_eco
