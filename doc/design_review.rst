@@ -198,3 +198,165 @@ These cases were also worked through the late change and showed no fault:
 - Errors arriving faster than the notice handshake. An error held during an open handshake
   raises one more notice after it, and no error was lost outside the resets that the interface
   note names.
+
+Speed grade at 1 GHz
+--------------------
+
+The plan's section on the 1 GHz grade was reviewed in two steps. G1 to G4 came from the review of
+the grade's plan before any work on it. G5 to G15 came from a second review of the written section,
+by a reviewer with no part in it, given the requirements, the plan, the interface note, the
+grade's limits, the released sign-off reports and the grade's trial runs, who recomputed the
+budgets, throughput, power, drop and margins. Rows marked open are the grade's timing work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The workload drew NoC latencies of 72 to 96 bus cycles at any bus clock. On the changed RTL
+       at 1.0 ns it reached 56 reads outstanding against the goal of 64, with both rates at 100%.
+     - serious
+     - The latency limit follows the two periods (floor(128 ns / T) - 12: 96 and 116 bus cycles),
+       stated in the interface note's *Throughput*; the figures at 1.176 ns stay as released.
+     - bench-4: the grade's workload at 1.0 ns with 64 reads outstanding and both rates at 100%;
+       both released designs' bench, coverage and mutants figures unchanged
+   * - G2
+     - The register files' bus clock pins and the bus tree add about 10 mW at 1 GHz, and the
+       released grid's drop rises above 2.8%. A top grid closed against the released block's
+       0.36% would fail with the grade.
+     - serious
+     - The grade's share is 2.7% per rail in its locked limits, so the top keeps 0.3% with either
+       grade. The macro grid's M5 straps go to 1.35 um (see G9). The integration notes state each
+       grade's share.
+     - the plan's power estimate (done); the grade's sign-off IR check on both rails (open)
+   * - G3
+     - The outline is fixed and the floorplan check allowed 53% plus or minus 1%. A synthesis at
+       1,000 ps that grew the netlist would fail the check before placement.
+     - moderate
+     - The check takes each grade's planned utilization as a setting. The grade's first synthesis
+       gave 53.5%, the changed netlist unchanged at the new period.
+     - the floorplan check on trial-1g-1's placement, 53.5% planned, every item passed
+   * - G4
+     - With the grade in a target of its own, a release run could pass while the grade never ran,
+       and CI would not see a grade constraint that matches nothing.
+     - moderate
+     - `make signoff` runs the grade beside the released designs on 4 threads of its own, and CI
+       runs its lock, design, bench, flow through global placement, early checks and pin check.
+     - CI (done); the release run of `make signoff` (open)
+   * - G5
+     - The bus tree's port registers averaged 315.6 ps on trial-1g-1's global routes. The routed
+       trees of route-6 came out about 23 ps faster than that estimate, which would put the mean
+       near 293 ps against the 300 ps floor, and output hold at FF against the neighbours' clock
+       from +11.7 ps to about -1 ps.
+     - serious
+     - Build the bus port-register branches to a mean of at least 323 ps on global routes, by
+       raising the south band's branches rather than the whole tree, whose latest sink is within
+       2 ps of the cap.
+     - open: the clock script on the grade's global routes with that floor, then on the final
+       database with sign-off's clock checks
+   * - G6
+     - The plan read the margin as 58 ps lost from placement to global routes, comparing the worst
+       path of one stage with another's. The reorder-buffer loop alone lost 106 ps (+169.8 to
+       +63.4 ps) and carries a 92 ps hold buffer on the trunk of `head_q[1]`, placed for the
+       register files' read-address hold.
+     - serious
+     - The plan now gives each path's own loss. The timing work puts the read-address pins on a
+       buffer of their own before hold repair. The RTL fallback (a copy of `head_q` for the read
+       address, or a lookahead head of two flags) is written in the plan with the response loop's
+       cycle rules, to be made only if the loop stays under about +30 ps after detailed routing.
+     - open: the reorder-buffer loop reported as a group of its own at every stage of the grade's
+       runs
+   * - G7
+     - The fabric tree's latest sink was 395.1 ps on the tree stage's estimate (412.5 ps with the
+       planned grid), and on global routes the fabric port registers spread 33.4 ps about a mean
+       of 291.4 ps. The section gave no cause or plan.
+     - moderate
+     - Name the late sink and its clock path, and build the fabric port-register branches to a
+       mean of at least 309 ps with a spread within 29 ps on global routes.
+     - open: the tree stage within 350 ps and 80 ps, and the clock script on global routes with
+       that floor, on the grade's grid
+   * - G8
+     - With the planned grid, the AWREADY input reached `u_write_path.wr_busy` at +59.9 ps on
+       global routes with 161 ps of its 565 ps in two hold buffers at the port, and the read
+       engine's burst and skid clock gates had +60.4 and +63.7 ps, their clock 129 ps ahead of the
+       launching flops. At 850 MHz a clock-gate enable was the second-worst bus path of both
+       released designs.
+     - moderate
+     - Hold delay only on the branches to the late-clocked loads of each READY net, and the two
+       gates clocked from nearer their launch flops' leaf level.
+     - open: READY inputs and clock-gating checks as groups of their own at every stage, then
+       sign-off setup at SS
+   * - G9
+     - The plan put the read-request macro's drop in its M4 rails. Sign-off's current map puts
+       about 8 of its 18.5 mV in the six M5-to-M6 vias that carry its 8.24 mA, and only about
+       2.4 mV in the rails. At 1.35 um that macro gets three M5 pairs, not four. VSS (2.45%, about
+       2.62% at 1 GHz) was not discussed.
+     - moderate
+     - The plan states the split, the nine M5-to-M6 vias that the finer pitch gives and an
+       estimate of about 2.1%, covers VSS, and names the pin-access risk on the MY macros and
+       the fallback of a grid of its own for `fakeregfile_32x46`.
+     - open: the grade's sign-off IR check on both rails against 2.7%, and detailed-route DRC and
+       pin access on the MY macros
+   * - G10
+     - The grade's settings at 15352d7 built the released 2.7 um macro grid, while the plan named
+       1.35 um; trial-1g-2 took its pitch from the command line.
+     - moderate
+     - `flow/grades.mk` sets 1.35 um for the grade (c7856db), and the power grid stage carries the
+       pitch in its content stamp.
+     - the grade's power grid stage after c7856db
+   * - G11
+     - The grade's steps in `make signoff` are the sign-off command, the clock script, the pin
+       check and the floorplan check. Scan shift, the four-state simulations, pointer settling,
+       the SLVT share, the chain and Liberty checks and the views are missing, and a closed grade
+       would print that every step passed.
+     - moderate
+     - The plan and the README list the missing steps, and they join with the grade's timing
+       work. The pointer script needs only the grade's database and parasitics, since it reads
+       both periods from the SDC.
+     - open: `make signoff-1g` with every step and its status
+   * - G12
+     - `constraints/views.sdc` reads the released grade, so the grade's timing models and SDC would
+       carry 1,176 ps and the 470 and 530 ps budgets, and `make views GRADE=1g` would write over the
+       frozen design's views.
+     - moderate
+     - The grade's views go to a folder of their own, from constraints that set the grade, and the
+       integration notes name them.
+     - open: the grade's written SDC at 1,000 ps with the 400 and 450 ps budgets, and the Liberty
+       check at SS, TT and FF
+   * - G13
+     - The power estimate counted the register files' bus share as 21 of 36 clock pins. By the
+       macros' Liberty (1.345 pJ a clock edge) the 21 bus pins carry 49.5 of the 70.8 mW, so the
+       rise is 8.7 mW, not 7.3 mW.
+     - minor
+     - Corrected in the plan: about 135.5 mW on the workload.
+     - the grade's sign-off power (open)
+   * - G14
+     - The 12 bus cycles left to the tile were taken from the 850 MHz figures. Counted in the read
+       engine a tag is busy for about L + 4 cycles, and the limit has no fractional room at
+       1 GHz, so 100 ppm of clock offset gives 115. No workload run holds the latency at the limit.
+     - minor
+     - The plan states the count from the RTL and that the limit assumes nominal clocks. A
+       workload with the latency fixed at the limit is listed in the README's open items; the
+       bench is locked for the grade's timing work.
+     - open: a workload variant at 116 and 96 cycles with both rates at 100%
+   * - G15
+     - Of the worst 20 paths on global routes, one was not from the reorder buffer, the trial
+       runs had no records, and the integration notes gave only the released 0.36% share and
+       2.7 um straps.
+     - minor
+     - The plan's wording is corrected, trial-1g-1 and trial-1g-2 are recorded, and the
+       integration notes give each grade's share and grid.
+     - `runs/trial-1g-1.rst`, `runs/trial-1g-2.rst`
+
+The reviewer also recomputed and found sound: the port budgets (400 and 450 ps) and the READY
+inputs' 565 ps; the SDC as OpenSTA writes it back, which differs from the released one only in
+the period, the bus-side port delays, the interrupt delays and three bounds of 1,000 ps; the NoC
+latency limits of 116 and 96 cycles; 67 of 128 reorder-buffer slots and 60 of 64 write IDs at
+116 cycles; the response loop's cycle counts; the pointer settling bounds of 22,000 and 30,000 ps
+at 1 GHz; the synthesized netlist equal to the changed design's at 1,176 ps; 53.5% starting
+utilization; the SLVT share; and no overflow with the finer grid.

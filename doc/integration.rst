@@ -185,6 +185,11 @@ supply, at the workload's power with 2 mW per register file (signoff-6). The
 drop of the SoC grid to the straps adds to it, and the specification's 3% applies to the sum, so
 the top has about 0.36% left at the block's straps.
 
+The 1 GHz grade, `rancagua_bit_1g`, holds its own drop to 2.7% per rail, so that a top grid that
+keeps its own share within 0.3% serves either grade in the slot. Its M8 and M9 straps and pins
+are those in the table above, and its macro grid's M5 straps over the register files stand at
+1.35 um instead of 2.7 um. Its drop has not been measured yet.
+
 Scan
 ----
 
@@ -301,5 +306,7 @@ Open items
 
 - The register files have a typical view only, so their timing is derated by 10%, and the kit
   gives them no layout. Figures through them are estimates, and the GDS has no cells inside them.
-- The SoC's share of the IR drop has about 0.36% left (signoff-6).
+- The SoC's share of the IR drop has about 0.36% left with the released designs (signoff-6), and
+  0.3% with the 1 GHz grade, whose share of 2.7% is not measured yet.
+- The 1 GHz grade is not signed off and has no views yet.
 - The timing models read input hold up to 10.7 ps better than flat timing at SS (route-8).

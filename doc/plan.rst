@@ -616,17 +616,17 @@ Budgets
 Each bus-clock interface keeps its share of the period, since the NoC endpoint and the interrupt
 controller close their side of each boundary at the same grade.
 
-=================================== =============== ===============
-Item                                850 MHz grade   1 GHz grade
-=================================== =============== ===============
-`bus_clk` period, func              1,176 ps        1,000 ps
-AXI4 and stream ports, in and out   470 ps (40%)    400 ps (40%)
-interrupts, out                     530 ps (45%)    450 ps (45%)
-crossings and reset inputs          1,176 ps        1,000 ps
-READY inputs to the output and      671 ps          565 ps
-skid enables (period - input delay
-- setup uncertainty)
-=================================== =============== ===============
+============================================ =============== ===============
+Item                                         850 MHz grade   1 GHz grade
+============================================ =============== ===============
+`bus_clk` period, func                       1,176 ps        1,000 ps
+AXI4 and stream ports, in and out            470 ps (40%)    400 ps (40%)
+interrupts, out                              530 ps (45%)    450 ps (45%)
+crossings and reset inputs                   1,176 ps        1,000 ps
+READY inputs to the output and skid enables  671 ps          565 ps
+============================================ =============== ===============
+
+The READY inputs get the period less their input delay and the setup uncertainty.
 
 The fabric clock, the fabric edge and AHB-Lite budgets, the uncertainties, shift mode and the
 clock targets (350 ps insertion, 80 ps skew, port registers within 29 ps of their mean and a mean
@@ -638,14 +638,18 @@ Throughput
 ~~~~~~~~~~
 
 One beat per 2 ns fabric cycle is 0.5 beats per bus cycle, so 64 single-beat reads span 128 bus
-cycles from AR issue to RLAST. The tile's own part of a tag's life is the same 12 bus cycles as
-at 850 MHz, so the NoC may take 116 bus cycles, which the interface note states as the grade's
-NoC latency limit. At that latency the reorder buffer holds about 0.5 x (116 + 18) = 67 of its
+cycles from AR issue to RLAST. We keep the 12 bus cycles that the 850 MHz limit leaves to the
+tile, so the NoC may take 116 bus cycles, which the interface note states as the grade's NoC
+latency limit. Counted in the read engine, a tag is busy for about L + 4 bus cycles at a NoC
+latency of L (taken at allocation, ARVALID in the next cycle, the R port register, the retire,
+and allocation sees the free tag a cycle later), so the allowance is conservative. The limit
+assumes nominal clocks: at 128.0 bus cycles per 64 fabric cycles the floor has no fractional
+room at 1 GHz, and a fabric clock 100 ppm fast against a bus clock 100 ppm slow gives 115. At that latency the reorder buffer holds about 0.5 x (116 + 18) = 67 of its
 128 slots, and single-beat writes hold about 60 of the 64 write IDs. The response loop's rules
 are unchanged: an arriving beat's slot comes from the registered RID in one bus cycle, and a beat
 that completes the head reaches the read-data FIFO within 7 bus cycles of the R port register.
 
-The bench's workload draws its NoC latencies below the grade's limit. At 1.0 ns it passes every
+The bench's workload draws its NoC latencies up to the grade's limit. At 1.0 ns it passes every
 run of the changed design with both rates at 100% and 64 reads outstanding (64 in the first 512
 fabric cycles of the window, 59 after them, run `bench-4`).
 
@@ -654,36 +658,45 @@ Power and grid
 
 The workload drew 124.9 mW on the changed design at 850 MHz (release-6): 88.9 mW of cell and
 macro power, 70.8 mW of it in the register files, plus the specification's 2 mW for each of the
-18 macros. At 1 GHz the register files' clock pins on `bus_clk` (21 of 36) and the bus side's
+18 macros. The register files' Liberty gives 1.345 pJ per clock edge on each clock pin, so the 21
+clock pins on `bus_clk` (of 36) carry 49.5 mW of the 70.8 mW. At 1 GHz they and the bus side's
 flops and tree switch 18% faster:
 
 ================================================== ==========
 Part                                               Added
 ================================================== ==========
-register files, 70.8 mW x 21 / 36 x 0.176          7.3 mW
+register files, 49.5 mW on bus_clk x 0.176         8.7 mW
 standard cells, 18.1 mW x 59% on bus_clk x 0.176   1.9 mW
 ================================================== ==========
 
-That is about 134 mW on the workload, 9 mW more, before the grade's own sizing.
+That is about 135.5 mW on the workload, 10.6 mW more, before the grade's own sizing.
 
 The block's share of the static IR drop is 2.7% per rail in this grade, so that the SoC top
 keeps 0.3% at the straps with either grade in the slot. In release-6 the changed design's worst
-drop was 2.64% on VDD, at the read-request FIFO's register file, and 2.20% at the write-request
-FIFO's. Both are the 6.08 um wide macros, crossed by only two pairs of M5 straps at the macro
-grid's 2.7 um pitch, and the drop there lies in their own M4 rails between the straps. The
-standard-cell area stayed below 0.8% everywhere. The request FIFOs are read on `bus_clk`, so their
-current rises by about 9% and the released grid would give about 2.85%.
+drop was 2.64% on VDD (2.45% on VSS), at the read-request FIFO's register file, and 2.20% at the
+write-request FIFO's. Both are the 6.08 um wide macros, crossed by only two pairs of M5 straps at
+the macro grid's 2.7 um pitch. The standard-cell area stayed below 0.8% everywhere, and the cells
+beside the read-request macro read 0.43%, so the drop is local to the macro. Sign-off's current
+map splits its 18.5 mV: about 8 mV in the six M5-to-M6 vias through which its 8.24 mA leaves,
+2.3 mV in the M4-to-M5 vias, 2.4 mV in the M4 rails and 3 mV in the grid around it. The request
+FIFOs are read on `bus_clk`, so with the fixed 2 mW their current rises by about 7% and the
+released grid would give about 2.83% on VDD and 2.62% on VSS.
 
 The grade therefore halves the macro grid's M5 pitch to 1.35 um (`PDN_MACRO_PITCH`). The narrow
-macros then have three or four pairs instead of two, and at the read-request FIFO's worst point,
-3.0 um from the macro's west edge, the rail run between straps falls from 2.7 to 1.35 um. The core grid, the M8
+macros then have three (read-request FIFO, whose fourth slot falls on a core strap) or four pairs
+instead of two, which raises the read-request macro's M5-to-M6 vias from 6 to 9, and we expect
+about 2.1% on VDD at 1 GHz. The wider macros, which peaked at 1.67% (VDD) and 1.87% (VSS), take
+the same pitch, so one grid serves the row. On the eight MY macros a strap pair then stands
+0.36 um from the pin edge instead of 1.71 um, which detailed routing must show to leave the pins
+reachable. If it does not, the fallback is a grid of its own for `fakeregfile_32x46`, with the
+wider macros back at 2.7 um. The core grid, the M8
 and M9 mesh and the supply pins stay as released, and the project's pin check holds the grade's
 pins to the released abstract. Over the macros the straps then take 23% of the M5 tracks instead
 of 12%. On global routes (trial-1g-2) that took 2% of the block's M5 resources and left no
-overflow. This is an estimate: a drop analysis of our
-own on the placed database did not reproduce sign-off's figure of the released layout (it read
-40.8% where sign-off read 2.64%), so no number from it is used, and the grade's sign-off IR check
-is the measurement.
+overflow. The 2.1% is an estimate from the released current map: a drop analysis of our own on
+the placed database did not reproduce sign-off's figure of the released layout (it read 40.8%
+where sign-off read 2.64%), so no number from it is used, and the grade's sign-off IR check on
+both rails is the measurement.
 
 Utilization
 ~~~~~~~~~~~
@@ -717,7 +730,11 @@ every stage     threads                                 4
 
 `make signoff` builds and signs off all three designs: the frozen design and the ECO stage as
 before, and the grade from RTL to GDS beside them on its own 4 threads, followed by the sign-off
-command on `signoff/rancagua_bit_1g.toml` and the project's scripts for the grade. CI runs the
+command on `signoff/rancagua_bit_1g.toml`, the clock script, the pin check and the floorplan
+check. The grade's scan shift, four-state simulation of the netlist, pointer settling, SLVT
+share, chain and Liberty checks, and its views, join these steps with its timing work. Its
+views will go to a folder of their own with constraints that set the grade, since
+`constraints/views.sdc` reads the released grade and `make views` writes the frozen design's. CI runs the
 grade's lock, design and bench checks, its flow through global placement, its early checks and
 the pin check beside the released design's steps.
 
@@ -725,17 +742,44 @@ Where the margin is
 ~~~~~~~~~~~~~~~~~~~
 
 At 850 MHz the changed design's worst `bus_clk` path had +82.8 ps at sign-off, from the reorder
-buffer's head pointer to its slot valid flags, which ran 992 ps through a hold buffer and the
-repair rounds' wire buffers of the ECO. Built from RTL, the same path is shorter: the grade's
-trial placement had +121.6 ps on `bus_clk` at 1,000 ps with ideal clocks, and +63.4 ps once the
-trees were built and the nets globally routed (trial-1g-1). Of the worst 20 endpoints at global
-routing, 19 are reached from `u_rob.head_q` through 13 or 14 cells and 700 ps of cell delay to
-`u_rob.slot_valid_q`, and no path needs an RTL change. The frozen design lost 105 ps of `bus_clk` slack from placement to
-sign-off and the grade lost 58 ps from placement to global routing, so the timing work of the
-grade starts with a positive margin on both clocks.
+buffer's head pointer to its slot valid flags, 992 ps of data path through a hold buffer and the
+ECO's wire buffers. In the grade, built from RTL, the same path had +169.8 ps at placement with
+ideal clocks and +63.4 ps on global routes with the trees built (838 ps of data path), where it is
+the worst `bus_clk` path (trial-1g-1). It lost 106 ps between the two, as much as the frozen
+design's worst path lost from placement to sign-off, and it still carries a hold buffer of 92 ps
+on the trunk of `head_q[1]`, whose inverter drives both the register files' read address and the
+128-to-1 mux. The worst path at placement was another, the write engine's response record at
++121.6 ps. No path is short on global routes, so the grade goes to its timing work without an RTL
+change, and these points come first:
+
+- The bus tree's port registers average 315.6 ps on global routes. Routed trees came out about
+  23 ps faster than their global-route estimate in route-6, which would leave about 293 ps
+  against the 300 ps floor and take output hold at FF against the neighbours' clock from
+  +11.7 ps to about -1 ps. The port-register branches are to be built to a mean of at least
+  323 ps on global routes.
+- The fabric tree (below).
+- The reorder-buffer loop. Before hold repair the register files' read-address pins get a buffer
+  of their own from `head_q`, so that hold delay lands only on that branch (up to 92 ps). If
+  detailed routing still leaves the loop under about +30 ps at SS, the RTL change is a copy of
+  `head_q` that drives only the register files' read address, with the same reset and update and
+  kept apart in synthesis; no cycle moves. If that is not enough, a lookahead head holds
+  `slot_valid_q[head_q]` and `slot_valid_q[head_q + 1]` in two flags, each updated with the
+  cycle-2 write when the written slot is the one it covers, and a read starts on the flag. The
+  128-to-1 muxes are then indexed by the registered head plus one and two, outside the one-cycle
+  recurrence. A beat written in cycle 2 is still read in cycle 3 and pushed in cycle 5 of the 7
+  allowed, the slot still comes from the registered RID in cycle 1, and a flush clears both flags
+  (about 16 flops and two 7-bit compares). Either change is a patch of its own after the late
+  change's, with its path and figures in its record.
+- With the planned grid, the AWREADY input to `u_write_path.wr_busy` had +59.9 ps on global
+  routes with 161 ps of its 565 ps in two hold buffers at the port, and the read engine's burst
+  and skid clock gates had +60.4 and +63.7 ps with their clock 129 ps ahead of the launching
+  flops. Hold delay is to go on the branches to the late-clocked loads only, and the two gates'
+  clock is to be taken from nearer their launch flops' leaf level.
 
 The fabric clock tree is the open point. In the grade's first tree the latest fabric sink came
-out at 395.1 ps on the tree stage's estimate, and on global routes the fabric port registers
-spread 33.4 ps about their mean (29 ps allowed) with a mean of 291.4 ps (300 ps floor), where the
-frozen design's tree met both. The tree stage's targets and passes are the released ones, so the
-grade's timing work starts there.
+out at 395.1 ps on the tree stage's estimate (412.5 ps with the planned grid), and on global
+routes the fabric port registers spread 33.4 ps about their mean (29 ps allowed) with a mean of
+291.4 ps (300 ps floor), where the frozen design's tree met both. The tree stage's targets and
+passes are the released ones. The late sink is to be named and the port-register branches built
+to a mean of at least 309 ps on global routes, which covers the 9 ps that the fabric tree lost
+when routed in route-6.

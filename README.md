@@ -65,9 +65,15 @@ the earlier records (release-4 for the frozen design, eco-12 and release-5 for t
   against 2.7% is estimated in the plan, not measured. Its views, scan shift, four-state
   simulation of the netlist, pointer settling, SLVT share, chain and Liberty checks are not yet
   steps of `make signoff`, which now fails until the grade is closed.
-- The workload shows that both rates hold with NoC latencies up to each grade's stated limit; it
-  does not show that the limit is the largest such latency. At 1 GHz it reaches 64 reads
-  outstanding while serving its start-up backlog and 59 in steady state.
+- The grade's review (the design review's G5 to G15) found points for its timing work: the bus
+  port registers' mean is expected near 293 ps once routed (300 ps floor), the reorder-buffer
+  loop lost 106 ps from placement to global routes and carries a 92 ps hold buffer, the AWREADY
+  input and two clock gates of the read engine had about +60 ps on global routes, and the drop
+  estimate of 2.1% rests on sign-off's released current map.
+- The workload draws NoC latencies up to each grade's stated limit, but no run holds them at the
+  limit, so it does not show that the rates hold for latencies all at the limit. The limit
+  assumes nominal clocks. At 1 GHz the workload reaches 64 reads outstanding while serving its
+  start-up backlog and 59 in steady state.
 
 - Hold is thin at FF in both designs: +5.2 ps (frozen) and +5.3 ps (changed), and +5.8 ps and
   +6.0 ps on the stream outputs against the neighbours' clock.
