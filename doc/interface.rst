@@ -336,10 +336,11 @@ Read data may return out of order across IDs within that latency. With single-be
 rate, up to 64 read bursts are outstanding.
 
 The limit comes from the 64 read tags. At one beat per fabric cycle, 64 single-beat reads take
-64 fabric cycles (128 ns), so each tag must be free again 128 ns after it was taken. About 12 bus
-cycles of a tag's life are spent inside the tile, in the request path up to AR and from the R port
-to the tag's release, and both are clocked by `bus_clk`. The NoC may take the rest, which is
-floor(128 ns / T\ :sub:`bus`) - 12 bus cycles.
+64 fabric cycles (128 ns), so each tag must be free again 128 ns after it was taken. The limit
+leaves 12 bus cycles of that time to the tile's own part of a tag's life, in the request path up
+to AR and from the R port to the tag's release, which is clocked by `bus_clk` and takes about 4
+of them. The NoC may take the rest, floor(128 ns / T\ :sub:`bus`) - 12 bus cycles, with both
+clocks at their nominal frequencies.
 
 ======= ========= ======================== ===================
 Grade   `bus_clk` 128 ns in bus cycles       NoC latency limit

@@ -49,4 +49,8 @@ read 8 cycles after its drawn latency, run at 1.176 ns::
   ERROR at 9603.734 ns: the NoC latency left the stated range of 96 bus cycles
   BENCH FAIL: 1 errors
 
+After the grade's review, the comment above the limit and the interface note's wording were
+corrected (the tile needs about 4 of the 12 bus cycles left to it). The bench runs of all three
+designs gave the same figures on that commit (`--only design,bench`, and lock for the grade).
+
 The grade's coverage and mutants were not run. The bench is locked for the grade's timing work.

@@ -39,6 +39,11 @@ tree pass on. The clock script on the global routes::
   clock_check: FAIL SS func fabric_clk port registers spread 29.3 ps about their mean, above 29.0 ps
   clock_check: FAIL SS func fabric_clk port registers' mean 293.6 ps, below 300.0 ps
 
+At c7856db, which sets the pitch in `flow/grades.mk`, `make global-route GRADE=1g` in the grade's
+own build folder gave byte-identical placed, tree and global-route databases. On its placed
+database the early checks (lock, placement, constrained, exceptions, sdc), the pin check and the
+floorplan check (53.5% planned) passed.
+
 What it decided: the grade takes the 1.35 um macro pitch (`flow/grades.mk`). It costs 2% of M5
 and leaves global routing without overflow. Its effect on the drop was not measured: that needs
 the routed and extracted grade and the sign-off IR check. The fabric tree misses the clock

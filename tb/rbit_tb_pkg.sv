@@ -199,8 +199,8 @@ package rbit_tb_pkg;
   endfunction
 
   // NOC LATENCY
-  // 64 single-beat reads at one a fabric cycle keep every tag busy. About 12 bus cycles of a tag's life
-  // are the tile's own, so the rest is the longest NoC latency at which the rates hold.
+  // 64 single-beat reads at one a fabric cycle keep every tag busy. The limit leaves 12 bus cycles of a
+  // tag's life to the tile, which needs about 4 of them, and assumes nominal clocks.
   function automatic int noc_latency_limit(real fabric_cycle_ns, real bus_cycle_ns);
     return int'($floor(64.0 * fabric_cycle_ns / bus_cycle_ns)) - 12;
   endfunction
