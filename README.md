@@ -26,10 +26,11 @@ release run, release-6, ran `make signoff SIGNOFF_ARGS=--release` in a fresh clo
 with `--release`, and every project script passed on both (3 h 28 min at 8 threads).
 
 The 1 GHz grade is **open and not signed off**. Its bench passes at 1.0 ns with both rates at
-100% and 64 reads outstanding (bench-4), and its trial on the released floorplan (trial-1g-1,
-commit 15352d7) placed at +121.6 ps (`bus_clk`) and +149.7 ps (`fabric_clk`) at SS, and kept
-+63.4 ps and +46.3 ps on global routes with no overflow. It has not been routed in detail or run
-through the whole sign-off command.
+100% and 64 reads outstanding (bench-4). On the released floorplan it placed at +121.6 ps
+(`bus_clk`) and +149.7 ps (`fabric_clk`) at SS with no RTL change (trial-1g-1, commit 15352d7).
+With its own macro grid (trial-1g-2, commit c7856db) it kept +59.9 ps and +26.7 ps on global
+routes with no overflow. It has not been routed in detail or run through the whole sign-off
+command, only its early checks.
 
 | Target | Specification | Frozen design | Changed design | State |
 |---|---|---|---|---|
