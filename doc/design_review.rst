@@ -203,9 +203,9 @@ Speed grade at 1 GHz
 --------------------
 
 The plan's section on the 1 GHz grade was reviewed in two steps. G1 to G4 came from the review of
-the grade's plan before any work on it. G5 to G15 came from a second review of the written section,
-by a reviewer with no part in it, given the requirements, the plan, the interface note, the
-grade's limits, the released sign-off reports and the grade's trial runs, who recomputed the
+the grade's plan before any work on it. G5 to G15 came from an independent review of the written
+section, kept apart from its writing, which had the requirements, the plan, the interface note,
+the grade's limits, the released sign-off reports and the grade's trial runs, and recomputed the
 budgets, throughput, power, drop and margins. Rows marked open are the grade's timing work.
 
 .. list-table::
@@ -353,7 +353,7 @@ budgets, throughput, power, drop and margins. Rows marked open are the grade's t
        integration notes give each grade's share and grid.
      - `runs/trial-1g-1.rst`, `runs/trial-1g-2.rst`
 
-The reviewer also recomputed and found sound: the port budgets (400 and 450 ps) and the READY
+The review also recomputed and found sound: the port budgets (400 and 450 ps) and the READY
 inputs' 565 ps; the SDC as OpenSTA writes it back, which differs from the released one only in
 the period, the bus-side port delays, the interrupt delays and three bounds of 1,000 ps; the NoC
 latency limits of 116 and 96 cycles; 67 of 128 reorder-buffer slots and 60 of 64 write IDs at
