@@ -45,9 +45,13 @@ source /opt/signoff/sdc.tcl
 # LATENCY AT SS
 # Register clock pins only: the register files hang on leaf nets of their own
 set latency [dict create]
+set sta_pin [dict create]
+set clock_pins [dict create]
 dict for {clock sinks} [::clock_arrival::latencies [::clock_arrival::macros]] {
   dict for {pin corners} $sinks {
     dict set latency [sta::sta_to_db_pin $pin] [list $clock [expr {[dict get $corners SS] * 1e12}]]
+    dict set sta_pin [sta::sta_to_db_pin $pin] $pin
+    dict lappend clock_pins $clock $pin
   }
 }
 
@@ -65,9 +69,10 @@ foreach inst [$block getInsts] {
     }
     dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
       set picoseconds [expr {[dict get $corners SS] * 1e12}]
+      dict lappend clock_pins $clock $pin
       if {$picoseconds > 345.0} {
         set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-        lappend late_macro_drivers [list [$driver getInst] $picoseconds]
+        lappend late_macro_drivers [list [$driver getInst] $picoseconds $pin $clock]
       }
     }
   }
@@ -129,8 +134,15 @@ foreach inst [$block getInsts] {
     lappend locked [$inst getName]
   }
 }
+# Every net that this stage routes again stays on the clock layers, M4 and up. The incremental
+# global router gives the tree's inner nets the signal layers: in route-1g-2 the net above the
+# register-file driver clkmacro_1 came back with 14 of its 25 um on M2 and M3 (0.7 um before)
+# and its branch 21 ps slow instead of 13 ps, which made the stronger driver 1.5 ps later where
+# the timer had it 8 ps earlier. Routed again with the signal range at M4 to M7, the same net's
+# guides stay on M4 and up but for one M2 and M3 guide at each pin. The few signal nets that the
+# legalization moves are routed on M4 and up too.
 set_routing_layers \
-  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -signal $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -start_incremental
@@ -226,6 +238,66 @@ puts "clock_eco: $moved registers moved to a nearer leaf"
 # leaves are wire-bound: a stronger gate alone took the latest register of
 # u_ahb_regs.g_map_in[4] from 356.4 to 354.3 ps, and with the leaf from BUFx12 to BUFx16f it
 # came to 320.9 ps.
+#
+# Each stronger cell is tried on the timer with this stage's extraction and kept only where
+# the latest of the pins it was chosen for comes at least 1 ps earlier and no other sink of
+# its clock comes later than both its clock's latest sink before and 345 ps. In route-1g-2 a
+# stronger gate and leaf took u_ahb_regs.g_inv_in[0] from 345.9 to 351.0 ps.
+proc latest_arrival {pins} {
+  sta::worst_slack_cmd max
+  set latest 0.0
+  foreach pin $pins {
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+      set latest [expr {max($latest, [dict get $corners SS] * 1e12)}]
+    }
+  }
+  return $latest
+}
+proc try_stronger {cells pins clock reason} {
+  global stronger resized clock_pins insertion_limit
+  set kept {}
+  set masters {}
+  foreach cell $cells {
+    set master [[$cell getMaster] getName]
+    if {[dict exists $stronger $master]} {
+      lappend kept $cell
+      lappend masters $master
+    }
+  }
+  set cells $kept
+  if {![llength $cells]} {
+    return
+  }
+  set chosen [dict create]
+  foreach pin $pins {
+    dict set chosen $pin 1
+  }
+  set others {}
+  foreach pin [dict get $clock_pins $clock] {
+    if {![dict exists $chosen $pin]} {
+      lappend others $pin
+    }
+  }
+  set before [latest_arrival $pins]
+  set others_before [latest_arrival $others]
+  foreach cell $cells master $masters {
+    $cell swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+  }
+  set after [latest_arrival $pins]
+  set others_after [latest_arrival $others]
+  set names [join [lmap cell $cells { $cell getName }] ", "]
+  if {$after <= $before - 1.0 && $others_after <= max($others_before, $insertion_limit)} {
+    incr resized [llength $cells]
+    puts [format "clock_eco: %s one size stronger (%s), %s: %.1f to %.1f ps on the timer, other sinks' latest %.1f to %.1f ps" \
+      $names [join $masters ", "] $reason $before $after $others_before $others_after]
+  } else {
+    foreach cell $cells master $masters {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+    }
+    puts [format "clock_eco: %s kept (%s), %s: stronger gives %.1f from %.1f ps, other sinks' latest %.1f from %.1f ps" \
+      $names [join $masters ", "] $reason $after $before $others_after $others_before]
+  }
+}
 set pad_ps 20.0
 set stronger {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -240,6 +312,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set values {}
+  set branch_pins {}
   set late_leaves {}
   set clock ""
   dict for {name sinks} $sinks_of {
@@ -249,6 +322,7 @@ foreach inst [$block getInsts] {
     foreach iterm $sinks {
       lassign [dict get $latency $iterm] clock picoseconds
       lappend values $picoseconds
+      lappend branch_pins [dict get $sta_pin $iterm]
       if {$picoseconds > $insertion_limit} {
         lappend late_leaves $name
       }
@@ -279,22 +353,20 @@ foreach inst [$block getInsts] {
     lappend resize [[[$block findNet $name] getFirstOutput] getInst]
   }
   foreach cell [expr {$latest > $insertion_limit ? $resize : {}}] {
-    set master [[$cell getMaster] getName]
-    if {[dict exists $stronger $master]} {
-      $cell swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
-      incr resized
-      puts [format "clock_eco: %s %s to %s, latest register %.1f ps" [$cell getName] $master [dict get $stronger $master] $latest]
-    }
+    try_stronger [list $cell] $branch_pins $clock "latest register of [$inst getName]"
   }
 }
+# The late register-file drivers of a clock are tried together: in trial runs of this stage,
+# clkmacro_17 and clkmacro_19 share their input net, and each one alone took the other's pin
+# above 350 ps
+set macro_groups [dict create]
 foreach entry $late_macro_drivers {
-  lassign $entry cell picoseconds
-  set master [[$cell getMaster] getName]
-  if {[dict exists $stronger $master]} {
-    $cell swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
-    incr resized
-    puts [format "clock_eco: %s %s to %s, register-file clock pin at %.1f ps" [$cell getName] $master [dict get $stronger $master] $picoseconds]
-  }
+  lassign $entry cell picoseconds pin clock
+  dict lappend macro_groups $clock [list $cell $pin]
+}
+dict for {clock entries} $macro_groups {
+  try_stronger [lmap entry $entries { lindex $entry 0 }] [lmap entry $entries { lindex $entry 1 }] $clock \
+    "its [llength $entries] late register-file clock pins"
 }
 puts "clock_eco: $padded pads in front of early gates, $resized gates and buffers of late branches and register files resized"
 
