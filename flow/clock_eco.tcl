@@ -240,9 +240,14 @@ puts "clock_eco: $moved registers moved to a nearer leaf"
 # came to 320.9 ps.
 #
 # Each stronger cell is tried on the timer with this stage's extraction and kept only where
-# the latest of the pins it was chosen for comes at least 1 ps earlier and no other sink of
-# its clock comes later than both its clock's latest sink before and 345 ps. In route-1g-2 a
-# stronger gate and leaf took u_ahb_regs.g_inv_in[0] from 345.9 to 351.0 ps.
+# the latest of the pins it was chosen for comes at least 5 ps earlier and no other sink of
+# its clock comes later than both its clock's latest sink before and 345 ps. The timer does
+# not see the legalization's moves: in route-1g-2 a stronger gate and leaf took
+# u_ahb_regs.g_inv_in[0] from 345.9 to 351.0 ps, and in a trial of this stage with the nets
+# routed on M4 and up, the stronger gate that the timer had 3.4 ps earlier moved 3.5 um and
+# came 3.0 ps later: its input pin loads a BUFx2 pad of the tree stage, and the gate drives
+# one buffer. That leaf hangs on a pad of its own from the tree stage, which a late leaf now
+# loses first.
 proc latest_arrival {pins} {
   sta::worst_slack_cmd max
   set latest 0.0
@@ -286,7 +291,7 @@ proc try_stronger {cells pins clock reason} {
   set after [latest_arrival $pins]
   set others_after [latest_arrival $others]
   set names [join [lmap cell $cells { $cell getName }] ", "]
-  if {$after <= $before - 1.0 && $others_after <= max($others_before, $insertion_limit)} {
+  if {$after <= $before - 5.0 && $others_after <= max($others_before, $insertion_limit)} {
     incr resized [llength $cells]
     puts [format "clock_eco: %s one size stronger (%s), %s: %.1f to %.1f ps on the timer, other sinks' latest %.1f to %.1f ps" \
       $names [join $masters ", "] $reason $before $after $others_before $others_after]
@@ -303,6 +308,14 @@ set stronger {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set padded 0
 set resized 0
+set removed_pads 0
+set clock_earliest [dict create]
+dict for {iterm entry} $latency {
+  lassign $entry clock picoseconds
+  if {![dict exists $clock_earliest $clock] || $picoseconds < [dict get $clock_earliest $clock]} {
+    dict set clock_earliest $clock $picoseconds
+  }
+}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -348,9 +361,49 @@ foreach inst [$block getInsts] {
     incr padded $pads
     puts [format "clock_eco: %s mean %.1f ps, latest %.1f ps, %d pads in front of its gate" [$inst getName] $mean $latest $pads]
   }
+  # A late leaf whose buffer hangs on a pad of its own loses the pad, where the pad and its
+  # wire take at least 10 ps and the leaf's earliest register stays above its clock's
+  # earliest register
+  set unpadded {}
+  foreach name [lsort -unique $late_leaves] {
+    set leaf [[[$block findNet $name] getFirstOutput] getInst]
+    set pad_net [[$leaf findITerm A] getNet]
+    set pad_driver [$pad_net getFirstOutput]
+    if {$pad_driver eq "NULL" || [llength [$pad_net getITerms]] != 2} {
+      continue
+    }
+    set pad [$pad_driver getInst]
+    if {![string match clkpad* [$pad getName]] || ![string match BUFx2_* [[$pad getMaster] getName]]} {
+      continue
+    }
+    set pad_ps_measured [expr {[latest_arrival [get_pins "[$leaf getName]/A"]] - [latest_arrival [get_pins "[$pad getName]/A"]]}]
+    set leaf_values [lmap iterm [dict get $sinks_of $name] { lindex [dict get $latency $iterm] 1 }]
+    set leaf_earliest [tcl::mathfunc::min {*}$leaf_values]
+    set leaf_latest [tcl::mathfunc::max {*}$leaf_values]
+    if {$pad_ps_measured < 10.0 || $leaf_earliest - $pad_ps_measured < [dict get $clock_earliest $clock]} {
+      puts [format "clock_eco: %s keeps its pad %s (%.1f ps), its registers %.1f to %.1f ps" $name [$pad getName] \
+        $pad_ps_measured $leaf_earliest $leaf_latest]
+      continue
+    }
+    set upstream [[$pad findITerm A] getNet]
+    set leaf_input [$leaf findITerm A]
+    $leaf_input disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    $leaf_input connect $upstream
+    lappend unpadded $name
+    incr removed_pads
+    puts [format "clock_eco: %s loses its pad (%.1f ps), its registers %.1f to %.1f ps before" $name $pad_ps_measured \
+      $leaf_earliest $leaf_latest]
+  }
   set resize [list $inst]
   foreach name [lsort -unique $late_leaves] {
-    lappend resize [[[$block findNet $name] getFirstOutput] getInst]
+    if {$name ni $unpadded} {
+      lappend resize [[[$block findNet $name] getFirstOutput] getInst]
+    }
+  }
+  if {[llength $unpadded]} {
+    set latest [latest_arrival $branch_pins]
   }
   foreach cell [expr {$latest > $insertion_limit ? $resize : {}}] {
     try_stronger [list $cell] $branch_pins $clock "latest register of [$inst getName]"
@@ -368,7 +421,7 @@ dict for {clock entries} $macro_groups {
   try_stronger [lmap entry $entries { lindex $entry 0 }] [lmap entry $entries { lindex $entry 1 }] $clock \
     "its [llength $entries] late register-file clock pins"
 }
-puts "clock_eco: $padded pads in front of early gates, $resized gates and buffers of late branches and register files resized"
+puts "clock_eco: $padded pads in front of early gates, $removed_pads pads of late leaves removed, $resized gates and buffers of late branches and register files resized"
 
 # LEGALIZATION
 # Unchanged cells stay where they are, and a site is kept free beside each moved cell
