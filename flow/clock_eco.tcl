@@ -136,11 +136,12 @@ foreach inst [$block getInsts] {
 }
 # Every net that this stage routes again stays on the clock layers, M4 and up. The incremental
 # global router gives the tree's inner nets the signal layers: in route-1g-2 the net above the
-# register-file driver clkmacro_1 came back with 14 of its 25 um on M2 and M3 (0.7 um before)
-# and its branch 21 ps slow instead of 13 ps, which made the stronger driver 1.5 ps later where
-# the timer had it 8 ps earlier. Routed again with the signal range at M4 to M7, the same net's
-# guides stay on M4 and up but for one M2 and M3 guide at each pin. The few signal nets that the
-# legalization moves are routed on M4 and up too.
+# register-file driver clkmacro_1 came back with 56.9 of its 99.5 um on M2 and M3 (2.8 um
+# before) and its branch 21 ps slow instead of 13 ps, which made the stronger driver 1.5 ps
+# later where the timer had it 8 ps earlier. Routed again with the signal range at M4 to M7, the
+# same net's guides stay on M4 and up but for one M2 and M3 guide at each pin (trial-1g-5: 4.2
+# of 95.1 um on M2 and M3). The few signal nets that the legalization moves are routed on M4 and
+# up too.
 set_routing_layers \
   -signal $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -459,6 +459,26 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (routing), DRC passed
      - 50,870
      - 7,408
+   * - trial-1g-4
+     - 775ca76 (first round), the next version (second round)
+     - 1 GHz grade, clock stage on route-1g-1's routed database; clock script pass, fabric insertion 348.9 ps
+     - 
+     - 
+     - 
+     - 
+     - 0 (routing)
+     - 
+     - 
+   * - trial-1g-5
+     - a36fa8a
+     - 1 GHz grade, clock stage on route-1g-1's routed database; clock script pass, fabric insertion 344.0 ps
+     - 
+     - 
+     - 
+     - 
+     - 0 (routing)
+     - 
+     - 
 
 Records
 -------
@@ -519,3 +539,6 @@ Records
   its own needed, the fabric tree and a fault of the bench's model left.
 - `route-1g-2.rst`: the grade's clock branches balanced on the extracted routed layout; SIGNOFF
   OPEN on coverage, the clock script missed by one register-file clock pin at 355.0 ps.
+- `trial-1g-4.rst`: the clock stage's nets routed again on the clock layers and its stronger
+  cells tried on the timer (trial-1g-4), then a late leaf's own pad removed (trial-1g-5); the
+  clock script passes on both after the stage.
