@@ -248,7 +248,8 @@ budgets, throughput, power, drop and margins. Rows marked open are the grade's t
      - moderate
      - `make signoff` runs the grade beside the released designs on 4 threads of its own, and CI
        runs its lock, design, bench, flow through global placement, early checks and pin check.
-     - CI (done); the release run of `make signoff` (open)
+     - CI (done); the release run of `make signoff`, release-7: all three designs built and
+       judged, the grade's steps among them
    * - G5
      - The bus tree's port registers averaged 315.6 ps on trial-1g-1's global routes. The routed
        trees of route-6 came out about 23 ps faster than that estimate, which would put the mean
@@ -283,7 +284,8 @@ budgets, throughput, power, drop and margins. Rows marked open are the grade's t
      - open on global routes: the late sink was a register hung 65 um from its leaf (fixed), and
        three tree-stage attempts left the fabric port registers 44.5 to 48.1 ps about their mean
        (trial-1g-3 and its variants). The branches are balanced on the extracted layout instead
-       (route-1g-2); the clock script on the final database decides
+       (route-1g-2, trial-1g-5): in release-7 the clock script passed, fabric insertion at most
+       344.6 ps and port registers within 24.0 ps of their mean at SS
    * - G8
      - With the planned grid, the AWREADY input reached `u_write_path.wr_busy` at +59.9 ps on
        global routes with 161 ps of its 565 ps in two hold buffers at the port, and the read
@@ -340,7 +342,7 @@ budgets, throughput, power, drop and margins. Rows marked open are the grade's t
        rise is 8.7 mW, not 7.3 mW.
      - minor
      - Corrected in the plan: about 135.5 mW on the workload.
-     - the grade's sign-off power (open)
+     - the grade's sign-off power, 134.86 mW on the workload (release-7)
    * - G14
      - The 12 bus cycles left to the tile were taken from the 850 MHz figures. Counted in the read
        engine a tag is busy for about L + 4 cycles, and the limit has no fractional room at

@@ -189,7 +189,7 @@ The 1 GHz grade, `rancagua_bit_1g`, holds its own drop to 2.7% per rail, so that
 keeps its own share within 0.3% serves either grade in the slot. Its M8 and M9 straps and pins
 are those in the table above, and its macro grid's M5 straps over the register files stand at
 1.35 um instead of 2.7 um. Its drop is 2.44% on VDD and 2.30% on VSS at the workload's power of
-134.9 mW (route-1g-2), so the top keeps its 0.3% with either grade.
+134.9 mW (release-7), so the top keeps its 0.3% with either grade.
 
 Scan
 ----
@@ -306,9 +306,9 @@ The 1 GHz grade
 ---------------
 
 `rancagua_bit_1g` is the changed design built for `bus_clk` at 1,000 ps, with `fabric_clk` up to
-500 MHz as before, on the released outline and pins. It is not signed off (README): one
-register-file clock pin of the fabric tree arrives at 355.0 ps at SS, above the 350 ps cap, and
-the coverage check is open on a fault of the bench's model. Its figures are from route-1g-2.
+500 MHz as before, on the released outline and pins. It is not signed off (README): the coverage
+check fails on a fault of the locked bench's model. Its figures are from release-7, release
+1.1's run.
 
 ============================================ =============== ===============
 Item                                         850 MHz grade   1 GHz grade
@@ -324,8 +324,8 @@ macro grid, M5 pitch                         2.7 um          1.35 um
 ============================================ =============== ===============
 
 The port registers' mean clock arrival, which the top balances to, is 312.7 ps (`bus_clk`) and
-329.1 ps (`fabric_clk`) at SS, and 182.0 and 196.9 ps at FF. Against the neighbours' 350 ps the
-ports keep positive setup and hold, with +7.4 ps of hold at worst on `m_axi_wdata[47]` at FF.
+328.3 ps (`fabric_clk`) at SS, and 182.0 and 196.3 ps at FF. Against the neighbours' 350 ps the
+ports keep positive setup and hold, with +7.1 ps of hold at worst on `m_axi_wdata[47]` at FF.
 
 `make views GRADE=1g` writes the grade's GDS, LEF, Liberty at SS, TT and FF (late and early),
 netlists, SPEF and both modes' SDC to `build/views_1g`, from the constraints in `constraints/1g`
@@ -338,6 +338,6 @@ Open items
 - The register files have a typical view only, so their timing is derated by 10%, and the kit
   gives them no layout. Figures through them are estimates, and the GDS has no cells inside them.
 - The SoC's share of the IR drop has about 0.36% left with the released designs (signoff-6), and
-  0.3% with the 1 GHz grade (2.44% measured against its 2.7%, route-1g-2).
+  0.3% with the 1 GHz grade (2.44% measured against its 2.7%, release-7).
 - The 1 GHz grade is not signed off, and its views are from an open design.
 - The timing models read input hold up to 10.7 ps better than flat timing at SS (route-8).

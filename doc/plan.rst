@@ -801,7 +801,11 @@ register hung 65 um from its leaf. Balanced on the tree stage's own global route
 AHB-Lite branches moved by up to 35 ps in the flow's later global routing, so no tree-stage
 balance held the spread on global routes (44.5 to 48.1 ps in three attempts). Balanced on the
 extracted routed layout, the port registers came within 26.0 ps of their mean, and one
-register-file clock pin stayed at 355.0 ps, after the stage had made its driver stronger. The
+register-file clock pin stayed at 355.0 ps, after the stage had made its driver stronger
+(route-1g-2). The stage's own incremental global route had put the net in front of that driver
+on M2 and M3. With its nets routed again on M4 and up, its changes tried on the timer and a late
+leaf's own tree-stage pad removed (trial-1g-4 and trial-1g-5), the fabric tree's latest sink
+came to 344.6 ps and the port registers within 24.0 ps of their mean at SS in release-7. The
 text below is the plan as it stood before those runs.
 
 The fabric clock tree is the open point. In the grade's first tree the latest fabric sink came

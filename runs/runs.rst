@@ -479,6 +479,16 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (routing)
      - 
      - 
+   * - release-7
+     - a36fa8a, from an empty build folder
+     - all three designs from nothing with --release: SIGNOFF PASS for the frozen and changed designs, SIGNOFF FAIL for the grade (coverage, rebuilt), every project step passing for each
+     - +18.5 / +36.3 / +62.4 (sign-off, frozen / changed / grade)
+     - 0
+     - +5.2, +5.3, +6.0 ps (FF)
+     - 
+     - 0 (deck)
+     - 50,050 (frozen), 975 added (changed), 50,875 (grade) placed
+     - 7,290, 7,421, 7,409 (grade 7,408.7)
 
 Records
 -------
@@ -542,3 +552,6 @@ Records
 - `trial-1g-4.rst`: the clock stage's nets routed again on the clock layers and its stronger
   cells tried on the timer (trial-1g-4), then a late leaf's own pad removed (trial-1g-5); the
   clock script passes on both after the stage.
+- `release-7.rst`: release 1.1's run: all three designs from an empty build folder at a36fa8a;
+  the released designs SIGNOFF PASS with --release, the grade SIGNOFF FAIL on coverage and its
+  committed views, every project step passing for each, 4 h 16 min.
