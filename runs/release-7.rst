@@ -7,12 +7,12 @@ and the grade beside them on its own 4::
 
   make signoff SIGNOFF_ARGS=--release
 
-It started at 23:14:37 UTC on 2026-12-27 and ended at 03:30:56 UTC on 2026-12-28: 4 h 16 min 19 s of wall time, exit 2 (make reports 1 from the failed grade and 2 from its own recipe),
-and its last line was "make signoff: FAIL". During its first 40 minutes, trial-1g-4's second round and
-trial-1g-5 ran beside it on 4 threads each, in build folders of their own; nothing else heavy ran
-after that. An earlier start of the same command at commit 775ca76 was stopped after 34 minutes,
-in placement, when trial-1g-4 showed a gate that the stage's rule made later; it is not a run of
-its own.
+It started at 23:14:37 UTC on 2026-12-27 and ended at 03:30:56 UTC on 2026-12-28: 4 h 16 min
+19 s of wall time, exit 2 (make's code for a failed target), and its last line was "make
+signoff: FAIL". During its first 40 minutes, trial-1g-4's second round and trial-1g-5 ran beside
+it on 4 threads each, in build folders of their own; nothing else heavy ran after that. An
+earlier start of the same command at commit 775ca76 was stopped after 34 minutes, in routing,
+when trial-1g-4 showed a gate that the stage's rule made later; it is not a run of its own.
 
 Time taken by each part (from the stage logs):
 
