@@ -424,6 +424,146 @@ dict for {clock entries} $macro_groups {
 }
 puts "clock_eco: $padded pads in front of early gates, $removed_pads pads of late leaves removed, $resized gates and buffers of late branches and register files resized"
 
+# CLOCK GATES OF THE TIGHTEST ENABLES
+# A gate's enable is checked at the gate's clock pin, and the tree stage clocks a gate about a
+# buffer level ahead of its registers' leaves: in release-7 the read engine's burst and skid
+# gates were clocked at 238 and 239 ps, 97 and 101 ps ahead of their launching flops, and their
+# enables were the bus clock's worst paths (+62.4 and +64.7 ps at SS). A gate whose enable has
+# less than 100 ps at SS, and whose gated net drives one buffer that drives only buffers, loses
+# that buffer, so that the gate drives the buffers below it. BUFx2 pads then go in front of the
+# gate, one at a time, each with the gate's size (x1 to x3) that brings the branch's latest
+# register earliest, while that register stays within 2 ps of its latest before this step:
+# the gate is then clocked later by about what the removed level took, and its registers
+# about as before. The timer has no wires on the nets changed here (the gate's clock net read
+# 3.9 ps early without them, on the extraction of release-7's routed grade database), so the
+# registers may come a few ps later once routed. A gate that takes no pad gets its buffer and
+# size back.
+proc gated_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pins {*}[gated_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+proc loads_of {net} {
+  return [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+}
+proc enable_slack {inst} {
+  sta::worst_slack_cmd max
+  return [get_property [get_pins "[$inst getName]/ENA"] slack_max]
+}
+proc earliest_size {inst pins} {
+  set best ""
+  foreach size {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L} {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    set latest [latest_arrival $pins]
+    if {$best eq "" || $latest < [lindex $best 1]} {
+      set best [list $size $latest]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  return $best
+}
+proc remove_pad {pad} {
+  set pad_net [[$pad findITerm Y] getNet]
+  set upstream [[$pad findITerm A] getNet]
+  set loads [loads_of $pad_net]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+  foreach iterm $loads {
+    $iterm connect $upstream
+  }
+}
+set gate_levels 0
+set gate_pads 0
+# Taken by name, since the loop removes and adds cells
+set gate_names [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]} }]
+foreach name $gate_names {
+  set inst [$block findInst $name]
+  set size_before [[$inst getMaster] getName]
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set slack_before [enable_slack $inst]
+  if {$slack_before >= 100.0} {
+    continue
+  }
+  set pins [gated_sinks $gated]
+  set latest_before [latest_arrival $pins]
+  set clock_pin [get_pins "[$inst getName]/CLK"]
+  set clock_before [latest_arrival $clock_pin]
+  set limit [expr {$latest_before + 2.0}]
+  lassign [$inst getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set root ""
+  set roots [loads_of $gated]
+  if {[llength $roots] == 1} {
+    set root_inst [[lindex $roots 0] getInst]
+    set root_net [[$root_inst findITerm Y] getNet]
+    set below [loads_of $root_net]
+    set buffers [lmap iterm $below { expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]} }]
+    if {[string match BUF* [[$root_inst getMaster] getName]] && [llength $below] > 0 && [llength $buffers] == [llength $below]} {
+      lassign [$root_inst getLocation] root_x root_y
+      set root [list [$root_inst getName] [[$root_inst getMaster] getName] [ord::dbu_to_microns $root_x] \
+        [ord::dbu_to_microns $root_y] [lmap iterm $below { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]]
+      [$root_inst findITerm A] disconnect
+      foreach iterm $below {
+        $iterm disconnect
+        $iterm connect $gated
+      }
+      odb::dbInst_destroy $root_inst
+      odb::dbNet_destroy $root_net
+    }
+  }
+  lassign [earliest_size $inst $pins] size latest
+  set kept_size $size
+  set kept_latest $latest
+  set pads 0
+  while {$pads < 3 && $latest <= $limit} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin -buffer_name clkpad_gate_ -net_name clkpad_gate_net_ \
+      -location $location
+    lassign [earliest_size $inst $pins] size latest
+    if {$latest > $limit} {
+      remove_pad [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+      $inst swapMaster [[ord::get_db] findMaster $kept_size]
+      break
+    }
+    set kept_size $size
+    set kept_latest $latest
+    incr pads
+  }
+  if {$pads == 0} {
+    $inst swapMaster [[ord::get_db] findMaster $size_before]
+    if {$root ne ""} {
+      lassign $root root_name master root_x root_y loads
+      insert_buffer -buffer_cell $master -load_pins $loads -buffer_name $root_name -net_name ${root_name}_net -location [list $root_x $root_y]
+    }
+    puts [format "clock_eco: %s enable %.1f ps, no pad fits: branch's latest register %.1f ps, %.1f ps without its top buffer" \
+      [$inst getName] $slack_before $latest_before $latest]
+    continue
+  }
+  incr gate_pads $pads
+  if {$root ne ""} {
+    incr gate_levels
+  }
+  puts [format "clock_eco: %s %s, %d pads, %s: enable %.1f to %.1f ps, clock pin %.1f to %.1f ps, latest register %.1f to %.1f ps on the timer" \
+    [$inst getName] [expr {$root eq "" ? "keeps its buffers" : "loses its branch's top buffer [lindex $root 0]"}] $pads $kept_size \
+    $slack_before [enable_slack $inst] $clock_before [latest_arrival $clock_pin] $latest_before $kept_latest]
+}
+puts "clock_eco: $gate_levels gates of tight enables lost their branch's top buffer, $gate_pads pads in front of them"
+
 # LEGALIZATION
 # Unchanged cells stay where they are, and a site is kept free beside each moved cell
 set held {}
