@@ -82,10 +82,15 @@ recorded again.
   legalization's moves: a stronger gate came out 3.0 ps later where the timer had it 3.4 ps
   earlier (trial-1g-4). The read engine's burst and skid clock gates were not clocked later (G8)
   and stay the bus clock's worst paths (+62.4 ps).
-- The incremental global routes of the tree and route stages and of the ECO rounds call the
-  router the same way as the clock stage did before trial-1g-4, so by reasoning they too give the
-  tree's inner nets that they route again the signal layers; this was measured only in the clock
-  stage, which alone now routes on M4 and up. The released designs are built as released.
+- The ECO rounds call the incremental global router as the clock stage did before trial-1g-4,
+  but measured on release-7's databases they leave the tree's inner nets where the route stage
+  put them (`scripts/clock_layers.py`, inner nets being those that drive only buffers and clock
+  gates): in the grade 368.0 of 7,120.8 um on M2 and M3 after the clock stage and 369.7 of
+  7,123.0 um after both ECO rounds, in the frozen design 423.9 of 6,629.8 um after routing and
+  423.6 of 6,610.6 um in the final database. The few inner nets with more than 10 um on M2 and M3
+  come so from the route stage (the grade's `delaynet_9_fabric_clk`, 29.0 of 131.0 um; the frozen
+  design's `clknet_0_u_ahb_regs.g_map_in[4].u_gate.gated_clk`, 28.0 of 140.0 um). The tree and
+  global-route stages' own incremental routes were not measured apart from the route stage.
 - The bench's model of STATUS.DRAIN fails when the last old response of a drain arrives in the
   fabric cycle before an AHB-Lite reset's edge. Sign-off runs seed 9 alone, which passes in the
   released designs; over seeds 1 to 30 of `reset_sweep` the plain build fails seed 17 at 1.0 ns
