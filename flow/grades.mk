@@ -37,7 +37,7 @@ ECO_LVT_FLOPS = 1
 # ones in views/1g
 VIEWS = $(BUILD)/views_1g
 VIEWS_COMMITTED = views/1g
-VIEWS_RUN ?= release-7
+VIEWS_RUN ?= route-1g-3
 else ifneq ($(GRADE),)
 $(error GRADE=$(GRADE) is not a grade; the only one besides the released designs is 1g)
 endif
