@@ -433,11 +433,13 @@ puts "clock_eco: $padded pads in front of early gates, $removed_pads pads of lat
 # that buffer, so that the gate drives the buffers below it. BUFx2 pads then go in front of the
 # gate, one at a time, each with the gate's size (x1 to x3) that brings the branch's latest
 # register earliest, while that register stays within 2 ps of its latest before this step:
-# the gate is then clocked later by about what the removed level took, and its registers
-# about as before. The timer has no wires on the nets changed here (the gate's clock net read
-# 3.9 ps early without them, on the extraction of release-7's routed grade database), so the
-# registers may come a few ps later once routed. A gate that takes no pad gets its buffer and
-# size back.
+# the gate is then clocked later by about what the removed level took. The timer does not read
+# the nets changed here as routed: on release-7's routed grade database the gate's clock net
+# read 3.9 ps early once a pad was put in and taken out again, and in route-1g-3 the timer had
+# the skid gate's registers at 304.3 ps (305.1 before) where the extraction after routing read
+# 318.3 ps, and the burst gate's at 319.6 ps (325.4 before) where it read 336.0 ps. The second
+# round read the skid gate at its own size 16.5 ps later after swapping it. A gate that takes no
+# pad gets its buffer and size back.
 proc gated_sinks {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -550,8 +552,9 @@ foreach name $gate_names {
       lassign $root root_name master root_x root_y loads
       insert_buffer -buffer_cell $master -load_pins $loads -buffer_name $root_name -net_name ${root_name}_net -location [list $root_x $root_y]
     }
-    puts [format "clock_eco: %s enable %.1f ps, no pad fits: branch's latest register %.1f ps, %.1f ps without its top buffer" \
-      [$inst getName] $slack_before $latest_before $latest]
+    puts [format "clock_eco: %s enable %.1f ps, no pad fits: branch's latest register %.1f ps, %.1f ps %s" \
+      [$inst getName] $slack_before $latest_before $latest \
+      [expr {$root eq "" ? "at the gate's best size on the timer" : "without its top buffer"}]]
     continue
   }
   incr gate_pads $pads
