@@ -296,8 +296,11 @@ budgets, throughput, power, drop and margins. Rows marked open are the grade's t
      - Hold delay only on the branches to the late-clocked loads of each READY net, and the two
        gates clocked from nearer their launch flops' leaf level.
      - READY inputs and clock-gating checks as groups at every stage (trial-1g-3, route-1g-1):
-       AWREADY +139.9 ps on global routes. Open: the burst and skid gates were not clocked later
-       and stay the bus clock's worst paths (+72.0 ps routed)
+       AWREADY +139.9 ps on global routes. The burst and skid gates are clocked 28 ps later by the
+       clock stage on the routed layout, each losing its branch's top buffer and taking a pad in
+       front (route-1g-3): their enables went from +64.7 and +62.4 ps (release-7) to +92.7 and
+       +89.3 ps on the final database, beside the response record's +90.1 ps. Their registers came
+       11 to 13 ps later than the stage's timer had them (bus clock's latest sink 335.8 ps)
    * - G9
      - The plan put the read-request macro's drop in its M4 rails. Sign-off's current map puts
        about 8 of its 18.5 mV in the six M5-to-M6 vias that carry its 8.24 mA, and only about

@@ -806,6 +806,9 @@ register-file clock pin stayed at 355.0 ps, after the stage had made its driver 
 on M2 and M3. With its nets routed again on M4 and up, its changes tried on the timer and a late
 leaf's own tree-stage pad removed (trial-1g-4 and trial-1g-5), the fabric tree's latest sink
 came to 344.6 ps and the port registers within 24.0 ps of their mean at SS in release-7. The
+read engine's burst and skid gates are clocked 28 ps later by the same stage, which takes out
+the top buffer of each one's branch and puts a pad in front of the gate: their enables have +92.7
+and +89.3 ps on the final layout (route-1g-3), against +64.7 and +62.4 ps in release-7. The
 text below is the plan as it stood before those runs.
 
 The fabric clock tree is the open point. In the grade's first tree the latest fabric sink came

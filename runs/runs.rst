@@ -489,6 +489,16 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (deck)
      - 50,050 (frozen), 975 added (changed), 50,875 (grade) placed
      - 7,290, 7,421, 7,409 (grade 7,408.7)
+   * - route-1g-3
+     - 2f6e628 (flow, from release-7's routed grade database); sign-off at 4e5a815
+     - 1 GHz grade, clock stage to GDS and sign-off (SIGNOFF OPEN, coverage); every project step passes
+     - +89.3 bus (groups); +69.0 (sign-off, fabric)
+     - 0
+     - +5.9 ps (FF, sign-off)
+     - 0
+     - 0 (routing), DRC passed
+     - 50,874
+     - 7,408
 
 Records
 -------
@@ -555,3 +565,6 @@ Records
 - `release-7.rst`: release 1.1's run: all three designs from an empty build folder at a36fa8a;
   the released designs SIGNOFF PASS with --release, the grade SIGNOFF FAIL on coverage and its
   committed views, every project step passing for each, 4 h 16 min.
+- `route-1g-3.rst`: the grade's burst and skid clock gates clocked 28 ps later by the clock stage
+  on the routed layout (G8), enables +89.3 and +92.7 ps; SIGNOFF OPEN on coverage alone, with
+  the committed views read by the rebuilt check and every project step passing.

@@ -27,61 +27,66 @@ nothing, the frozen and changed designs gave `SIGNOFF PASS` with `--release` and
 project script, with release 1.0.1's figures, synthesized netlist, SDC and views (4 h 16 min,
 the grade beside them on 4 threads).
 
-The 1 GHz grade is **not signed off**. In release-7 its sign-off command gave `SIGNOFF FAIL` on
-two checks, and every project step passed, the clock script among them:
+The 1 GHz grade is **not signed off**. In release-7, release 1.1's run, its sign-off command with
+`--release` gave `SIGNOFF FAIL` on coverage and on its views, then committed from route-1g-2.
+After the release, route-1g-3 (`runs/route-1g-3.rst`) clocked the read engine's burst and skid
+gates 28 ps later in the clock stage (G8) and signed the grade off again on its committed views:
+`SIGNOFF OPEN`, 28 checks passed and coverage open, with every project step passing:
 
 - coverage: one run of the coverage build fails on a fault of the locked bench's model (DRAIN is
   held at 1 across an AHB-Lite reset that follows the last old response within a fabric cycle),
-  while the RTL does what the interface note says (route-1g-1; the row in `signoff/pending`);
-- rebuilt: the committed `views/1g` were route-1g-2's. They were written again from release-7's
-  final database and committed after the run, and the rebuilt check then passed on that build;
-  a full run of the grade's sign-off on the committed views has not been made since.
+  while the RTL does what the interface note says (route-1g-1; the row in `signoff/pending`).
+  `SIGNOFF PASS` needs this check, so the grade cannot be signed off while the bench is locked.
 
-The clock stage now routes again on the clock layers and removes a late leaf's own pad
-(trial-1g-4 and trial-1g-5), and the fabric tree's latest sink is 344.6 ps at SS (350 ps cap).
+The grade's views in `views/1g` are route-1g-3's (the rebuilt check passed 7 of 7 in that run);
+release 1.1's copies, from release-7, are listed with their checksums in `doc/release.rst`.
 
-| Target | Specification | Frozen design | Changed design | 1 GHz grade (release-7, not signed off) | State (released designs) |
+| Target | Specification | Frozen design | Changed design | 1 GHz grade (route-1g-3, not signed off) | State (released designs) |
 | --- | --- | --- | --- | --- | --- |
-| setup at SS, 5% OCV | fabric_clk 2,000 ps with 60 ps uncertainty, bus_clk 1,176 ps with 35 ps | +18.5 ps, `ahb_haddr[10]` to `u_ahb_regs.ahb_hrdata[23]$_DFF_P_/D` | +36.3 ps, `ahb_haddr[4]` to `u_ahb_regs.ahb_hrdata[29]$_DFF_P_/D` | +62.4 ps, `u_read_path.u_read_engine.occupancy_q[1][3]$_DFFE_PP_` to the burst and skid gate's enable, bus_clk at 1,000 ps; +342.3 ps at FF; met | met |
-| hold at SS, TT and FF | 8 ps uncertainty | +5.2 ps at FF, `u_rx0_fifo.slot1_q[77]$_DFF_P_` to `u_edge.lout_q[224]$_DFF_P_` | +5.3 ps at FF, `u_read_path.u_read_engine.queue_base_q[1][173]$_DFFE_PP_` to `u_read_path.u_rob.rdata_word[114]$_DFF_P_` | +6.0 ps at FF, `fabric_in[12]` to `u_edge.in_pin_q[12]$_DFF_P_`; +12.0 ps at SS; met | met |
-| clock insertion | at most 350 ps, every corner | 348.0 ps (fabric_clk, SS) | 345.7 ps (fabric_clk, SS) | 344.6 ps (fabric_clk, SS); 261.7 ps at TT, 214.6 ps at FF; met | met |
-| port registers about their mean | within 29 ps | 23.7 ps (fabric_clk, SS) | 18.8 ps (fabric_clk, SS) | 24.0 ps (fabric_clk, SS); met | met |
-| ports against the neighbours' 350 ps | positive setup and hold | worst +5.8 ps, hold of `m_axis1_tkeep[0]` at FF | worst +6.0 ps, hold of `m_axis1_tkeep[0]` at FF | worst +7.1 ps, hold of `m_axi_wdata[47]` at FF; met | met |
-| slew, capacitance | Liberty's limits, 320 ps | no pin over; worst 272.5 ps at `_69330_/A1` (SS) | no pin over; worst 270.6 ps at `u_read_path.u_rob.slot_split_q[75]$_DFFE_PP_/SE` (FF) | no pin over; worst 271.4 ps at `place6144/A` (SS); met | met |
+| setup at SS, 5% OCV | fabric_clk 2,000 ps with 60 ps uncertainty, bus_clk 1,176 ps with 35 ps | +18.5 ps, `ahb_haddr[10]` to `u_ahb_regs.ahb_hrdata[23]$_DFF_P_/D` | +36.3 ps, `ahb_haddr[4]` to `u_ahb_regs.ahb_hrdata[29]$_DFF_P_/D` | +69.0 ps, `ahb_haddr[4]` to `u_ahb_regs.ahb_hrdata[5]$_DFF_P_/D`; bus_clk at 1,000 ps: +89.3 ps (the skid gate's enable, `make groups`); +342.0 ps at FF; met | met |
+| hold at SS, TT and FF | 8 ps uncertainty | +5.2 ps at FF, `u_rx0_fifo.slot1_q[77]$_DFF_P_` to `u_edge.lout_q[224]$_DFF_P_` | +5.3 ps at FF, `u_read_path.u_read_engine.queue_base_q[1][173]$_DFFE_PP_` to `u_read_path.u_rob.rdata_word[114]$_DFF_P_` | +5.9 ps at FF, `u_read_path.u_read_engine.request_seq_q[4]$_SDFFE_PN0P_` to `u_read_path.u_read_engine.burst_skid_q[40]$_DFF_P_`; +10.3 ps at SS; met | met |
+| clock insertion | at most 350 ps, every corner | 348.0 ps (fabric_clk, SS) | 345.7 ps (fabric_clk, SS) | 344.2 ps (fabric_clk, SS); 261.5 ps at TT, 214.4 ps at FF; bus_clk 335.8 ps at SS; met | met |
+| port registers about their mean | within 29 ps | 23.7 ps (fabric_clk, SS) | 18.8 ps (fabric_clk, SS) | 23.9 ps (fabric_clk, SS); met | met |
+| ports against the neighbours' 350 ps | positive setup and hold | worst +5.8 ps, hold of `m_axis1_tkeep[0]` at FF | worst +6.0 ps, hold of `m_axis1_tkeep[0]` at FF | worst +7.3 ps, hold of `m_axi_wdata[47]` at FF; met | met |
+| slew, capacitance | Liberty's limits, 320 ps | no pin over; worst 272.5 ps at `_69330_/A1` (SS) | no pin over; worst 270.6 ps at `u_read_path.u_rob.slot_split_q[75]$_DFFE_PP_/SE` (FF) | no pin over; worst 269.8 ps at `_53259_/A2` (SS); met | met |
 | clock slew | 60 ps | 58.8 ps at TT | 56.8 ps at TT | 46.4 ps at TT; met | met |
 | static IR drop | at most 3% per rail | 2.64% (VDD), 2.45% (VSS) | 2.64% (VDD), 2.45% (VSS) | 2.44% (VDD), 2.30% (VSS), against the grade's 2.7%; met | met |
 | power on the workload | no limit; recorded | 124.5 mW | 124.9 mW | 134.9 mW; recorded | recorded |
 | SLVT share | at most 35% of cells | 5.5% | 5.5% | 5.2%, every flop LVT; met | met |
 | outline, pins, layers | 286.20 x 71.55 um; pins on their edges; signals M2 to M7 | met, fixed at freeze | kept (frozen table) | released outline and pins, database and LEF equal to the released abstract; met | met |
-| size | about 50,000 placed cells | 50,050 placed, 42,435 synthesized | 975 added, 49 removed, 64 resized, 0 moved | 50,875 placed, 42,994 synthesized; met | met |
+| size | about 50,000 placed cells | 50,050 placed, 42,435 synthesized | 975 added, 49 removed, 64 resized, 0 moved | 50,874 placed, 42,994 synthesized; met | met |
 | read and write rate, reads outstanding | 100% of fabric cycles; 64 | 100%, 100%; 64 | 100%, 100%; 64 | 100%, 100%; 64, also with every NoC latency at the limit (bench-5); met on RTL | met on RTL |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 bench items; 100%, 100%; 29 of 30, 19 of 20 | 16 of 16 bench items; 100%, 100%; 29 of 30, 19 of 20 | 16 of 16 bench items; coverage **failed** (one run of the coverage build, a fault of the locked bench's model); 29 of 30, 19 of 20 | met |
 | gate-level simulation, equivalence, crossings | pass | 24 of 24; pass; 386 crossings named | 24 of 24; pass; 388 crossings named | 24 of 24; pass; 388 crossings named; met | met |
 | scan | 16 chains, shift through every chain | 8,507 flops in 16 chains, shift passes | 8,645 flops in 16 chains, shift passes | 8,645 flops in 16 chains, shift passes; met | met |
 | four-state simulation after reset | no control output unknown | RTL and final netlist pass | RTL and final netlist pass, STATUS read from a one-cycle AHB-Lite reset | RTL and final netlist pass; met | met |
-| FIFO pointer clear before the far side leaves its flush | resets at their minimum length | 118 of 118 bits settle, worst margin 21,507.9 ps | 118 of 118 bits, worst margin 21,505.8 ps | 118 of 118 bits, worst margin 21,533.8 ps; met | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 30 checks | SIGNOFF PASS with --release, 31 checks | SIGNOFF FAIL with --release, 28 checks passed, coverage and rebuilt failed; **not signed off** | met |
+| FIFO pointer clear before the far side leaves its flush | resets at their minimum length | 118 of 118 bits settle, worst margin 21,507.9 ps | 118 of 118 bits, worst margin 21,505.8 ps | 118 of 118 bits, worst margin 21,532.3 ps; met | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 30 checks | SIGNOFF PASS with --release, 31 checks | SIGNOFF OPEN, 28 checks passed, coverage open (in release-7: SIGNOFF FAIL with --release on coverage and rebuilt); **not signed off** | met |
 
 The released designs' figures are from release-7 (commit a36fa8a, `runs/release-7.rst`): the
 sign-off command with `--release` and the project's scripts, on databases built from an empty
-build folder; they equal release-6's and the records. The grade's figures are from the same run:
-its sign-off command with `--release` and its steps, on the grade's database built from nothing
-at a36fa8a (`runs/release-7.rst`). The grade's specification differs in the bus_clk period
-(1,000 ps) and the IR share (2.7% per rail). The grade's row in `runs/signoff.csv` is
-route-1g-2's; release-7's figures lie within its 2% (the record check passed) and were not
-recorded again.
+build folder; they equal release-6's and the records. The grade's figures are from route-1g-3
+(`runs/route-1g-3.rst`): its flow of commit 2f6e628 from release-7's routed grade database, and
+`make signoff-1g SIGNOFF_ARGS=--record` at commit 4e5a815, the sign-off command without
+`--release` and every project step; the bus clock's gate enables are `make groups` on its final
+database. The grade's specification differs in the bus_clk period (1,000 ps) and the IR share
+(2.7% per rail). The grade's row in `runs/signoff.csv` is route-1g-3's.
 
 ## Open items and known weaknesses
 
-- The 1 GHz grade is not signed off: coverage fails on the bench model's fault below, and its
-  views were committed after release-7, so no full sign-off run has read them yet.
+- The 1 GHz grade is not signed off: coverage fails on the bench model's fault below. Its last run,
+  route-1g-3, started from release-7's routed database, not from an empty build folder, and
+  route-1g-3 is not a release run.
 - The fabric tree missed its own targets on global routes in three tree-stage attempts
   (trial-1g-3 and its variants, port registers 44.5 to 48.1 ps about their mean); only the
   balance on the extracted routed layout (the clock stage) brings the spread within 29 ps and the
   latest sink under 350 ps. The stage's changes are judged on the timer, which does not see the
   legalization's moves: a stronger gate came out 3.0 ps later where the timer had it 3.4 ps
-  earlier (trial-1g-4). The read engine's burst and skid clock gates were not clocked later (G8)
-  and stay the bus clock's worst paths (+62.4 ps).
+  earlier (trial-1g-4). The read engine's burst and skid clock gates are clocked 28 ps later
+  (G8, route-1g-3), but the stage's timer had their registers as before where the extraction
+  after routing read them 11 to 13 ps later (the bus clock's latest sink 335.8 ps against 350);
+  the skid gate's enable (+89.3 ps) is again the bus clock's worst path, beside the response
+  record (+90.1 ps).
 - The ECO rounds call the incremental global router as the clock stage did before trial-1g-4,
   but measured on release-7's databases they leave the tree's inner nets where the route stage
   put them (`scripts/clock_layers.py`, inner nets being those that drive only buffers and clock
@@ -129,7 +134,7 @@ recorded again.
 - `doc/release.rst`: the releases, how each was built, and the views with their sizes and checksums.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `views/`: the frozen design's LEF abstract and Liberty timing models, in `views/eco/` the
-  changed design's, and in `views/1g/` the 1 GHz grade's (release-7), all written by `make views`
+  changed design's, and in `views/1g/` the 1 GHz grade's (route-1g-3), all written by `make views`
   and compared by sign-off with the ones it rebuilds.
 
 ## Tools
