@@ -27,6 +27,7 @@ include scripts/settle.mk
 -include eco/xcheck.mk
 -include eco/bench_cases.mk
 -include tests/latency_limit/latency_limit.mk
+include scripts/reset_sweep/reset_sweep.mk
 
 # THE 1 GHZ GRADE
 # The changed design's RTL on the released outline and pins with bus_clk at 1 GHz. Its flow
@@ -63,9 +64,9 @@ early: $(BUILD)/rancagua_bit/3_place.odb
 SIGNOFF_THREADS ?= 8
 ECO_CONFIG := signoff/rancagua_bit_eco.toml
 SIGNOFF_STEPS = signoff-command scan-shift xcheck xcheck-netlist pointer-settle clock-check vt-share check-floorplan-final \
-  check-scan-final liberty-check
+  check-scan-final liberty-check reset-sweep
 ECO_SIGNOFF_STEPS = eco-signoff-command eco-scan-shift eco-xcheck eco-xcheck-netlist eco-clock-check eco-vt-share \
-  eco-pointer-settle eco-check-floorplan eco-check-scan eco-liberty-check
+  eco-pointer-settle eco-check-floorplan eco-check-scan eco-liberty-check eco-reset-sweep
 STEP_LINES = ^(SIGNOFF|PASS|FAIL|ERROR|N/A|figures|[a-z_]+: (pass|PASS|FAIL)|[A-Z ]+ (PASS|FAIL)|check_floorplan: (FAIL|all)|check_scan: (PASS|FAIL)|vt_share: (pass|FAIL)|scan_shift: (final|FAIL)|xcheck: .*(PASS|FAIL)|clock_check: FAIL)
 
 # run_steps FOLDER STEP...: the steps side by side, then each one's lines and status
@@ -131,7 +132,7 @@ GRADE_VIEWS = $(BUILD)/views_1g
 GRADE_XCHECK_ARGUMENTS = --build $(BUILD) --design design_1g.json --folder xcheck_1g --status-reads 16 --bus-start 4
 GRADE_SIGNOFF_STEPS = grade-signoff-command grade-scan-shift grade-xcheck grade-xcheck-netlist grade-pointer-settle \
   grade-clock-check grade-vt-share grade-check-pins-final grade-check-floorplan-final grade-check-scan grade-liberty-check \
-  latency-limit
+  latency-limit grade-reset-sweep
 signoff-1g:
 	@$(MAKE) --no-print-directory grade-finish
 	@$(MAKE) --no-print-directory grade-views

@@ -165,6 +165,7 @@ module rbit_model
   longint irq_checks = 0;
   logic [31:0] irq_reported = '0;
   bit status_reported [2][8];
+  real drain_switch_ns = -1.0;
 
   // COUNTS
   longint ahb_errors = 0;
@@ -350,6 +351,15 @@ module rbit_model
     return 5.0 * fabric_ns + 6.0 * bus_ns;
   endfunction
 
+  // An epoch switch can be dated at a later fabric edge than the event that causes it. A DRAIN update is never
+  // dated before the latest switch already recorded: one dated before it would compare with the value that the
+  // history holds before the switch, and could leave the switch's DRAIN 1 standing after the last old burst.
+  function automatic void set_drain(bit value, real early, real when);
+    if (when < drain_switch_ns)
+      when = drain_switch_ns;
+    set_status(STATUS_DRAIN, value, early, bus_late(), when);
+  endfunction
+
   // An address offered before the reset, or in its grace time, is drained like the bursts already issued.
   function automatic int old_open();
     return read_old + write_old + int'(ar_offered_old) + int'(aw_offered_old);
@@ -360,7 +370,7 @@ module rbit_model
       when = $realtime;
     set_status(STATUS_RD_BUSY, read_total > 0, 4.0 * bus_ns + fabric_ns, bus_late(), when);
     set_status(STATUS_WR_BUSY, write_total > 0, 4.0 * bus_ns + fabric_ns, bus_late(), when);
-    set_status(STATUS_DRAIN, bus_live && old_open() > 0, 2.0 * bus_ns, bus_late(), when);
+    set_drain(bus_live && old_open() > 0, 2.0 * bus_ns, when);
   endfunction
 
   // The specification gives IRQ_ANY no latency of its own. It is allowed that of irq and a synchronizer back.
@@ -477,7 +487,9 @@ module rbit_model
     end
     fabric_cut_pending = 1;
     fabric_cut_time = when + lag;
-    set_status(STATUS_DRAIN, 1, 0.0, bus_late(), when);
+    if (when > drain_switch_ns)
+      drain_switch_ns = when;
+    set_drain(1, 0.0, when);
     busy_update(when);
   endfunction
 
@@ -590,7 +602,7 @@ module rbit_model
     end
     set_status(STATUS_BUS_LIVE, 0, 0.0, 4.0 * fabric_ns, when);
     set_status(STATUS_BUS_RESET, 1, 0.0, 4.0 * fabric_ns, when);
-    set_status(STATUS_DRAIN, 0, 0.0, bus_late(), when);
+    set_drain(0, 0.0, when);
     busy_update();
     cause[CAUSE_BUS] = 1;
     fabric_cut_pending = 1;
