@@ -206,7 +206,8 @@ The plan's section on the 1 GHz grade was reviewed in two steps. G1 to G4 came f
 the grade's plan before any work on it. G5 to G15 came from an independent review of the written
 section, kept apart from its writing, which had the requirements, the plan, the interface note,
 the grade's limits, the released sign-off reports and the grade's trial runs, and recomputed the
-budgets, throughput, power, drop and margins. Rows marked open are the grade's timing work.
+budgets, throughput, power, drop and margins. G16 came from the grade's coverage failure and a
+review of its fix by someone who had no part in it. Rows marked open are the grade's timing work.
 
 .. list-table::
    :header-rows: 1
@@ -364,6 +365,19 @@ budgets, throughput, power, drop and margins. Rows marked open are the grade's t
      - The plan's wording is corrected, trial-1g-1 and trial-1g-2 are recorded, and the
        integration notes give each grade's share and grid.
      - `runs/trial-1g-1.rst`, `runs/trial-1g-2.rst`
+   * - G16
+     - The bench model kept STATUS.DRAIN at 1 after an AHB-Lite reset whose last old B arrived in
+       the fabric cycle before the reset's dated edge, since its busy update was dated before the
+       epoch switch and recorded nothing. The RTL shows 0, as the interface note's section on a
+       fabric-side reset with the bus side live requires. A review of the fix against the reset
+       sections found no defect and one older case of the same kind on BUS_RESET, which the
+       locked stimuli never make.
+     - major
+     - Every DRAIN update is dated no earlier than the latest recorded switch, in both benches.
+       The BUS_RESET case is listed in the README's open items.
+     - the reset sweep (`make reset-sweep`, `eco-reset-sweep`, `grade-reset-sweep`): 180 of 180
+       runs pass, and the named runs fail on a sticking DRAIN and on the old model
+       (`runs/reset-sweep-1.rst`)
 
 The review also recomputed and found sound: the port budgets (400 and 450 ps) and the READY
 inputs' 565 ps; the SDC as OpenSTA writes it back, which differs from the released one only in

@@ -499,6 +499,16 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (routing), DRC passed
      - 50,874
      - 7,408
+   * - reset-sweep-1
+     - 23906d6
+     - bench model's DRAIN fix; reset_sweep seeds 1 to 30, plain and coverage, on all three benches: 180 of 180 pass; lock, design, bench, coverage and mutants pass on each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -568,3 +578,5 @@ Records
 - `route-1g-3.rst`: the grade's burst and skid clock gates clocked 28 ps later by the clock stage
   on the routed layout (G8), enables +89.3 and +92.7 ps; SIGNOFF OPEN on coverage alone, with
   the committed views read by the rebuilt check and every project step passing.
+- `reset-sweep-1.rst`: the bench model's DRAIN history fixed at its cause; 180 of 180 sweep runs
+  pass, and the named runs fail on a sticking DRAIN and on the model before the fix.

@@ -33,10 +33,11 @@ After the release, route-1g-3 (`runs/route-1g-3.rst`) clocked the read engine's 
 gates 28 ps later in the clock stage (G8) and signed the grade off again on its committed views:
 `SIGNOFF OPEN`, 28 checks passed and coverage open, with every project step passing:
 
-- coverage: one run of the coverage build fails on a fault of the locked bench's model (DRAIN is
+- coverage: one run of the coverage build failed on a fault of the bench's model (DRAIN was
   held at 1 across an AHB-Lite reset that follows the last old response within a fabric cycle),
-  while the RTL does what the interface note says (route-1g-1; the row in `signoff/pending`).
-  `SIGNOFF PASS` needs this check, so the grade cannot be signed off while the bench is locked.
+  while the RTL does what the interface note says (route-1g-1). The model is fixed at its cause
+  since commit 23906d6, and the grade's coverage passes with it (`runs/reset-sweep-1.rst`); its
+  pending row is gone.
 
 The grade's views in `views/1g` are route-1g-3's (the rebuilt check passed 7 of 7 in that run);
 release 1.1's copies, from release-7, are listed with their checksums in `doc/release.rst`.
@@ -56,7 +57,7 @@ release 1.1's copies, from release-7, are listed with their checksums in `doc/re
 | outline, pins, layers | 286.20 x 71.55 um; pins on their edges; signals M2 to M7 | met, fixed at freeze | kept (frozen table) | released outline and pins, database and LEF equal to the released abstract; met | met |
 | size | about 50,000 placed cells | 50,050 placed, 42,435 synthesized | 975 added, 49 removed, 64 resized, 0 moved | 50,874 placed, 42,994 synthesized; met | met |
 | read and write rate, reads outstanding | 100% of fabric cycles; 64 | 100%, 100%; 64 | 100%, 100%; 64 | 100%, 100%; 64, also with every NoC latency at the limit (bench-5); met on RTL | met on RTL |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 bench items; 100%, 100%; 29 of 30, 19 of 20 | 16 of 16 bench items; 100%, 100%; 29 of 30, 19 of 20 | 16 of 16 bench items; coverage **failed** (one run of the coverage build, a fault of the locked bench's model); 29 of 30, 19 of 20 | met |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 bench items; 100%, 100%; 29 of 30, 19 of 20 | 16 of 16 bench items; 100%, 100%; 29 of 30, 19 of 20 | 16 of 16 bench items; coverage failed in route-1g-3 on the bench model's DRAIN fault, 100% and 100% with the fixed model (reset-sweep-1); 29 of 30, 19 of 20 | met |
 | gate-level simulation, equivalence, crossings | pass | 24 of 24; pass; 386 crossings named | 24 of 24; pass; 388 crossings named | 24 of 24; pass; 388 crossings named; met | met |
 | scan | 16 chains, shift through every chain | 8,507 flops in 16 chains, shift passes | 8,645 flops in 16 chains, shift passes | 8,645 flops in 16 chains, shift passes; met | met |
 | four-state simulation after reset | no control output unknown | RTL and final netlist pass | RTL and final netlist pass, STATUS read from a one-cycle AHB-Lite reset | RTL and final netlist pass; met | met |
@@ -74,9 +75,9 @@ database. The grade's specification differs in the bus_clk period (1,000 ps) and
 
 ## Open items and known weaknesses
 
-- The 1 GHz grade is not signed off: coverage fails on the bench model's fault below. Its last run,
-  route-1g-3, started from release-7's routed database, not from an empty build folder, and
-  route-1g-3 is not a release run.
+- The 1 GHz grade is not signed off yet. Its last full run, route-1g-3, started from release-7's
+  routed database, not from an empty build folder, so it is not a release run, and it ran with the
+  bench model's DRAIN fault.
 - The fabric tree missed its own targets on global routes in three tree-stage attempts
   (trial-1g-3 and its variants, port registers 44.5 to 48.1 ps about their mean); only the
   balance on the extracted routed layout (the clock stage) brings the spread within 29 ps and the
@@ -96,11 +97,18 @@ database. The grade's specification differs in the bus_clk period (1,000 ps) and
   come so from the route stage (the grade's `delaynet_9_fabric_clk`, 29.0 of 131.0 um; the frozen
   design's `clknet_0_u_ahb_regs.g_map_in[4].u_gate.gated_clk`, 28.0 of 140.0 um). The tree and
   global-route stages' own incremental routes were not measured apart from the route stage.
-- The bench's model of STATUS.DRAIN fails when the last old response of a drain arrives in the
-  fabric cycle before an AHB-Lite reset's edge. Sign-off runs seed 9 alone, which passes in the
-  released designs; over seeds 1 to 30 of `reset_sweep` the plain build fails seed 17 at 1.0 ns
-  and seed 12 at 1.176 ns. Every agent draws from one random stream, so a build that orders the
-  bench's processes differently (the coverage build) runs another stimulus. The bench is locked.
+- Every agent of the bench draws from one random stream, so a build that orders the bench's
+  processes differently (the coverage build) runs another stimulus for the same seed. The reset
+  sweep (`make reset-sweep`, `eco-reset-sweep`, `grade-reset-sweep`, steps of `make signoff`)
+  therefore runs `reset_sweep` seeds 1 to 30 in both builds of each bench, 180 runs. The agents
+  that would change are locked.
+- The bench model's status history drops a change whose value the history already holds at that
+  time, even where a later-dated change of the other value is recorded. The DRAIN fix dates
+  DRAIN's updates after the latest epoch switch, but the same hazard stays for the other bits: a
+  bus reset within 4 ns after BRST_ACK, whose BUS_RESET clear the model dates later, leaves the
+  model at 0 where the RTL shows 1 (a directed case in a copy of the bench, G16). The locked
+  stimuli never make it, and none of the sweep's 1,920 bus resets falls inside an AHB-Lite
+  reset's dated cycle, so only that directed case covers the DRAIN fix's bus-reset line.
 - The workload at the NoC latency limit (bench-5) holds both rates at 100% at the limit and 8
   cycles past it, and the read rate falls 12 cycles past it. With the reads alone fixed, the
   steady read rate held up to 9 cycles past the limit, and the figure over the whole window
@@ -179,5 +187,8 @@ signed off. `make model` also needs Debian's rumur, which it installs.
     make check-pins-lef GRADE=1g check-pins-lef-bad GRADE=1g   # the grade's LEF against the released one
     make groups GRADE=1g GROUPS_DB=... GROUPS_PARASITICS=...   # the run records' path groups of one database
     make latency-limit latency-limit-bad   # the workload with every NoC latency at the limit, and past it
+    make reset-sweep eco-reset-sweep grade-reset-sweep   # reset_sweep seeds 1 to 30 in the plain and
+                     # coverage builds of each bench, then its named runs on a sticking DRAIN and on the
+                     # model before the DRAIN fix (records in build/reset_sweep); make reset-sweeps runs all three
 
 `build/` holds every result and is rebuilt from committed files.
