@@ -28,6 +28,7 @@ include scripts/settle.mk
 -include eco/bench_cases.mk
 -include tests/latency_limit/latency_limit.mk
 include scripts/reset_sweep/reset_sweep.mk
+include scripts/release/release.mk
 
 # THE 1 GHZ GRADE
 # The changed design's RTL on the released outline and pins with bus_clk at 1 GHz. Its flow

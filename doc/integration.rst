@@ -189,7 +189,7 @@ The 1 GHz grade, `rancagua_bit_1g`, holds its own drop to 2.7% per rail, so that
 keeps its own share within 0.3% serves either grade in the slot. Its M8 and M9 straps and pins
 are those in the table above, and its macro grid's M5 straps over the register files stand at
 1.35 um instead of 2.7 um. Its drop is 2.44% on VDD and 2.30% on VSS at the workload's power of
-134.9 mW (release-7 and route-1g-3), so the top keeps its 0.3% with either grade.
+134.9 mW (release-8, as in release-7 and route-1g-3), so the top keeps its 0.3% with either grade.
 
 Scan
 ----
@@ -306,10 +306,10 @@ The 1 GHz grade
 ---------------
 
 `rancagua_bit_1g` is the changed design built for `bus_clk` at 1,000 ps, with `fabric_clk` up to
-500 MHz as before, on the released outline and pins. It is not signed off (README): the coverage
-check fails on a fault of the locked bench's model. Its figures are from route-1g-3, whose
-final database wrote the views in `views/1g`; release 1.1's run, release-7, gave the same drop
-and power.
+500 MHz as before, on the released outline and pins. It is signed off in release 1.2 (`SIGNOFF
+PASS` with `--release` in release-8, built from an empty build folder). Its figures are from
+release-8, which repeated route-1g-3, whose final database wrote the views in `views/1g`; the
+LEF and Liberty files of release-8 equal them byte for byte.
 
 ============================================ =============== ===============
 Item                                         850 MHz grade   1 GHz grade
@@ -325,8 +325,8 @@ macro grid, M5 pitch                         2.7 um          1.35 um
 ============================================ =============== ===============
 
 The port registers' mean clock arrival, which the top balances to, is 312.6 ps (`bus_clk`) and
-327.7 ps (`fabric_clk`) at SS, and 181.9 and 196.1 ps at FF (route-1g-3; release-7: 312.7, 328.3,
-182.0 and 196.3 ps). Against the neighbours' 350 ps the ports keep positive setup and hold, with
+327.7 ps (`fabric_clk`) at SS, and 181.9 and 196.1 ps at FF (release-8 and route-1g-3; release-7:
+312.7, 328.3, 182.0 and 196.3 ps). Against the neighbours' 350 ps the ports keep positive setup and hold, with
 +7.3 ps of hold at worst on `m_axi_wdata[47]` at FF.
 
 `make views GRADE=1g` writes the grade's GDS, LEF, Liberty at SS, TT and FF (late and early),
@@ -340,6 +340,5 @@ Open items
 - The register files have a typical view only, so their timing is derated by 10%, and the kit
   gives them no layout. Figures through them are estimates, and the GDS has no cells inside them.
 - The SoC's share of the IR drop has about 0.36% left with the released designs (signoff-6), and
-  0.3% with the 1 GHz grade (2.44% measured against its 2.7%, release-7 and route-1g-3).
-- The 1 GHz grade is not signed off, and its views are from an open design.
+  0.3% with the 1 GHz grade (2.44% measured against its 2.7%, release-8).
 - The timing models read input hold up to 10.7 ps better than flat timing at SS (route-8).

@@ -808,7 +808,7 @@ leaf's own tree-stage pad removed (trial-1g-4 and trial-1g-5), the fabric tree's
 came to 344.6 ps and the port registers within 24.0 ps of their mean at SS in release-7. The
 read engine's burst and skid gates are clocked 28 ps later by the same stage, which takes out
 the top buffer of each one's branch and puts a pad in front of the gate: their enables have +92.7
-and +89.3 ps on the final layout (route-1g-3), against +64.7 and +62.4 ps in release-7. The
+and +89.3 ps on the final layout (route-1g-3, and release-8 from nothing), against +64.7 and +62.4 ps in release-7. The
 text below is the plan as it stood before those runs.
 
 The fabric clock tree is the open point. In the grade's first tree the latest fabric sink came

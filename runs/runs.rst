@@ -509,6 +509,16 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 
      - 
      - 
+   * - release-8
+     - 2e3205c, from an empty build folder
+     - all three designs from nothing with --release: SIGNOFF PASS for each, every project step passing for each, the reset sweep 180 of 180
+     - +18.5 / +36.3 / +69.0 (sign-off, frozen / changed / grade; grade bus +89.3, groups)
+     - 0
+     - +5.2, +5.3, +5.9 ps (FF)
+     - 
+     - 0 (deck)
+     - 50,050 (frozen), 975 added (changed), 50,874 (grade) placed
+     - 7,290, 7,421, 7,408
 
 Records
 -------
@@ -580,3 +590,6 @@ Records
   the committed views read by the rebuilt check and every project step passing.
 - `reset-sweep-1.rst`: the bench model's DRAIN history fixed at its cause; 180 of 180 sweep runs
   pass, and the named runs fail on a sticking DRAIN and on the model before the fix.
+- `release-8.rst`: release 1.2's run: all three designs from an empty build folder at 2e3205c,
+  SIGNOFF PASS with --release for each and every project step passing, the grade repeating
+  route-1g-3, 3 h 49 min.

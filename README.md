@@ -20,29 +20,22 @@ changed design's RTL from synthesis with `bus_clk` at 1 GHz, on the released out
 
 ## Status
 
-Both released designs are **signed off and released** in release 1.1 (`doc/release.rst`). Its
-release run, release-7 (`runs/release-7.rst`), ran `make signoff SIGNOFF_ARGS=--release` in a
-fresh clone of commit a36fa8a with an empty build folder: all three designs were built from
-nothing, the frozen and changed designs gave `SIGNOFF PASS` with `--release` and passed every
-project script, with release 1.0.1's figures, synthesized netlist, SDC and views (4 h 16 min,
-the grade beside them on 4 threads).
+All three designs are **signed off and released** in release 1.2 (`doc/release.rst`). Its
+release run, release-8 (`runs/release-8.rst`), ran `make signoff SIGNOFF_ARGS=--release` in a
+fresh clone of commit 2e3205c with an empty build folder: all three designs were built from
+nothing, each gave `SIGNOFF PASS` with `--release` and passed every project step, the reset
+sweep among them (180 of 180 runs; every named run failed on both broken inputs), in 3 h 49 min
+with the grade beside the released designs on 4 threads.
 
-The 1 GHz grade is **not signed off**. In release-7, release 1.1's run, its sign-off command with
-`--release` gave `SIGNOFF FAIL` on coverage and on its views, then committed from route-1g-2.
-After the release, route-1g-3 (`runs/route-1g-3.rst`) clocked the read engine's burst and skid
-gates 28 ps later in the clock stage (G8) and signed the grade off again on its committed views:
-`SIGNOFF OPEN`, 28 checks passed and coverage open, with every project step passing:
+- The frozen and changed designs have release 1.1's figures, synthesized netlist, SDC and views:
+  their netlists, LEF, Liberty and SDC files have release 1.1's checksums, and their GDS and
+  SPEF files its sizes (`make release-compare`).
+- The 1 GHz grade repeats route-1g-3 (`runs/route-1g-3.rst`, built from release-7's routed
+  database) in every figure below, and its LEF and Liberty files equal the committed `views/1g`.
+  Its coverage passes with the bench model's DRAIN history fixed at its cause (commit 23906d6,
+  `runs/reset-sweep-1.rst`, design review G16).
 
-- coverage: one run of the coverage build failed on a fault of the bench's model (DRAIN was
-  held at 1 across an AHB-Lite reset that follows the last old response within a fabric cycle),
-  while the RTL does what the interface note says (route-1g-1). The model is fixed at its cause
-  since commit 23906d6, and the grade's coverage passes with it (`runs/reset-sweep-1.rst`); its
-  pending row is gone.
-
-The grade's views in `views/1g` are route-1g-3's (the rebuilt check passed 7 of 7 in that run);
-release 1.1's copies, from release-7, are listed with their checksums in `doc/release.rst`.
-
-| Target | Specification | Frozen design | Changed design | 1 GHz grade (route-1g-3, not signed off) | State (released designs) |
+| Target | Specification | Frozen design | Changed design | 1 GHz grade (release-8) | State |
 | --- | --- | --- | --- | --- | --- |
 | setup at SS, 5% OCV | fabric_clk 2,000 ps with 60 ps uncertainty, bus_clk 1,176 ps with 35 ps | +18.5 ps, `ahb_haddr[10]` to `u_ahb_regs.ahb_hrdata[23]$_DFF_P_/D` | +36.3 ps, `ahb_haddr[4]` to `u_ahb_regs.ahb_hrdata[29]$_DFF_P_/D` | +69.0 ps, `ahb_haddr[4]` to `u_ahb_regs.ahb_hrdata[5]$_DFF_P_/D`; bus_clk at 1,000 ps: +89.3 ps (the skid gate's enable, `make groups`); +342.0 ps at FF; met | met |
 | hold at SS, TT and FF | 8 ps uncertainty | +5.2 ps at FF, `u_rx0_fifo.slot1_q[77]$_DFF_P_` to `u_edge.lout_q[224]$_DFF_P_` | +5.3 ps at FF, `u_read_path.u_read_engine.queue_base_q[1][173]$_DFFE_PP_` to `u_read_path.u_rob.rdata_word[114]$_DFF_P_` | +5.9 ps at FF, `u_read_path.u_read_engine.request_seq_q[4]$_SDFFE_PN0P_` to `u_read_path.u_read_engine.burst_skid_q[40]$_DFF_P_`; +10.3 ps at SS; met | met |
@@ -57,27 +50,22 @@ release 1.1's copies, from release-7, are listed with their checksums in `doc/re
 | outline, pins, layers | 286.20 x 71.55 um; pins on their edges; signals M2 to M7 | met, fixed at freeze | kept (frozen table) | released outline and pins, database and LEF equal to the released abstract; met | met |
 | size | about 50,000 placed cells | 50,050 placed, 42,435 synthesized | 975 added, 49 removed, 64 resized, 0 moved | 50,874 placed, 42,994 synthesized; met | met |
 | read and write rate, reads outstanding | 100% of fabric cycles; 64 | 100%, 100%; 64 | 100%, 100%; 64 | 100%, 100%; 64, also with every NoC latency at the limit (bench-5); met on RTL | met on RTL |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 bench items; 100%, 100%; 29 of 30, 19 of 20 | 16 of 16 bench items; 100%, 100%; 29 of 30, 19 of 20 | 16 of 16 bench items; coverage failed in route-1g-3 on the bench model's DRAIN fault, 100% and 100% with the fixed model (reset-sweep-1); 29 of 30, 19 of 20 | met |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 bench items; 100%, 100%; 29 of 30, 19 of 20 | 16 of 16 bench items; 100%, 100%; 29 of 30, 19 of 20 | 16 of 16 bench items; 100%, 100%; 29 of 30, 19 of 20; met | met |
 | gate-level simulation, equivalence, crossings | pass | 24 of 24; pass; 386 crossings named | 24 of 24; pass; 388 crossings named | 24 of 24; pass; 388 crossings named; met | met |
 | scan | 16 chains, shift through every chain | 8,507 flops in 16 chains, shift passes | 8,645 flops in 16 chains, shift passes | 8,645 flops in 16 chains, shift passes; met | met |
 | four-state simulation after reset | no control output unknown | RTL and final netlist pass | RTL and final netlist pass, STATUS read from a one-cycle AHB-Lite reset | RTL and final netlist pass; met | met |
 | FIFO pointer clear before the far side leaves its flush | resets at their minimum length | 118 of 118 bits settle, worst margin 21,507.9 ps | 118 of 118 bits, worst margin 21,505.8 ps | 118 of 118 bits, worst margin 21,532.3 ps; met | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 30 checks | SIGNOFF PASS with --release, 31 checks | SIGNOFF OPEN, 28 checks passed, coverage open (in release-7: SIGNOFF FAIL with --release on coverage and rebuilt); **not signed off** | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 30 checks | SIGNOFF PASS with --release, 31 checks | SIGNOFF PASS with --release, 30 checks; met | met |
 
-The released designs' figures are from release-7 (commit a36fa8a, `runs/release-7.rst`): the
-sign-off command with `--release` and the project's scripts, on databases built from an empty
-build folder; they equal release-6's and the records. The grade's figures are from route-1g-3
-(`runs/route-1g-3.rst`): its flow of commit 2f6e628 from release-7's routed grade database, and
-`make signoff-1g SIGNOFF_ARGS=--record` at commit 4e5a815, the sign-off command without
-`--release` and every project step; the bus clock's gate enables are `make groups` on its final
-database. The grade's specification differs in the bus_clk period (1,000 ps) and the IR share
-(2.7% per rail). The grade's row in `runs/signoff.csv` is route-1g-3's.
+Every figure in the table is from release-8 (commit 2e3205c, `runs/release-8.rst`): the
+sign-off command with `--release` and the project's steps, on databases built from an empty
+build folder; the bus clock's gate enables are `make groups` on the grade's final database. The
+released designs' figures equal release-7's and release-6's, and the grade's equal route-1g-3's.
+The grade's specification differs in the bus_clk period (1,000 ps) and the IR share (2.7% per
+rail).
 
 ## Open items and known weaknesses
 
-- The 1 GHz grade is not signed off yet. Its last full run, route-1g-3, started from release-7's
-  routed database, not from an empty build folder, so it is not a release run, and it ran with the
-  bench model's DRAIN fault.
 - The fabric tree missed its own targets on global routes in three tree-stage attempts
   (trial-1g-3 and its variants, port registers 44.5 to 48.1 ps about their mean); only the
   balance on the extracted routed layout (the clock stage) brings the spread within 29 ps and the
@@ -114,8 +102,8 @@ database. The grade's specification differs in the bus_clk period (1,000 ps) and
   steady read rate held up to 9 cycles past the limit, and the figure over the whole window
   hides a small steady shortfall for a few cycles more.
 
-- Hold is thin at FF in both designs: +5.2 ps (frozen) and +5.3 ps (changed), and +5.8 ps and
-  +6.0 ps on the stream outputs against the neighbours' clock.
+- Hold is thin at FF in all three designs: +5.2 ps (frozen), +5.3 ps (changed) and +5.9 ps
+  (grade), and +5.8 ps, +6.0 ps and +7.3 ps on the outputs against the neighbours' clock.
 - `scan_en` and `test_mode` are held by case analysis in both modes, so their trees are built
   and reported for slew only, not timed as data (see the plan's *Clocking*).
 - Two mutants survive in both designs (mutants 0 and 90). The plan's *Verification* argues that
@@ -129,8 +117,9 @@ database. The grade's specification differs in the bus_clk period (1,000 ps) and
 - The pointer settling check is far from binding (22 to 29 ns of room against arrivals under
   0.5 ns). It confirms the structure, the bit count and the handshake timing, and computes no
   MTBF.
-- `make signoff` from an empty build folder takes about 4 h 16 min on this machine with the grade
-  beside the released designs (release-7); the grade's part is the longest.
+- `make signoff` from an empty build folder takes about 3 h 50 min on this machine with the grade
+  beside the released designs (release-8; 4 h 16 min in release-7); the grade's part is the
+  longest.
 
 ## Documents
 
@@ -142,8 +131,8 @@ database. The grade's specification differs in the bus_clk period (1,000 ps) and
 - `doc/release.rst`: the releases, how each was built, and the views with their sizes and checksums.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `views/`: the frozen design's LEF abstract and Liberty timing models, in `views/eco/` the
-  changed design's, and in `views/1g/` the 1 GHz grade's (route-1g-3), all written by `make views`
-  and compared by sign-off with the ones it rebuilds.
+  changed design's, and in `views/1g/` the 1 GHz grade's (route-1g-3, equal to release-8's), all
+  written by `make views` and compared by sign-off with the ones it rebuilds.
 
 ## Tools
 
@@ -190,5 +179,8 @@ signed off. `make model` also needs Debian's rumur, which it installs.
     make reset-sweep eco-reset-sweep grade-reset-sweep   # reset_sweep seeds 1 to 30 in the plain and
                      # coverage builds of each bench, then its named runs on a sticking DRAIN and on the
                      # model before the DRAIN fix (records in build/reset_sweep); make reset-sweeps runs all three
+
+    make release-compare RELEASE="Release 1.1" release-compare-bad   # the released designs' views
+                     # of a build against a release's table in doc/release.rst, and on a changed copy
 
 `build/` holds every result and is rebuilt from committed files.
