@@ -223,15 +223,28 @@ grade, 1.0 ns          60 of 60     3 of 3 failed             3 of 3 failed
 ====================== ============ ========================= =============================
 
 180 runs passed and none failed; every named run failed on both broken inputs with the expected
-STATUS bit 6 message, at the times that reset-sweep-1 gives.
+STATUS bit 6 message. On the sticking DRAIN the RTL shows 1 where the model has 0 (frozen plain
+seed 12 at 2724.996 ns, grade coverage seed 9 at 2588.542 ns); on the model of 3967c23 the model
+holds 1 where the RTL shows 0 (frozen plain seed 12 at 10920.996 ns, grade plain seed 17 at
+8345.586 ns). The times that reset-sweep-1 quotes (10920.996 and 2588.542 ns) recur.
 
 Record
 ------
 
-After the release, each design's recorded checks ran with `--record` on this run's build, in
-clones of 2e3205c of their own so that the three runs wrote separate copies of
-`runs/signoff.csv` (see the table of runs for their verdicts); the release's record checks had
-already passed 20 of 20 against the committed file.
+After the release, each design's recorded checks ran with `--record` on this run's build, each
+in a clone of 2e3205c of its own (with its `build` link to this run's build folder), so that the
+three runs wrote separate copies of `runs/signoff.csv`::
+
+  signoff run signoff/NAME.toml -D build=BUILD --record -j 4 --out OUT \
+    --only bench,design,size,placement,routing,slack,power,exceptions,constrained,record
+
+Each ended "SIGNOFF PARTIAL" (as `--only` gives) with its nine checks passing and "N/A record:
+18 figures were written to runs/signoff.csv, not compared" (frozen 18:14 to 18:27 UTC, changed
+and grade 18:24 to 18:38). All three files equal the committed `runs/signoff.csv` byte for byte,
+so the record of all three designs is renewed with no change; the grade's rows, first written by
+route-1g-3, now stand for release-8 as well. A first start of the changed design's and the
+grade's runs in clones without the `build` link stopped on the design's RTL and bench files,
+which their design files name under `build/eco`, and was ended; it wrote no file that was kept.
 
 `runs/release-8-1g.png` is the grade's routed layout after its ECO rounds, before fill
 (`5_3_eco.png`, written by `flow/layout_image.py`).
