@@ -4,7 +4,7 @@ BUILD ?= build
 CONFIG := signoff/rancagua_bit.toml
 
 .PHONY: test model early signoff signoff-released signoff-1g signoff-frozen signoff-eco signoff-command eco-signoff-command check-floorplan-final \
-  check-scan-final grade-test grade-synth grade-place grade-finish grade-flow-ci grade-check-pins grade-check-pins-bad \
+  check-pins-final check-scan-final grade-test grade-synth grade-place grade-finish grade-flow-ci grade-check-pins grade-check-pins-bad \
   grade-check-floorplan grade-early grade-signoff-command grade-clock-check grade-check-pins-final \
   grade-check-floorplan-final grade-views grade-liberty-check grade-scan-shift grade-xcheck grade-xcheck-netlist \
   grade-pointer-settle grade-vt-share grade-check-scan
@@ -65,9 +65,9 @@ early: $(BUILD)/rancagua_bit/3_place.odb
 SIGNOFF_THREADS ?= 8
 ECO_CONFIG := signoff/rancagua_bit_eco.toml
 SIGNOFF_STEPS = signoff-command scan-shift xcheck xcheck-netlist pointer-settle clock-check vt-share check-floorplan-final \
-  check-scan-final liberty-check reset-sweep
+  check-scan-final check-pins-final liberty-check reset-sweep
 ECO_SIGNOFF_STEPS = eco-signoff-command eco-scan-shift eco-xcheck eco-xcheck-netlist eco-clock-check eco-vt-share \
-  eco-pointer-settle eco-check-floorplan eco-check-scan eco-liberty-check eco-reset-sweep
+  eco-pointer-settle eco-check-floorplan eco-check-scan eco-check-pins eco-liberty-check eco-reset-sweep
 STEP_LINES = ^(SIGNOFF|PASS|FAIL|ERROR|N/A|figures|[a-z_]+: (pass|PASS|FAIL)|[A-Z ]+ (PASS|FAIL)|check_floorplan: (FAIL|all)|check_scan: (PASS|FAIL)|vt_share: (pass|FAIL)|scan_shift: (final|FAIL)|xcheck: .*(PASS|FAIL)|clock_check: FAIL)
 
 # run_steps FOLDER STEP...: the steps side by side, then each one's lines and status
@@ -133,7 +133,7 @@ GRADE_VIEWS = $(BUILD)/views_1g
 GRADE_XCHECK_ARGUMENTS = --build $(BUILD) --design design_1g.json --folder xcheck_1g --status-reads 16 --bus-start 4
 GRADE_SIGNOFF_STEPS = grade-signoff-command grade-scan-shift grade-xcheck grade-xcheck-netlist grade-pointer-settle \
   grade-clock-check grade-vt-share grade-check-pins-final grade-check-floorplan-final grade-check-scan grade-liberty-check \
-  latency-limit grade-reset-sweep
+  latency-limit grade-reset-sweep grade-release-compare
 signoff-1g:
 	@$(MAKE) --no-print-directory grade-finish
 	@$(MAKE) --no-print-directory grade-views
@@ -199,7 +199,15 @@ eco-signoff-command:
 	signoff run $(ECO_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rancagua_bit_eco $(SIGNOFF_ARGS)
 
 check-floorplan-final:
-	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/rancagua_bit/final.odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/rancagua_bit/final.odb SPARES_REF_DB=$(BUILD)/rancagua_bit/3_place.odb
+	@$(MAKE) --no-print-directory check-floorplan-spares-bad SPARES_BAD_DB=$(BUILD)/rancagua_bit/final.odb
+
+# Release 1.2's pins and die. The grade keeps release 1.2's views byte for byte, and its abstract's
+# pins equal the released designs' (release-8), so its LEF stands for release 1.2's pins.
+RELEASED_PINS_LEF = views/1g/rancagua_bit.lef
+check-pins-final:
+	@$(MAKE) --no-print-directory check-pins PINS_DB=$(BUILD)/rancagua_bit/final.odb PINS_LEF=$(RELEASED_PINS_LEF)
+	@$(MAKE) --no-print-directory check-pins-lef PINS_CHECK_LEF=$(BUILD)/views/rancagua_bit.lef PINS_LEF=$(RELEASED_PINS_LEF)
 
 check-scan-final:
 	@$(MAKE) --no-print-directory check-scan SCAN_DB=$(BUILD)/rancagua_bit/final.odb SCAN_ORDER=$(BUILD)/rancagua_bit/scan_chains_final.tsv

@@ -213,11 +213,11 @@ $(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env: $(ECO_RESULTS)/%: $(ECO_START)/
 
 ECO_VIEWS = $(BUILD)/views_eco
 # The run whose ECO database gave the committed views in views/eco
-ECO_VIEWS_RUN ?= eco-12
+ECO_VIEWS_RUN ?= spares-1
 ECO_KEPT = -o $(ECO_RESULTS)/final.odb -o $(ECO_RESULTS)/final.gds -o $(ECO_RESULTS)/orfs.env -o $(ECO_RESULTS)/late.env
 ECO_CHECK = $(MAKE) --no-print-directory FLOW_RESULTS=$(ECO_RESULTS) $(ECO_KEPT)
 
-.PHONY: eco-views eco-views-commit eco-liberty-check eco-vt-share eco-check-floorplan eco-check-scan
+.PHONY: eco-views eco-views-commit eco-liberty-check eco-vt-share eco-check-floorplan eco-check-scan eco-check-pins
 
 # -o keeps the ECO's database from being rebuilt by the frozen rules, and also from making its
 # views stale, so views older than the database are removed first
@@ -242,10 +242,14 @@ eco-clock-check: $(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env
 	@$(ECO_CHECK) clock-check CLOCK_DB=$(ECO_RESULTS)/final.odb
 
 eco-check-floorplan: $(ECO_RESULTS)/orfs.env
-	@$(ECO_CHECK) check-floorplan CHECK_DB=$(ECO_RESULTS)/final.odb CHECK_START_DB=$(ECO_START)/2_3_pdn.odb
+	@$(ECO_CHECK) check-floorplan CHECK_DB=$(ECO_RESULTS)/final.odb CHECK_START_DB=$(ECO_START)/2_3_pdn.odb SPARES_REF_DB=$(ECO_START)/final.odb
 
 eco-check-scan: $(ECO_RESULTS)/orfs.env
 	@$(ECO_CHECK) check-scan SCAN_DB=$(ECO_RESULTS)/final.odb SCAN_ORDER=$(ECO_RESULTS)/scan_chains_final.tsv
+
+eco-check-pins: $(ECO_RESULTS)/orfs.env
+	@$(ECO_CHECK) check-pins PINS_DB=$(ECO_RESULTS)/final.odb PINS_LEF=$(RELEASED_PINS_LEF)
+	@$(ECO_CHECK) check-pins-lef PINS_CHECK_LEF=$(ECO_VIEWS)/rancagua_bit.lef PINS_LEF=$(RELEASED_PINS_LEF)
 
 eco-vt-share:
 	@$(MAKE) --no-print-directory vt-share BUILD=$(ECO_RESULTS) VT_SHARE_DB=$(ECO_RESULTS)/final.odb

@@ -124,4 +124,14 @@ if {[llength $failures] > 0} {
 }
 puts "global_place: constraints, macros and supplies pass"
 
+# SPARE CELLS
+# Placed after global placement and before the placement stage's detailed placement, in
+# the frozen design only; the changed design inherits them with the frozen final database
+if {$::env(SPARE_CLUSTERS)} {
+  source flow/spares.tcl
+  global_connect
+} else {
+  puts "global_place: no spare cells in this design"
+}
+
 write_db $::env(FLOW_RESULTS)/3_1_global_place.odb

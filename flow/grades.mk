@@ -33,6 +33,9 @@ CLOCK_ECO = 1
 # Flops taken to SLVT by the repairs go back to LVT in the ECO rounds (flow/eco.tcl)
 ECO_LVT_FLOPS = 1
 
+# No spare cells: the grade keeps release 1.2's layout
+SPARE_CLUSTERS = 0
+
 # Hand-off views, in a folder of their own, and the run whose final database gave the committed
 # ones in views/1g
 VIEWS = $(BUILD)/views_1g
@@ -56,3 +59,5 @@ CTS_RF_ADDRESS_SPLIT ?=
 HOLD_SETUP_ROOM_PS ?=
 CLOCK_ECO ?=
 ECO_LVT_FLOPS ?=
+# Spare cell clusters placed after global placement (flow/spares.tcl)
+SPARE_CLUSTERS ?= 1

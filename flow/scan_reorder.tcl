@@ -58,6 +58,10 @@ foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
+  # Spare flops are on no chain
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set net [[$inst findITerm SI] getNet]
   set previous [flop_behind $net]
   if {$previous ne ""} {

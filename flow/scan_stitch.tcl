@@ -68,6 +68,10 @@ foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
+  # Spare flops stay off the chains, their pins tied until an ECO uses them
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set clock_net [[$inst findITerm CLK] getNet]
   if {![dict exists $sources $clock_net]} {
     dict set sources $clock_net [port_behind $clock_net]

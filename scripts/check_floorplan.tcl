@@ -316,6 +316,159 @@ if {$legalized} {
   result [expr {$far == 0}] [format "every cell within 30 um of a tap in its row, worst %.1f um" [um $worst]]
 }
 
+# SPARE CELLS
+# The plan's *Spare cells*: with SPARE_CLUSTERS=1, 43 clusters (16 along each band, two in
+# the AHB-Lite column, one in each of the nine channels). Each holds the same 15 LVT cells
+# in one row, or in two rows in a channel, packed without a gap; every input is tied to
+# the cluster's TIELO, whose net reaches nothing else, and every other output is open;
+# gates and ties are dont_touch and every spare is FIRM. With SPARES_REF_DB, each spare
+# stands where it stood there, with the same master and orientation. No standard cell of
+# the logic lies more than 20 um (Manhattan, from its centre to the cluster's box) from a
+# cluster. With SPARE_CLUSTERS=0 the design holds no spare.
+set spare_mix [lsort {AO21x1 AOI22xp5 BUFx4f INVx2 INVx2 NAND2xp5 NAND2xp5 NOR2xp33 NOR2xp33 OA21x2 SDFHx1 SDFHx1 TIEHIx1 TIELOx1 XOR2xp5}]
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([^_]+)_} [$inst getName] -> cluster]} {
+    dict lappend clusters $cluster $inst
+  }
+}
+if {!$::env(SPARE_CLUSTERS)} {
+  result [expr {[dict size $clusters] == 0}] "no spare cells in this design, [dict size $clusters] clusters found"
+} else {
+  set expected {}
+  for {set i 0} {$i < 16} {incr i} {
+    lappend expected [format n%02d $i] [format s%02d $i]
+  }
+  lappend expected a0 a1 c0 c1 c2 c3 c4 c5 c6 c7 c8
+  set missing [lmap name $expected { expr {[dict exists $clusters $name] ? [continue] : $name} }]
+  set extra [lmap name [dict keys $clusters] { expr {$name in $expected ? [continue] : $name} }]
+  result [expr {[llength $missing] == 0 && [llength $extra] == 0}] \
+    "[dict size $clusters] spare clusters of 43[expr {[llength $missing] ? ", missing [join $missing {, }]" : ""}][expr {[llength $extra] ? ", not planned [join $extra {, }]" : ""}]"
+
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [$row_height dy]
+  set bad_mix {}
+  set bad_ties {}
+  set bad_pack {}
+  set bad_status {}
+  set boxes {}
+  set spares 0
+  dict for {cluster insts} $clusters {
+    incr spares [llength $insts]
+    set masters [lsort [lmap inst $insts { regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {} }]]
+    set lvt [expr {[llength [lsearch -all -inline -not -glob [lmap inst $insts { [$inst getMaster] getName }] *_ASAP7_75t_L]] == 0}]
+    if {$masters ne $spare_mix || !$lvt} {
+      lappend bad_mix "$cluster ([join $masters { }])"
+    }
+    # Ties: one TIELO net, loaded by this cluster's inputs alone
+    set lo_net NULL
+    foreach inst $insts {
+      if {[string match TIELO* [[$inst getMaster] getName]]} {
+        set lo_net [[$inst findITerm L] getNet]
+      }
+    }
+    set tie_ok [expr {$lo_net ne "NULL" && [llength [$lo_net getBTerms]] == 0}]
+    if {$tie_ok} {
+      foreach iterm [$lo_net getITerms] {
+        if {[lsearch -exact $insts [$iterm getInst]] < 0} {
+          set tie_ok 0
+        }
+      }
+    }
+    foreach inst $insts {
+      set master [[$inst getMaster] getName]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ($lo_net eq "NULL" || [$iterm getNet] ne $lo_net)} {
+          set tie_ok 0
+        }
+        if {[$iterm isOutputSignal] && ![string match TIELO* $master] && [$iterm getNet] ne "NULL"} {
+          set tie_ok 0
+        }
+      }
+      set gate [expr {![string match SDF* $master]}]
+      if {[$inst getPlacementStatus] ne "FIRM" || [$inst isDoNotTouch] != $gate} {
+        lappend bad_status [$inst getName]
+      }
+    }
+    if {!$tie_ok} {
+      lappend bad_ties $cluster
+    }
+    # Packing: the cells fill their box exactly, one row or two
+    set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
+    set area 0
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+      set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+    }
+    set rows [expr {($y1 - $y0) / $row_height}]
+    if {$rows < 1 || $rows > 2 || abs(double($x1 - $x0) * ($y1 - $y0) - $area) > 1.0} {
+      lappend bad_pack $cluster
+    }
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+  result [expr {[llength $bad_mix] == 0}] "$spares spare cells, every cluster 11 LVT logic cells, 2 SDFHx1, a TIELOx1 and a TIEHIx1[expr {[llength $bad_mix] ? ": [join $bad_mix {; }]" : ""}]"
+  result [expr {[llength $bad_ties] == 0}] "every spare input on its cluster's TIELO and every spare output open[expr {[llength $bad_ties] ? ", not so in [join $bad_ties {, }]" : ""}]"
+  result [expr {[llength $bad_pack] == 0}] "every cluster packed in one row or two[expr {[llength $bad_pack] ? ", not so: [join $bad_pack {, }]" : ""}]"
+  result [expr {[llength $bad_status] == 0}] "every spare FIRM, gates and ties dont_touch, flops not[expr {[llength $bad_status] ? ": not so for [join [lrange $bad_status 0 9] {, }]" : ""}]"
+
+  # Places against an earlier database of the same design
+  if {[info exists ::env(SPARES_REF_DB)] && $::env(SPARES_REF_DB) ne ""} {
+    set ref_db [odb::dbDatabase_create]
+    odb::read_db $ref_db $::env(SPARES_REF_DB)
+    set ref_block [[$ref_db getChip] getBlock]
+    set ref_count 0
+    set changed {}
+    foreach inst [$ref_block getInsts] {
+      if {![string match spare_* [$inst getName]]} {
+        continue
+      }
+      incr ref_count
+      set now [$block findInst [$inst getName]]
+      if {$now eq "NULL"} {
+        lappend changed "[$inst getName] removed"
+      } elseif {[$now getLocation] ne [$inst getLocation] || [$now getOrient] ne [$inst getOrient] \
+          || [[$now getMaster] getName] ne [[$inst getMaster] getName]} {
+        lappend changed "[$inst getName] moved or resized"
+      }
+    }
+    result [expr {[llength $changed] == 0 && $ref_count == $spares}] \
+      "$ref_count spares of [file tail $::env(SPARES_REF_DB)] kept in place and master, $spares here[expr {[llength $changed] ? ": [join [lrange $changed 0 9] {, }]" : ""}]"
+  } else {
+    puts "check_floorplan: spare places not compared, no earlier database given (SPARES_REF_DB)"
+  }
+
+  # Distance from every standard cell of the logic to the nearest cluster
+  set worst 0
+  set worst_name ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced] || [string match spare_* [$inst getName]] \
+        || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest Inf
+    foreach cluster $boxes {
+      lassign $cluster x0 y0 x1 y1
+      set d [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+      if {$d < $nearest} {
+        set nearest $d
+      }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name [$inst getName]
+    }
+  }
+  result [expr {$worst <= 20 * $dbu}] [format "every logic cell within 20 um of a spare cluster, worst %.2f um (%s)" [um $worst] $worst_name]
+}
+
 if {$failures > 0} {
   error "check_floorplan: $failures checks failed"
 }

@@ -77,9 +77,15 @@ proc next_stages {net} {
 
 # FLOPS
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
-  if {[string match SDF* $cell]} {
+  if {[string match spare_* [$inst getName]]} {
+    # Spare cells stay off the chains until an ECO uses them
+    if {[string match SDF* $cell]} {
+      dict set spare_flops $inst 1
+    }
+  } elseif {[string match SDF* $cell]} {
     dict set scan_flops $inst 0
     if {[source_of [[$inst findITerm SE] getNet]] ne "scan_en"} {
       fail "[$inst getName] has SE off scan_en"
@@ -103,6 +109,10 @@ for {set chain 0} {$chain < 2 * $chains_per_clock} {incr chain} {
       break
     }
     set stage [lindex $stages 0]
+    if {[dict exists $spare_flops $stage]} {
+      fail "chain $chain reaches the spare flop [$stage getName]"
+      break
+    }
     if {[string match scan_out* $stage]} {
       if {$stage ne "scan_out\[$chain\]"} {
         fail "chain $chain ends on $stage"
@@ -156,4 +166,5 @@ if {[llength $failures]} {
   puts "check_scan: [llength $failures] failures"
   exit 1
 }
-puts "check_scan: PASS, [dict size $scan_flops] scan flops in [expr {2 * $chains_per_clock}] chains"
+puts "check_scan: [dict size $spare_flops] spare flops (spare_*) left out of the chains"
+puts "check_scan: PASS, [dict size $scan_flops] scan flops in [expr {2 * $chains_per_clock}] chains, [dict size $spare_flops] spare flops on none"

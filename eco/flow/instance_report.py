@@ -15,6 +15,16 @@ def instances(path):
     return found
 
 
+# Pins of the spare cells, by instance
+def spare_pins(path):
+    found = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "P" and fields[1].startswith("spare_"):
+            found.setdefault(fields[1], {})[fields[2]] = fields[4]
+    return found
+
+
 start = instances(sys.argv[1])
 final = instances(sys.argv[2])
 nets = set()
@@ -59,3 +69,17 @@ print(f"# cells_moved\t{counts['moved']}")
 print(f"# nets_rerouted\t{len(nets)}")
 print(f"# fill_added\t{fill['added']}")
 print(f"# fill_removed\t{fill['removed']}")
+
+# A spare counts as used once any pin of it is off its cluster's tie net
+spares_start = spare_pins(sys.argv[1])
+spares_final = spare_pins(sys.argv[2])
+used = 0
+for name, pins in spares_final.items():
+    tie = "spare_" + name.split("_")[1] + "_lo"
+    if any(net not in ("", tie) for net in pins.values()) or pins != spares_start.get(name):
+        used += 1
+changed = sum(1 for row in rows if row.startswith("spare_"))
+print(f"# spares_start\t{len(spares_start)}")
+print(f"# spares_final\t{len(spares_final)}")
+print(f"# spares_used\t{used}")
+print(f"# spares_changed\t{changed}")

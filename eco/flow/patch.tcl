@@ -117,7 +117,8 @@ while {[llength $seeds]} {
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
     set inst [$driver getInst]
-    if {![regexp {^(DFF|SDF|ICG|fake)} [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+    if {![regexp {^(DFF|SDF|ICG|fake)} [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock] \
+        && ![string match spare_* [$inst getName]]} {
       set used 0
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {

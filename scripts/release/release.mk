@@ -4,9 +4,14 @@
 # same comparison on a copy of the frozen views with one byte added to the FF Liberty file and
 # must see it fail.
 RELEASE ?= Release 1.2
-.PHONY: release-compare release-compare-bad
+RELEASE_VIEWS ?= $(BUILD)/views $(BUILD)/views_eco
+.PHONY: release-compare release-compare-bad grade-release-compare
 release-compare:
-	python3 scripts/release/compare_views.py "$(RELEASE)" $(BUILD)/views $(BUILD)/views_eco
+	python3 scripts/release/compare_views.py "$(RELEASE)" $(RELEASE_VIEWS)
+
+# The grade keeps release 1.2's layout and views
+grade-release-compare:
+	@python3 scripts/release/compare_views.py "Release 1.2" $(BUILD)/views_1g
 
 release-compare-bad:
 	@rm -rf $(BUILD)/release_compare_bad && mkdir -p $(BUILD)/release_compare_bad/views && \
