@@ -390,6 +390,79 @@ pins                                778 north, 772 south on M5, 121 west on M4
 The columns run west to east as AHB-Lite (0 to 25 um), write path (25 to 95 um), read path (95
 to 170 um) and streams (170 to 286 um). The last macro stands flush with the east core edge.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the frozen and changed designs carry spare cells, so that a small function can
+later be changed in metal and via layers alone. The 1 GHz grade keeps release 1.2's layout and
+has no spare cells.
+
+A cluster holds 15 LVT cells:
+
+=================== ===== ===========================
+Cell                Count Width (um)
+=================== ===== ===========================
+INVx2               2     0.216
+NAND2xp5            2     0.216
+NOR2xp33            2     0.216
+AO21x1              1     0.324
+OA21x2              1     0.378
+AOI22xp5            1     0.324
+XOR2xp5             1     0.486
+BUFx4f              1     0.432
+SDFHx1              2     1.350
+TIELOx1, TIEHIx1    1, 1  0.162 each
+=================== ===== ===========================
+
+That is 11 logic cells, 2 flops and 2 ties in 6.264 um of row (116 sites), 1.69 um2. Every input,
+the flops' D, SI, SE and CLK included, is tied to the cluster's TIELO, and the outputs stay
+open. A tied clock pin makes a spare flop a sink of neither tree until an ECO connects it. Every
+spare is named `spare_<cluster>_<cell>` (clusters `n00` to `n15`, `s00` to `s15`, `a0`, `a1` and
+`c0` to `c8`).
+
+The clusters are placed by `flow/spares.tcl` at the end of the frozen design's global placement
+stage, before the placement stage's detailed placement. The grid follows from the floorplan
+figures above:
+
+- North and south bands: 16 clusters each, 18 um apart, the first 9 um from the west core edge,
+  so that 16 pitches span the 284 um core. The north clusters stand on the row nearest the
+  middle of the north band above the common macro top (y = 59.94 um), the south clusters on the
+  row nearest the middle of the south band (y = 11.07 um). Where a tap stands at the nominal
+  place, the cluster moves along its row to the nearest free run of 116 sites.
+- AHB-Lite column: two clusters on the column's centre line, a quarter of the macro height
+  above the row bottom and below the common top (y = 28.35 and 42.39 um), clear of the late
+  change's 4 x 4 um room at y = 36.4 to 40.4 um.
+- Channels between a macro pair: the 12.0 um channel loses 2 um of row halo and a 1.5 um hold
+  strip on each side, which leaves 5.0 um of row, less than a cluster. A channel cluster is
+  therefore two rows of 58 sites (3.132 um each), halfway up the lower macro of the pair. In the
+  request table channel the late change's 4.5 um room takes the middle, and the cluster stands
+  in the 3.26 um east of it.
+
+That gives 43 clusters, 645 cells and 72.7 um2, 1.1% of the 6,440 um2 of standard cells after
+placement. Clusters keep clear of the macros' halos and hold strips and of the late change's
+room.
+
+The distance that a metal-only change can bridge sets the pitch. Between two band clusters the
+gap is 11.7 um, so a cell in a band lies at most 5.9 um along the band and 10.4 um across it
+from a cluster's box. A channel cell lies at most 2.4 um across and 14 um along the channel from
+its cluster. The floorplan check measures the largest distance from a logic cell's centre to the
+nearest cluster's box (Manhattan) and holds it to 20 um.
+
+The spares are protected through every later stage:
+
+- Every spare is FIRM, so no legalization moves it, and the gates and ties are dont_touch. The
+  flops are not, because a dont_touch flop stops the clock tree builder (ODB-0370). They have no
+  timing path (clock tied, output open), so no repair selects them.
+- Scan stitching, chain reordering and the scan check skip the `spare_` flops, and the scan check
+  reports their count (86).
+- The late change's ECO stage uses no spare, and its dead-gate sweep skips `spare_` cells. Its
+  instance report gives the spares used and changed.
+- The floorplan check (`make check-floorplan-final`, `eco-check-floorplan`) counts the clusters,
+  checks each cluster's masters, ties, packing, status and dont_touch, compares every spare's
+  place and master with the placed database (frozen design) or the frozen final database
+  (changed design), and measures the largest distance. `make check-floorplan-spares-bad` shows
+  it fail on a copy with one spare removed and one moved.
+
 Clocking
 --------
 
@@ -434,6 +507,14 @@ whose clock arrives after 347 ps at SS on the extracted layout, up to five stage
 through clock gates. The change stage runs twice. The second round reads the first round's routed
 and extracted result, because the nets that the first round routes again move nearby paths by up
 to 10 ps (route-7: one FF hold endpoint went from above 5 ps to -4.9 ps).
+
+Up to release 1.2 each round's repairs timed the layout on wire load models after their first
+change. The resizer drops the extracted parasitics once it changes a net (EST-0027), so the
+setup and hold repairs saw the AHB-Lite read paths about 40 ps better than the extraction
+(spares-1: -25.5 ps read as +17.3 ps). From release 2.0 a round of the frozen design estimates
+parasitics from placement and then reads its extraction again, less the nets that took a removed
+balance pad's loads, so only the nets that a repair changes are estimated
+(`ECO_KEPT_PARASITICS`). The 1 GHz grade keeps release 1.2's rounds and layout.
 
 `scan_en` and `test_mode` are held by case analysis in both modes, since the tester keeps
 `scan_en` at 1 through a whole shift and changes it only with the clocks stopped, so neither

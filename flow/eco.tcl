@@ -139,6 +139,7 @@ global_route -start_incremental
 # gates, is taken out and its loads moved to its input net. Upsizing the pads instead
 # made more pins late, since a stronger pad loads the buffer before it. On route-7 the
 # late pins sat below a clock gate, four stages under their pad.
+set pad_nets {}
 foreach pass {1 2} {
   set pads [dict create]
   foreach iterm [late_clock_pins $insertion_limit] {
@@ -167,6 +168,7 @@ foreach pass {1 2} {
     set driver [$block findInst $name]
     set input [[$driver findITerm A] getNet]
     set net [[$driver findITerm Y] getNet]
+    lappend pad_nets [$input getName]
     foreach load [$net getITerms] {
       if {[$load isInputSignal]} {
         $load disconnect
@@ -194,6 +196,24 @@ if {[info exists ::env(ECO_LVT_FLOPS)] && $::env(ECO_LVT_FLOPS) eq "1"} {
     }
   }
   puts "eco: $swapped SLVT flops and latches back to LVT"
+}
+
+# PARASITICS OF THE REPAIRS
+# The resizer drops the extracted parasitics at its first change (EST-0027) and times the
+# rest on wire load models, which hid setup misses of 25 ps on the AHB-Lite read paths.
+# With placement estimates as its source it estimates only the nets that it changes, and
+# the others keep the extraction. The nets that took a removed pad's loads are estimated.
+if {$::env(ECO_KEPT_PARASITICS) eq "1"} {
+  set pad_file $::env(FLOW_RESULTS)/${eco_out}_pad_nets.txt
+  set file [open $pad_file w]
+  puts $file [join [lsort -unique $pad_nets] "\n"]
+  close $file
+  set kept_spef $::env(FLOW_RESULTS)/${eco_out}_kept.spef
+  puts [exec $::env(PYTHON_EXE) eco/flow/spef_without.py $spef $pad_file $kept_spef]
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $kept_spef
+  }
 }
 
 unset_case_analysis [get_ports test_mode]

@@ -33,6 +33,10 @@ CLOCK_ECO = 1
 # Flops taken to SLVT by the repairs go back to LVT in the ECO rounds (flow/eco.tcl)
 ECO_LVT_FLOPS = 1
 
+# The ECO rounds time their repairs as in release 1.2, and no threshold swaps follow them
+ECO_KEPT_PARASITICS = 0
+VT_SWAP_STAGE = 0
+
 # No spare cells: the grade keeps release 1.2's layout
 SPARE_CLUSTERS = 0
 
@@ -61,3 +65,7 @@ CLOCK_ECO ?=
 ECO_LVT_FLOPS ?=
 # Spare cell clusters placed after global placement (flow/spares.tcl)
 SPARE_CLUSTERS ?= 1
+# The ECO rounds' repairs keep the extracted parasitics of the nets that they don't change
+ECO_KEPT_PARASITICS ?= 1
+# Threshold swaps on the extracted second round, ahead of finishing
+VT_SWAP_STAGE ?= 1
