@@ -198,9 +198,14 @@ for chain in range(CHAINS):
 listed = [instance for stages, _, _ in chains for instance in stages]
 if len(listed) != len(set(listed)):
     fail(f"an instance appears twice in {arguments.chains}")
-missing = sorted(set(instance for instance, cell in cells.items() if cell.startswith("SDF")) - set(listed))
+# Spare flops stay off the chains, their pins tied, until an ECO uses them
+spares = sorted(instance for instance, cell in cells.items() if cell.startswith("SDF") and instance.startswith("spare_"))
+if set(spares) & set(listed):
+    fail(f"the spare flop {sorted(set(spares) & set(listed))[0]} is in {arguments.chains}")
+missing = sorted(set(instance for instance, cell in cells.items() if cell.startswith("SDF")) - set(listed) - set(spares))
 if missing:
     fail(f"{len(missing)} scan flops of the netlist are in no chain, first {missing[0]}")
+print(f"scan_shift: {len(spares)} spare flops (spare_*) left out of the chains")
 
 # BENCH DATA
 # Every flop's QN goes into one flat vector, each chain from its own offset
