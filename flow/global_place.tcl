@@ -129,7 +129,6 @@ puts "global_place: constraints, macros and supplies pass"
 # the frozen design only; the changed design inherits them with the frozen final database
 if {$::env(SPARE_CLUSTERS)} {
   source flow/spares.tcl
-  global_connect
 } else {
   puts "global_place: no spare cells in this design"
 }

@@ -151,6 +151,8 @@ proc spare_spot {cx y width rows x_low x_high} {
 
 # One cluster: name, left edge, lowest row bottom and row count (1 or 2)
 set spare_count 0
+set spare_insts {}
+set spare_nets {}
 proc spare_cluster {cluster x y rows} {
   set lo_net [odb::dbNet_create $::block "spare_${cluster}_lo"]
   $lo_net setSigType SIGNAL
@@ -178,12 +180,10 @@ proc spare_cluster {cluster x y rows} {
         $iterm connect $lo_net
       }
     }
-    if {![string match SDF* $master_name]} {
-      $inst setDoNotTouch 1
-    }
+    lappend ::spare_insts $inst
     incr ::spare_count
   }
-  $lo_net setDoNotTouch 1
+  lappend ::spare_nets $lo_net
 }
 
 # GRID
@@ -248,6 +248,19 @@ for {set pair 0} {$pair < 9} {incr pair} {
   }
   set x [spare_spot $cx $y $spare_width_two 2 $x_low $x_high]
   spare_cluster "c$pair" $x $y 2
+}
+
+# PROTECTION
+# global_connect leaves a dont_touch instance's supply pins open, so the supplies are
+# connected first
+global_connect
+foreach inst $spare_insts {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net $spare_nets {
+  $net setDoNotTouch 1
 }
 
 puts [format "spares: 43 clusters, %d cells, %.2f um of row a cluster (%d sites)" $spare_count \

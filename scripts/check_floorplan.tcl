@@ -351,6 +351,7 @@ if {!$::env(SPARE_CLUSTERS)} {
   set bad_ties {}
   set bad_pack {}
   set bad_status {}
+  set bad_supply {}
   set boxes {}
   set spares 0
   dict for {cluster insts} $clusters {
@@ -385,6 +386,13 @@ if {!$::env(SPARE_CLUSTERS)} {
           set tie_ok 0
         }
       }
+      foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {($type eq "POWER" && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "VDD"))
+            || ($type eq "GROUND" && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "VSS"))} {
+          lappend bad_supply [$inst getName]
+        }
+      }
       set gate [expr {![string match SDF* $master]}]
       if {[$inst getPlacementStatus] ne "FIRM" || [$inst isDoNotTouch] != $gate} {
         lappend bad_status [$inst getName]
@@ -412,6 +420,7 @@ if {!$::env(SPARE_CLUSTERS)} {
   }
   result [expr {[llength $bad_mix] == 0}] "$spares spare cells, every cluster 11 LVT logic cells, 2 SDFHx1, a TIELOx1 and a TIEHIx1[expr {[llength $bad_mix] ? ": [join $bad_mix {; }]" : ""}]"
   result [expr {[llength $bad_ties] == 0}] "every spare input on its cluster's TIELO and every spare output open[expr {[llength $bad_ties] ? ", not so in [join $bad_ties {, }]" : ""}]"
+  result [expr {[llength $bad_supply] == 0}] "every spare on VDD and VSS[expr {[llength $bad_supply] ? ", [llength $bad_supply] supply pins open or on the wrong net, first [lindex $bad_supply 0]" : ""}]"
   result [expr {[llength $bad_pack] == 0}] "every cluster packed in one row or two[expr {[llength $bad_pack] ? ", not so: [join $bad_pack {, }]" : ""}]"
   result [expr {[llength $bad_status] == 0}] "every spare FIRM, gates and ties dont_touch, flops not[expr {[llength $bad_status] ? ": not so for [join [lrange $bad_status 0 9] {, }]" : ""}]"
 
