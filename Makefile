@@ -27,6 +27,7 @@ include scripts/settle.mk
 -include eco/xcheck.mk
 -include eco/bench_cases.mk
 -include tests/latency_limit/latency_limit.mk
+-include eco/metal/metal.mk
 include scripts/reset_sweep/reset_sweep.mk
 include scripts/release/release.mk
 

@@ -386,3 +386,85 @@ latency limits of 116 and 96 cycles; 67 of 128 reorder-buffer slots and 60 of 64
 116 cycles; the response loop's cycle counts; the pointer settling bounds of 22,000 and 30,000 ps
 at 1 GHz; the synthesized netlist equal to the changed design's at 1,176 ps; 53.5% starting
 utilization; the SLVT share; and no overflow with the finer grid.
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The plan's section on spare cells and the metal-only change was reviewed before the work by a
+reviewer who had no part in it, with the requirements, the plan, the specification, the AHB-Lite
+slave's RTL, the flow and ECO scripts and release-8's figures. The cases were worked by hand from
+the kit's SS Liberty and the earlier run records, and no flow was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The first planned change made writes to ID and IRQ_RAW answer ERROR and set a sticky STATUS
+       bit 9. A STATUS write that clears bit 9, followed at once by a write to ID, takes the set at
+       the edge that ends the ID write's address phase, while the other sticky bits clear at the
+       commit stage one edge later. The earlier clear then wipes the later set, and a STATUS read
+       in the second ERROR cycle returns 0.
+     - serious
+     - That change was dropped (S2). Its replacement has its ordering cases written in the
+       specification: a clear of the last error bit and a new error in the same cycle,
+       IRQ_ENABLE[31] written while an error bit is set, and each reset.
+     - open until release 2.1, whose bench patch runs each case on the metal-only design's RTL
+       and final netlist
+   * - S2
+     - Bit 9's read term and the new address decode load the `ahb_haddr` paths, the worst
+       `fabric_clk` paths (+18.5 ps frozen, +36.3 ps changed). The late change's bit 8 cost
+       57.5 ps there (eco-11), read -116.7 ps once routed (eco-5), and closed only with repair
+       buffers, resized cells and SLVT swaps, all base-layer changes. One spare NAND2xp5 stage
+       with 20 um of route costs about 52 ps at SS.
+     - serious
+     - The change moves off the address-phase paths: bus errors join interrupt 31 through the
+       fabric-domain mask register, a register-to-register path with about 1.9 ns. The
+       integration notes state that a change to the STATUS read mux or the address decode needs
+       new base layers. Release 2.0 is not cut before the change has been tried on a routed
+       database of release 2.0 under the metal-only rules.
+     - the trial before release 2.0 (`runs/metal-trial-1.rst`); the metal-only design's sign-off
+       in release 2.1
+   * - S3
+     - Spare SDFHx1 flops with CLK tied: the scan stitch script takes every SDF* cell and stops on
+       a flop clocked from neither clock. Inserted after stitching, the chain reorder stops the
+       tree stage on a flop whose SI comes from no flop or port. A dont_touch spare flop stops
+       the clock tree builder (ODB-0370).
+     - moderate
+     - Every spare is named `spare_*`. Stitching, reordering and the scan check skip those names,
+       and dont_touch goes on the spare gates and ties only.
+     - the frozen and changed designs built with spares (`runs/spares-1.rst`); the scan check
+       reports 86 spare flops on no chain; release 2.0 from an empty build folder
+   * - S4
+     - A channel between a macro pair is 12.0 um, and after the 2 um row cut and 1.5 um hold strip
+       on each side about 5 um of row remains, less than a 5.9 um cluster. The request table
+       channel leaves 3.3 um beside the late change's room. The counts were also off: 10 logic
+       cells per cluster, not 11, and 43 clusters, not about 40.
+     - moderate
+     - A channel cluster is built as two rows of about 3.1 um. The mix adds AO21x1 and OA21x2, so
+       a cluster holds 11 logic cells, 2 flops and 2 ties (6.26 um of row), and the design 43
+       clusters, 645 cells and about 73 um2.
+     - the floorplan check on both final layouts (`make check-floorplan-final`,
+       `eco-check-floorplan`), which counts clusters and cells and measures the largest
+       cell-to-cluster distance against 20 um, and fails on a copy with one spare removed and
+       one moved (`make check-floorplan-spares-bad`)
+   * - S5
+     - The LEF abstract carries the layout's obstructions (25,086 OBS lines), and the frozen and
+       changed LEFs already differ in 11,473 of them, so 645 new cells change the abstract and a
+       byte comparison with release 1.2 fails.
+     - moderate
+     - Release 2.0 keeps release 1.2's pins and die, checked by `check_pins`, and issues new views
+       with their checksums.
+     - `check_pins` of both designs' final databases against release 1.2's abstract; release
+       2.0's table in the release notes
+
+The review also checked and found sound: the cluster length and area; 16 clusters per band at an
+18 um pitch; the spare share of about 1% of the cell area; the late change's dead-gate sweep,
+which starts only from nets that lost a load; the late change's stitching and threshold swaps
+with spares present; chain balance with one more fabric flop; an ERROR after a read wait state;
+and `ahb_hresetn` on a new flop.

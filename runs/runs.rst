@@ -519,6 +519,26 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (deck)
      - 50,050 (frozen), 975 added (changed), 50,874 (grade) placed
      - 7,290, 7,421, 7,408
+   * - spares-1
+     - flow of c9c6459 (first database: 5fda958)
+     - frozen design with 43 spare clusters, to GDS; sign-off of the first database SIGNOFF FAIL on grid, IR (spare supply pins open, fixed) and record
+     - +119.1 / +43.0 (flow's report; sign-off +43.1 on the first database)
+     - 0
+     - +5.1 ps (FF)
+     - 0
+     - 0 (deck, first database)
+     - 51,421
+     - 7,436
+   * - metal-trial-1
+     - working tree after 94610be
+     - release 2.1's change on four spare gates of the first spares-1 database, a stand-in for the changed design's
+     - changed registers +426.3 and +423.2 at SS
+     - 0
+     - changed registers +61.6 and +72.0 ps (FF)
+     - 
+     - 0 (router)
+     - 51,421, no cell changed
+     - 7,436
 
 Records
 -------
@@ -593,3 +613,9 @@ Records
 - `release-8.rst`: release 1.2's run: all three designs from an empty build folder at 2e3205c,
   SIGNOFF PASS with --release for each and every project step passing, the grade repeating
   route-1g-3, 3 h 49 min.
+- `spares-1.rst`: the frozen design with release 2.0's spare cells; the change stage's rounds
+  keep their extraction and threshold swaps close the AHB-Lite read paths (+43.0 ps); the
+  spares' supply pins were open on the first database, and the changed design is not closed.
+- `metal-trial-1.rst`: release 2.1's change tried in metal alone on four spare gates of a
+  stand-in database; routed clean, only metal and via layers changed, the changed registers
+  over 400 ps of setup slack.

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 
 set victim ""
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set si [$inst findITerm SI]
     set net [$si getNet]
     if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {

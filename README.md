@@ -20,6 +20,26 @@ changed design's RTL from synthesis with `bus_clk` at 1 GHz, on the released out
 
 ## Status
 
+Release 2.0 is in progress on this branch, and release 1.2 below stays the released state. Its
+designs are rebuilt at their own commit, 2e3205c, since this branch's flow builds the frozen and
+changed designs with spare cells.
+
+- Spare cells: 43 clusters of 15 LVT cells (645 cells, 72.7 um2) are placed after global
+  placement in the frozen design (`flow/spares.tcl`, the plan's *Spare cells*). The floorplan
+  check counts them, checks their masters, ties, supplies, status and places, and measures the
+  largest distance from a logic cell to a cluster, 18.6 um against 20 um (spares-1). The 1 GHz
+  grade keeps release 1.2's layout and has no spares.
+- Frozen design with spares (spares-1, `runs/spares-1.rst`): to GDS with setup +119.1 / +43.0 ps
+  and hold at FF +5.1 ps on the flow's report, 51,421 cells. Sign-off of its first database
+  failed on grid and IR, because the spare gates' supply pins were left open, and on the record.
+  That is fixed and the flow has been run again, but full sign-off of the new database has not
+  been run. The frozen views in `views/` are from the first database (commit 5fda958) and are
+  to be written again from the final one.
+- Changed design with spares: not closed. Its change stage stopped in its fourth round (RSZ-0074).
+- Metal-only trial of release 2.1's change (metal-trial-1, `runs/metal-trial-1.rst`): four spare
+  gates, routed clean, only metal and via layers changed, on the frozen database as a stand-in.
+  It must run again on the changed design's database.
+
 All three designs are **signed off and released** in release 1.2 (`doc/release.rst`). Its
 release run, release-8 (`runs/release-8.rst`), ran `make signoff SIGNOFF_ARGS=--release` in a
 fresh clone of commit 2e3205c with an empty build folder: all three designs were built from
@@ -65,6 +85,17 @@ The grade's specification differs in the bus_clk period (1,000 ps) and the IR sh
 rail).
 
 ## Open items and known weaknesses
+
+- Release 2.0 is not cut. The frozen design with connected spares needs its full sign-off and
+  record, the changed design must be closed on it (its change stage stopped with RSZ-0074 on the
+  first database), and the metal-only trial must run on the changed design's database.
+- The change stage's random patterns (`eco/flow/cone_diff.py`) missed the interrupt-any register
+  in the metal trial, whose new term shows in about 1 pattern in 10,000. The trial's endpoint
+  comparison found it.
+- The 1 GHz grade's change-stage rounds still time their repairs on wire load models after the
+  first change, as in release 1.2 (`ECO_KEPT_PARASITICS = 0`), to keep its released layout.
+- The spare cells raised hold cells on functional inputs from 3,111 to 3,809 in the tree stage
+  (spares-1), which was not traced beyond the bus tree's wider spread.
 
 - The fabric tree missed its own targets on global routes in three tree-stage attempts
   (trial-1g-3 and its variants, port registers 44.5 to 48.1 ps about their mean); only the
