@@ -33,8 +33,7 @@ changed designs with spare cells.
   and hold at FF +5.1 ps on the flow's report, 51,421 cells. Sign-off of its first database
   failed on grid and IR, because the spare gates' supply pins were left open, and on the record.
   That is fixed and the flow has been run again, but full sign-off of the new database has not
-  been run. The frozen views in `views/` are from the first database (commit 5fda958) and are
-  to be written again from the final one.
+  been run. The frozen views in `views/` are written from the new final database.
 - Changed design with spares: not closed. Its change stage stopped in its fourth round (RSZ-0074).
 - Metal-only trial of release 2.1's change (metal-trial-1, `runs/metal-trial-1.rst`): four spare
   gates, routed clean, only metal and via layers changed, on the frozen database as a stand-in.
