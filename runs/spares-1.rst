@@ -73,8 +73,21 @@ on none.
 The spares now get their supplies before dont_touch, and the floorplan check holds every spare on
 VDD and VSS (it fails on the first database with 1,118 open pins). The flow was run again from
 global placement and gave the same figures: setup +119.1 / +43.0 ps, hold at FF +5.1 / +6.4 ps,
-51,421 cells. Sign-off was not run on that database in this session, except the grid, IR and
-placement checks, whose result is below if it came in time.
+51,421 cells. Its views were written again and committed, and the sign-off command with `--release`
+then gave SIGNOFF FAIL on the record check alone, 29 checks passed::
+
+  PASS  grid         7 of 7 items passed, 73 s
+  PASS  slack        39 of 39 items passed, 215 s
+  PASS  ir           2 of 2 items passed, 588 s
+  PASS  drc          3 of 3 items passed, 701 s
+  PASS  mutants      2 of 2 items passed, 1075 s
+  FAIL  record       19 of 20 items passed, 0 s
+          fail setup_slack_ns: 0.043312, recorded as 0.018521 (within 0.0235)
+
+Setup is +43.3 ps and hold +5.1 ps at FF, power 124.59 mW, IR drop 2.64% (VDD) and 2.45% (VSS)
+at the read-request FIFO's register file, as in release 1.2. The record check fails only because
+setup is 24.8 ps better than the recorded figure, and `--record` renews it. The project's steps
+were not run again on this database.
 
 Cells
 -----

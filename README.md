@@ -32,8 +32,10 @@ changed designs with spare cells.
 - Frozen design with spares (spares-1, `runs/spares-1.rst`): to GDS with setup +119.1 / +43.0 ps
   and hold at FF +5.1 ps on the flow's report, 51,421 cells. Sign-off of its first database
   failed on grid and IR, because the spare gates' supply pins were left open, and on the record.
-  That is fixed and the flow has been run again, but full sign-off of the new database has not
-  been run. The frozen views in `views/` are written from the new final database.
+  That is fixed and the flow has been run again. The sign-off command with `--release`
+  on the new database passed 29 checks and failed only the record (setup +43.3 ps against the
+  recorded +18.5 ps), with IR drop 2.64% and 124.59 mW. The frozen views in `views/` are written
+  from that database. `--record` and the project's steps on it remain to be run.
 - Changed design with spares: not closed. Its change stage stopped in its fourth round (RSZ-0074).
 - Metal-only trial of release 2.1's change (metal-trial-1, `runs/metal-trial-1.rst`): four spare
   gates, routed clean, only metal and via layers changed, on the frozen database as a stand-in.
@@ -85,8 +87,8 @@ rail).
 
 ## Open items and known weaknesses
 
-- Release 2.0 is not cut. The frozen design with connected spares needs its full sign-off and
-  record, the changed design must be closed on it (its change stage stopped with RSZ-0074 on the
+- Release 2.0 is not cut. The frozen design with connected spares needs its record and the
+  project's steps, the changed design must be closed on it (its change stage stopped with RSZ-0074 on the
   first database), and the metal-only trial must run on the changed design's database.
 - The change stage's random patterns (`eco/flow/cone_diff.py`) missed the interrupt-any register
   in the metal trial, whose new term shows in about 1 pattern in 10,000. The trial's endpoint
