@@ -118,6 +118,7 @@ module rancagua_bit (
   // FABRIC SIDE RESET
 
   logic       edge_en;
+  logic       edge_en_next;
   logic       bus_reset;
   logic       bus_live;
   logic       bus_down;
@@ -157,9 +158,11 @@ module rancagua_bit (
 
   assign edge_hold_next = edge_rst | (edge_count_q != 4'd0);
 
+  // A clear of EDGE_EN starts its reset at the edge that commits it, so fside_rst_q takes
+  // the committed value at that edge, together with the channel logic's edge_rst
   always_ff @(posedge fabric_clk) begin
     edge_hold_q <= edge_hold_next;
-    fside_rst_q <= edge_hold_next | bus_hold | (bus_count_q != 4'd0);
+    fside_rst_q <= edge_hold_next | !edge_en_next | bus_hold | (bus_count_q != 4'd0);
   end
 
   // The channel logic also stops in the first cycle of an edge reset, so that lout
@@ -224,6 +227,7 @@ module rancagua_bit (
   logic [OUT_LANES*MAP_BITS-1:0] map_out;
   logic [IN_BITS-1:0]            inv_in;
   logic [OUT_BITS-1:0]           inv_out;
+  logic                          brst_ack;
 
   rbit_edge u_edge (
     .fabric_clk (fabric_clk),
@@ -236,7 +240,8 @@ module rancagua_bit (
     .inv_in     (inv_in),
     .inv_out    (inv_out),
     .lin        (lin),
-    .lout       (lout)
+    .lout       (lout),
+    .brst_ack   (brst_ack)
   );
 
   // REGISTERS
@@ -244,7 +249,6 @@ module rancagua_bit (
   logic [31:0] irq_enable;
   logic [31:0] irq_request;
   logic        irq_any;
-  logic        brst_ack;
   logic        rd_error;
   logic        wr_error;
   logic [7:0]  status;
@@ -264,6 +268,7 @@ module rancagua_bit (
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
     .edge_en       (edge_en),
+    .edge_en_next  (edge_en_next),
     .irq_enable    (irq_enable),
     .map_in        (map_in),
     .map_out       (map_out),
@@ -348,7 +353,6 @@ module rancagua_bit (
     .rx1_word      (rx1_word),
     .rx1_pop       (rx1_pop),
     .irq_request   (irq_request),
-    .brst_ack      (brst_ack),
     .rd_error      (rd_error),
     .wr_error      (wr_error)
   );

@@ -18,6 +18,7 @@ module rbit_ahb_regs
   output logic [31:0]                   ahb_hrdata,
 
   output logic                          edge_en,
+  output logic                          edge_en_next,   // edge_en after the next fabric_clk edge
   output logic [31:0]                   irq_enable,
   output logic [IN_LANES*MAP_BITS-1:0]  map_in,
   output logic [OUT_LANES*MAP_BITS-1:0] map_out,
@@ -155,12 +156,10 @@ module rbit_ahb_regs
   assign commit_status = commit_q & (commit_index_q == STATUS_INDEX);
   assign commit_irq_enable = commit_q & (commit_index_q == IRQ_ENABLE_INDEX);
 
+  assign edge_en_next = !ahb_hresetn ? 1'b0 : commit_ctrl ? hwdata_q[0] : edge_en_q;
+
   always_ff @(posedge fabric_clk) begin
-    if (!ahb_hresetn) begin
-      edge_en_q <= 1'b0;
-    end else if (commit_ctrl) begin
-      edge_en_q <= hwdata_q[0];
-    end
+    edge_en_q <= edge_en_next;
   end
 
   rbit_clock_gate u_irq_enable_gate (

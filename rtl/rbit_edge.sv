@@ -1,6 +1,9 @@
 // Fabric edge pipelines with pin flops, inversion and lane pin muxes.
 module rbit_edge
   import rbit_pkg::*;
+#(
+  parameter int ACK_BIT = 32    // logical inbound bit of BRST_ACK
+)
 (
   input  logic                          fabric_clk,
   input  logic                          edge_rst,
@@ -12,7 +15,8 @@ module rbit_edge
   input  logic [IN_BITS-1:0]            inv_in,
   input  logic [OUT_BITS-1:0]           inv_out,
   output logic [IN_BITS-1:0]            lin,
-  input  logic [OUT_BITS-1:0]           lout
+  input  logic [OUT_BITS-1:0]           lout,
+  output logic                          brst_ack
 );
 
   // INBOUND
@@ -62,6 +66,37 @@ module rbit_edge
   end
 
   assign lin = lin_q;
+
+  // BRST_ACK is read in every cycle, edge_rst included, through MAP_IN and INV_IN as they
+  // stand, with the latency of lin: its own pin flops and select are never cleared
+  localparam int ACK_LANE = ACK_BIT / LANE_WIDTH;
+  localparam int ACK_OFFSET = ACK_BIT % LANE_WIDTH;
+  localparam int ACK_LOW = (ACK_LANE < LANE_POSITIONS / 2) ? 0 : ACK_LANE - LANE_POSITIONS / 2;
+  localparam int ACK_START = (ACK_LOW > IN_LANES - LANE_POSITIONS) ? IN_LANES - LANE_POSITIONS : ACK_LOW;
+
+  logic [LANE_POSITIONS-1:0] ack_pin_q;
+  logic                      ack_next;
+  logic                      ack_q;
+
+  always_ff @(posedge fabric_clk) begin
+    for (int position = 0; position < LANE_POSITIONS; position++) begin
+      ack_pin_q[position] <= fabric_in[(ACK_START+position)*LANE_WIDTH + ACK_OFFSET];
+    end
+  end
+
+  always_comb begin
+    ack_next = 1'b0;
+    for (int position = 0; position < LANE_POSITIONS; position++) begin
+      ack_next = ack_next | ((map_in[ACK_LANE*MAP_BITS +: MAP_BITS] == MAP_BITS'(position))
+                             & (ack_pin_q[position] ^ inv_in[(ACK_START+position)*LANE_WIDTH + ACK_OFFSET]));
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    ack_q <= ack_next;
+  end
+
+  assign brst_ack = ack_q;
 
   // OUTBOUND
 

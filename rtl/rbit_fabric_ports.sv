@@ -38,7 +38,6 @@ module rbit_fabric_ports
   output logic                rx1_pop,
 
   output logic [31:0]         irq_request,
-  output logic                brst_ack,
   output logic                rd_error,
   output logic                wr_error
 );
@@ -52,7 +51,6 @@ module rbit_fabric_ports
   // LEVELS
 
   assign irq_request = lin[31:0];
-  assign brst_ack = lin[32];
 
   // FABRIC TO TILE
 

@@ -1,6 +1,6 @@
 --- a/rtl/rancagua_bit.sv
 +++ b/rtl/rancagua_bit.sv
-@@ -216,6 +216,27 @@
+@@ -219,6 +219,27 @@
      .q   (bus_status_sync)
    );
  
@@ -28,7 +28,7 @@
    // FABRIC EDGE
  
    logic [IN_BITS-1:0]            lin;
-@@ -279,6 +300,7 @@
+@@ -284,6 +305,7 @@
      .rd_busy       (bus_status_sync[0]),
      .wr_busy       (bus_status_sync[1]),
      .drain         (bus_status_sync[2] | bus_status_sync[3]),
@@ -36,7 +36,7 @@
      .status        (status)
    );
  
-@@ -615,7 +637,9 @@
+@@ -619,7 +641,9 @@
      .m_axi_rresp     (m_axi_rresp),
      .m_axi_rlast     (m_axi_rlast),
      .rd_busy         (rd_busy),

@@ -1,6 +1,6 @@
 --- a/rtl/rbit_ahb_regs.sv
 +++ b/rtl/rbit_ahb_regs.sv
-@@ -34,6 +34,7 @@
+@@ -35,6 +35,7 @@
    input  logic                          rd_busy,
    input  logic                          wr_busy,
    input  logic                          drain,
@@ -8,7 +8,7 @@
    output logic [7:0]                    status
  );
  
-@@ -328,9 +329,12 @@
+@@ -327,9 +328,12 @@
    logic bus_reset_q;
    logic rd_err_q;
    logic wr_err_q;
@@ -21,7 +21,7 @@
    logic bus_reset_clear;
  
    // Set events win over a clear in the same cycle
-@@ -338,6 +342,7 @@
+@@ -337,6 +341,7 @@
    assign bus_reset_next = bus_down | (bus_reset_q & !bus_reset_clear);
    assign rd_err_next = rd_error | (rd_err_q & !(commit_status & hwdata_q[1]));
    assign wr_err_next = wr_error | (wr_err_q & !(commit_status & hwdata_q[2]));
@@ -29,7 +29,7 @@
  
    // The AHB-Lite reset must not clear BUS_RESET, and every bus reset sets it, so it has no reset of its own
    always_ff @(posedge fabric_clk) begin
-@@ -348,12 +353,19 @@
+@@ -347,12 +352,19 @@
      if (!ahb_hresetn) begin
        rd_err_q <= 1'b0;
        wr_err_q <= 1'b0;
@@ -49,7 +49,7 @@
    assign status = {bus_live, drain, wr_busy, rd_busy, irq_any, wr_err_q, rd_err_q, bus_reset_q};
  
    // READ DATA
-@@ -372,7 +384,7 @@
+@@ -371,7 +383,7 @@
      case (read_index)
        ID_INDEX:         register_value = ID_VALUE;
        CTRL_INDEX:       register_value = {31'd0, edge_en_q};

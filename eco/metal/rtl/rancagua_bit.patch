@@ -1,6 +1,6 @@
 --- a/rtl/rancagua_bit.sv
 +++ b/rtl/rancagua_bit.sv
-@@ -383,6 +383,7 @@
+@@ -387,6 +387,7 @@
      .fside_rst  (channel_rst),
      .irq_in     (irq_request),
      .irq_enable (irq_enable),
