@@ -125,6 +125,14 @@ The fabric side leaves reset 16 fabric cycles later. After every later bus reset
 must send its last old beat and then raise BRST_ACK, so that no beat in flight is taken as new
 data. The full behaviour of each reset is in *Rancagua-BIT interface*, section *Resets alone*.
 
+The tile reads BRST_ACK in every cycle, also while the fabric side is held, through the pin map
+and inversion bits as they stand. The fabric design must therefore hold logical 0 on the pin that
+the current map reads as BRST_ACK until it acknowledges. After power-up and after `ahb_hresetn` the
+map is the identity, so that pin is `fabric_in[32]`. A MAP_IN or INV_IN write that takes effect
+while BUS_RESET and BUS_LIVE are 1 counts as an acknowledge if the pin that it makes the tile read
+is at logical 1. Software should therefore write the map before the fabric design leaves its own
+reset, or the fabric design must hold that pin at 0 under both the old and the new map.
+
 AXI4 port
 ---------
 

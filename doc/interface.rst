@@ -35,8 +35,9 @@ held in reset while any of these holds:
 
 The tile stretches every fabric-side reset: the fabric side leaves reset 16 `fabric_clk` cycles
 after the last of its causes has ended, and only then does it accept beats, raise READY or
-forward interrupts. The *bus side* is everything on `bus_clk` and is reset by `bus_rst_n` alone. The AHB-Lite slave
-and the configuration registers are reset by `ahb_hresetn` alone.
+forward interrupts. READY rises at most 5 `fabric_clk` cycles after that. The *bus side* is
+everything on `bus_clk` and is reset by `bus_rst_n` alone. The AHB-Lite slave and the
+configuration registers are reset by `ahb_hresetn` alone.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -98,13 +99,13 @@ The pin flop and a retiming flop behind the map give two cycles in each directio
 in cycle t is on `fabric_out` in cycle t+2. The flow-control rules below count in cycles at the
 pins and already include these flops.
 
-While the fabric side is in reset, every `fabric_out` pin shows its inversion bit (logical 0).
-The forcing is asynchronous on `fabric_rst_n`: the pins change when the reset asserts, without a
-clock edge. For the other causes the pins are at logical 0 from the second `fabric_clk` edge after
-the cause (the end of the data phase that clears EDGE_EN, or the edge that samples `ahb_hresetn`
-low). Inbound pins are
-ignored while the fabric side is in reset, and a pin whose inversion bit is 1 reads as logical 0
-in the first cycles after release even if the pin flop held 0 during the reset.
+While the fabric side is in reset, every `fabric_out` pin outside the status lane shows its
+inversion bit (logical 0). The forcing is asynchronous on `fabric_rst_n`: the pins change when the
+reset asserts, without a clock edge. For the other causes the pins are at logical 0 from the edge
+that samples `ahb_hresetn` low, and from the second `fabric_clk` edge after the end of the data
+phase that clears EDGE_EN. Apart from BRST_ACK (*STATUS*), inbound pins are ignored while the
+fabric side is in reset, and a pin whose inversion bit is 1 reads as logical 0 in the first cycles
+after release even if the pin flop held 0 during the reset.
 
 Logical lane table
 ~~~~~~~~~~~~~~~~~~
@@ -307,7 +308,8 @@ Ready and valid
 RREADY and BREADY are 1 in every cycle in which the bus side is out of reset: the tile keeps room
 for every beat and response of the bursts it has issued. The bus side leaves reset at the second
 `bus_clk` edge after `bus_rst_n` rises, and RREADY and BREADY rise at the third edge, one cycle
-after it. With `test_mode` at 1 the bus side follows `bus_rst_n` directly. AWVALID, WVALID and ARVALID are held,
+after it. With `test_mode` at 1 the bus side follows `bus_rst_n` directly, and RREADY and BREADY
+rise at the first `bus_clk` edge after `bus_rst_n` rises. AWVALID, WVALID and ARVALID are held,
 with their payloads, until their handshakes. The tile takes AWREADY, WREADY and ARREADY with the
 timing budget of a registered input, so the NoC endpoint may drive them from its own register.
 
@@ -385,6 +387,8 @@ irq          out   32      level interrupts to the interrupt controller, bus_clk
 
 irq[i] is lin[i] AND IRQ_ENABLE[i], taken in the fabric domain and synchronized to `bus_clk` by two
 flops. A change at the pins reaches `irq` within 3 `fabric_clk` cycles plus 4 `bus_clk` cycles.
+The same bound holds from the end of an IRQ_ENABLE write's data phase, and from the fabric side's
+return from reset.
 A pulse shorter than 2 `fabric_clk` cycles plus 2 `bus_clk` cycles may be missed. The interrupt
 controller clears the source through the fabric design.
 
@@ -411,16 +415,20 @@ is taken when HSEL, HREADY and HTRANS[1] are 1 at a clock edge.
 
 Timing of a transfer:
 
-- A write finishes with no wait state. The register takes HWDATA at the end of the data phase.
+- A write finishes with no wait state. It takes effect at the first `fabric_clk` edge after the
+  end of its data phase. At that edge a clear of EDGE_EN starts the fabric-side reset, a set of
+  EDGE_EN ends that cause, and a write of 1 to BUS_RESET clears it when BUS_LIVE is 1.
 - A read finishes with no wait state, with HRDATA loaded at the end of its address phase.
-- A read whose address phase is the data phase of a write (to any register) takes exactly one
-  wait state and returns the value after that write.
+- A read whose address phase is the data phase of a write answered OKAY (to any register) takes
+  exactly one wait state and returns the value after that write. After a write answered with
+  ERROR it takes none.
 - Every read returns the value after every earlier write.
 - ERROR is the two-cycle AHB-Lite response: HREADYOUT 0 with HRESP 1, then HREADYOUT 1 with
   HRESP 1. A transfer answered with ERROR changes nothing.
 
 A transfer gets ERROR when HSIZE is not 2, when HADDR[1:0] is not 0, when the address is not in
-the register map, or when it writes a MAP or INV register while CTRL.EDGE_EN is 1.
+the register map, or when it writes a MAP or INV register while CTRL.EDGE_EN, after every
+earlier write, is 1.
 
 The slave takes an address phase in the first cycle after `ahb_hresetn` rises.
 
@@ -434,7 +442,8 @@ Address   Name         Type  Reset     Fields
 0x004     CTRL         RW    0         bit 0 EDGE_EN, other bits read 0
 0x008     STATUS       mix   see below sticky and live status
 0x00C     IRQ_ENABLE   RW    0         one enable per interrupt
-0x010     IRQ_RAW      RO    0         lin[31:0] as the edge sees it, before the enables
+0x010     IRQ_RAW      RO    0         lin[31:0] as the edge sees it, before the enables.
+                                       May read 0 or the pins while the fabric side is in reset.
 0x100     MAP_IN0      RW    identity  MAP_IN fields of lanes 0 to 7
 ...       ...
 0x118     MAP_IN6      RW    identity  lanes 48 to 55
@@ -466,8 +475,8 @@ STATUS
 Bit   Name         Meaning
 ===== ============ ============================================================================
 0     BUS_RESET    sticky: set while the bus side is in reset; cleared by BRST_ACK or a write of 1
-1     RD_ERR       sticky: a read beat with RD_RESP other than OKAY reached the fabric; write 1 to clear
-2     WR_ERR       sticky: a write response other than OKAY reached the fabric; write 1 to clear
+1     RD_ERR       sticky: a read beat with RD_RESP other than OKAY was sent to the fabric; write 1 to clear
+2     WR_ERR       sticky: a write response other than OKAY was sent to the fabric; write 1 to clear
 3     IRQ_ANY      live: some bit of lin[31:0] AND IRQ_ENABLE is 1
 4     RD_BUSY      live: read bursts are outstanding on the AXI4 port
 5     WR_BUSY      live: write bursts are outstanding on the AXI4 port
@@ -477,28 +486,40 @@ Bit   Name         Meaning
 31:9               reserved, read 0
 ===== ============ ============================================================================
 
-RD_ERR, WR_ERR and RD_SPLIT_ERR are cleared by `ahb_hresetn`. BUS_RESET is set in every cycle in
-which the bus side, as synchronized to `fabric_clk`, is in reset, and `ahb_hresetn` does not clear
-it. It is cleared when BUS_LIVE is 1 and either lin[32] (BRST_ACK, seen by the logic while the rest
-of the fabric side is held) is 1 or software writes 1 to it. After power-up it is therefore 1 until
-the fabric or software acknowledges the first bus reset. Live bits from the bus side are
+RD_ERR, WR_ERR and RD_SPLIT_ERR are cleared by `ahb_hresetn`. Each of RD_ERR and WR_ERR is set up
+to 2 `fabric_clk` cycles before its beat or response is on `fabric_out`, so a fabric-side reset in
+those cycles can set it for a beat that never reaches the pins. Live bits from the bus side are
 synchronized to `fabric_clk` and lag it by up to 3 fabric cycles. Each live bit is synchronized on
-its own, so two bits that change in one bus cycle can change in different fabric cycles.
+its own, so two bits that change in one bus cycle can change in different fabric cycles. A read
+whose address phase starts 3 or more `fabric_clk` cycles after the end of an IRQ_ENABLE write's
+data phase sees IRQ_ANY of the new enable, and an earlier one may see the old.
+
+BUS_RESET is set in every cycle in which the bus side, as synchronized to `fabric_clk`, is in reset,
+and `ahb_hresetn` does not clear it. It is cleared when BUS_LIVE is 1 and either BRST_ACK (logical
+inbound bit 32) is 1 or software writes 1 to it. After power-up it is therefore 1 until the fabric
+or software acknowledges the first bus reset. BRST_ACK is read in every cycle, whatever holds the
+fabric side (`fabric_rst_n`, `ahb_hresetn`, EDGE_EN at 0, BUS_RESET or the stretch after them). It
+goes through MAP_IN (the field of lane 4) and INV_IN as they stand, with the latency of every other
+inbound bit, which is its own pin flop and then the lane select into a register. A MAP_IN or INV_IN
+write that takes effect while BUS_RESET and BUS_LIVE are 1 therefore counts as an acknowledge if the
+pin that it makes the tile read is at logical 1.
 
 Resets alone
 ------------
 
 No port accepts a transfer while the logic behind it is in reset. Every VALID and READY output of
 the AXI4 and AXI4-Stream ports is 0 while `bus_rst_n` is low, and falls asynchronously when it
-asserts. Every `fabric_out` pin shows logical 0 while the fabric side is in reset.
+asserts. Every `fabric_out` pin outside the status lane shows logical 0 while the fabric side is
+in reset.
 
 Fabric side reset with the bus side live
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 This covers `fabric_rst_n`, `ahb_hresetn` and a clear of EDGE_EN alike. The reset starts at the
 edge that samples `fabric_rst_n` or `ahb_hresetn` low, and for a clear of EDGE_EN at the first
-`fabric_clk` edge after the end of its data phase. A request that the logic sees in the cycle
-ending at that edge is still taken and issued on the AXI4 port, and one seen after it is dropped.
+`fabric_clk` edge after the end of its data phase. A request that the logic sees after that edge
+is dropped. One seen up to that edge is issued only if the bus side took it from its FIFO before it
+saw the reset, and is otherwise lost with the FIFO's contents.
 
 - Every FIFO between the sides is emptied. Requests, data and beats in them are lost, and the
   fabric receives no read beat or write response of a request sent before the reset.
@@ -539,8 +560,9 @@ Bus reset with the fabric side live
   it sees BRST_ACK while BUS_LIVE is 1, and the fabric side then leaves reset. Beats that were
   already on their way before BRST_ACK are therefore never taken as new data.
 
-The status lane exception applies to `lout[7:0]` only: they follow STATUS whenever the fabric side
-is held in reset by BUS_RESET alone, and show 0 in every other reset.
+The status lane, `lout[7:0]`, is the exception to the logical 0 on `fabric_out`. Its bits show 0
+while `fabric_rst_n`, `ahb_hresetn` or a cleared EDGE_EN holds the fabric side and during the
+16-cycle stretch after it, and STATUS in every other cycle.
 
 AHB-Lite reset
 ~~~~~~~~~~~~~~

@@ -34,9 +34,10 @@ There are three resets and two reset domains on the fabric clock.
 
 - `bus_rst_n` resets the bus side: engines, reorder buffer, port logic, the bus half of every
   FIFO and the interrupt outputs.
-- `edge_rst` resets the edge pipelines. It is `fabric_rst_n` (synchronized), `ahb_hresetn` or a
-  cleared EDGE_EN.
-- `fside_rst` resets the fabric half of every FIFO and the channel logic. It is `edge_rst` or
+- `edge_rst` resets the edge pipelines, apart from the BRST_ACK path. It is `fabric_rst_n`
+  (synchronized), `ahb_hresetn` or a cleared EDGE_EN.
+- `fside_rst` resets the fabric half of every FIFO and the channel logic, and its copy on
+  `bus_clk` (`fabric_down`) starts the bus side's part of the reset. It is `edge_rst` or
   STATUS.BUS_RESET, stretched to 16 fabric cycles.
 - `ahb_hresetn` resets the AHB-Lite slave and the configuration. It is timed as an AHB-Lite input
   and used directly, so that an address phase in the first cycle after it is taken.
@@ -44,6 +45,19 @@ There are three resets and two reset domains on the fabric clock.
 Each side learns of the other's reset through a two-flop synchronizer, on assertion as well as on
 release, so a reset never reaches live logic between clock edges. The FIFOs then hold both
 pointers at zero until both sides are out of reset.
+
+For every cause the fabric halves of the FIFOs, the channel logic and the flag that crosses to the
+bus side enter the fabric-side reset at the same edge. That is the edge that samples `fabric_rst_n`
+or `ahb_hresetn` low, or the edge that commits a clear of EDGE_EN, since `fside_rst` takes the
+committed value of EDGE_EN rather than the register. The side then stays in reset without a gap
+until 16 fabric cycles after the last cause has ended. An EDGE_EN clear whose reset edge is the
+edge at which another cause's stretch ends therefore keeps the side in reset.
+
+BRST_ACK has its own pin flops, one for each position of its lane, and its own select, and no
+reset clears them. It is read in every cycle through MAP_IN and INV_IN as they stand, with the
+latency of the other inbound bits, so that an acknowledge given while an edge reset holds the side
+is not lost. Every other inbound pin flop holds its inversion bit in `edge_rst` and the lane
+selects are cleared, so `lin` goes to 0 in an edge reset.
 
 Minimum reset length. A side in reset must stay there until the other side has seen it and its
 flushed pointer has come back. The other side needs up to 3 of its cycles to see the reset, and
@@ -322,6 +336,20 @@ the one being decided, 9 beats in all. The FIFO's free count can lag the write p
 Tile to fabric, the tile pops a FIFO in the cycle in which it sees READY, which left the pins 2
 cycles earlier, and the beat is on the pins 2 cycles later. A beat on `fabric_out` in cycle t
 thus always had READY on `fabric_in` in cycle t-4.
+
+READY after a reset. Outside the reset READY is `free >= 12`, and the write half of each FIFO from
+the fabric holds its free count at 0 until its echo of the reset has fallen. Take the edge at which
+`fside_rst` falls as fabric edge 0, which is also where the status lane returns after an edge
+reset. A two-flop synchronizer passes a level by the third edge of its destination clock.
+
+- The bus side sees the fall by its third `bus_clk` edge, 3 x 1.176 = 3.5 ns later (3.0 ns in the
+  1 GHz grade). That is before fabric edge 2 at any fabric clock up to 500 MHz.
+- The echo comes back by the third fabric edge after that, edge 4 at the latest.
+- The free count is loaded at the next edge, and READY is 1 in `lout` from edge 5.
+
+READY therefore rises at most 5 fabric cycles after the fabric side leaves reset. With a fabric
+period above 3.5 ns the bus side has seen the fall before edge 1, and the bound is 4. In
+simulation READY came 3 to 5 cycles after the status lane's return.
 
 Pin muxes. Each lane can be placed at one of P adjacent slots of its direction, so no mux input
 travels more than P lane widths. P is the sizing parameter, planned at 8 and allowed from 4 to 12.
@@ -646,18 +674,20 @@ the models found is a test in the bench's `fabric_reset` run.
 Known gaps of the bench:
 
 - Two mutants survive, and we hold both to be equivalent at the ports. The `fabric_reset` and
-  `slow` runs now drive read and write requests into the first cycles of each kind of fabric
+  `slow` runs drive read and write requests into the first cycles of each kind of fabric
   side reset (5 rounds of 3 causes, request delays D = 0 to 4), which reaches both mutated
   terms, and every output was equal to the unmodified RTL's in every cycle, also at fabric
   clocks of 2 to 10 ns and bus clocks of 1.176 to 6 ns.
 
   - Mutant 0 lets the read-request FIFO take a beat in the first fabric cycle of an edge reset.
-    The edge that makes the push also sets the fabric side's reset flag, so the new write
-    pointer and the flag cross to the bus side through synchronizers of equal depth and arrive
-    in the same bus cycle. The read-side flush blocks the read, both pointers are cleared by
-    the flush handshake before either side leaves its flush, and the free count is forced to 0
-    meanwhile, so no output differs. Only a push into a full FIFO could, and the credit rule
-    keeps at most 29 of its 32 entries in use.
+    For `fabric_rst_n` and `ahb_hresetn` the edge that makes the push also sets the fabric
+    side's reset flag, so the new write pointer and the flag cross to the bus side through
+    synchronizers of equal depth and arrive in the same bus cycle. The read-side flush blocks
+    the read, both pointers are cleared by the flush handshake before either side leaves its
+    flush, and the free count is forced to 0 meanwhile, so no output differs. Only a push into a
+    full FIFO could, and the credit rule keeps at most 29 of its 32 entries in use. After an
+    EDGE_EN clear the flag is already set in that cycle, and the FIFO's own flush refuses the
+    beat.
   - Mutant 90 removes the echo term from the write-request FIFO's read-side clear. The echo is
     1 while `fabric_down` is still 0 only in the bus cycles of the first fabric cycle of a bus
     side reset, and there the read-side flush is already 1 through the same echo and the bus
@@ -666,15 +696,14 @@ Known gaps of the bench:
 
   Neither argument is a proof, so both stay listed as survivors.
 
-- The same requests showed that the three causes of a fabric side reset do not start it at the
-  same point. For `fabric_rst_n` and `ahb_hresetn` the last request taken is the one that the
-  logic sees in the cycle ending at the sampling edge. A clear of EDGE_EN reaches the fabric side
-  one edge after the end of its data phase, so one more request is taken and issued on the AXI4
-  port, while its response is dropped like every other. The first version of the check drew the
-  line for all three causes alike and failed in the `slow` run (10 errors, AR and AW, at a
-  10 ns fabric clock). The interface note now states the boundary of each cause, and the check
-  follows it. Software that clears EDGE_EN while the fabric still sends requests sees one more
-  request issued.
+- The same requests check where each cause starts the reset: the edge that samples
+  `fabric_rst_n` or `ahb_hresetn` low, or the first `fabric_clk` edge after the end of the data
+  phase that clears EDGE_EN. A request that the logic sees after that edge is dropped, and the
+  check fails if its burst reaches the AXI4 port. One seen up to that edge is issued only if the
+  bus side took it from its FIFO before it saw the reset, and is otherwise lost with the FIFO's
+  contents, so the check leaves those requests free. Software that clears EDGE_EN while the
+  fabric still sends requests can't tell which of the last ones were issued, and the fabric gets
+  no response to any of them.
 - Whether a second `m_axis` beat was held behind the offered one at a fabric-side reset can't
   be seen at the ports, so dropping it would only be caught indirectly.
 - The bench allows old bursts a grace time of 2 fabric and 10 bus cycles around a fabric-side
