@@ -27,6 +27,18 @@ module rbit_fabric
   int slot_source [IN_LANES];
   int slot_shows [OUT_LANES];
 
+  // TILE MAP OF BRST_ACK
+  typedef struct {
+    real when;
+    bit reset;
+    logic [11:0] addr;
+    logic [31:0] data;
+  } tile_write_t;
+
+  logic [2:0] tile_ack_field = 3'(BRST_ACK / 8 - window_start(BRST_ACK / 8, IN_LANES));
+  logic [447:0] tile_inv_in = '0;
+  tile_write_t tile_writes [$];
+
   // LOGICAL VECTORS
   logic [447:0] lin = '0;
   logic [327:0] lout = '0;
@@ -45,6 +57,7 @@ module rbit_fabric
   int hold_cycles = 0;
   bit ack_level = 0;
   bit auto_ack = 1;
+  bit ack_pinned = 0;   // BRST_ACK held at 1 by a test, in every state
   int acks = 0;
   int junk_beats = 0;
 
@@ -120,6 +133,54 @@ module rbit_fabric
     for (int slot = 0; slot < OUT_LANES; slot++)
       logical[8 * slot_shows[slot] +: 8] = plain[8 * slot +: 8];
     return logical;
+  endfunction
+
+  // BRST_ACK AT THE TILE'S PIN
+  // The tile reads BRST_ACK under every reset cause, through the MAP_IN and INV_IN values that it holds at the time.
+  // While software rewrites them these differ from this agent's map, so the pin that the tile reads carries the
+  // acknowledge in every cycle, whatever the other pins carry. Otherwise a map write or junk on the pins would
+  // acknowledge BUS_RESET.
+  function automatic void tile_write(logic [11:0] addr, logic [31:0] data, real when);
+    tile_write_t change;
+    change.when = when;
+    change.reset = 0;
+    change.addr = addr;
+    change.data = data;
+    tile_writes.push_back(change);
+  endfunction
+
+  // The AHB-Lite reset also drops the writes that have not yet taken effect.
+  function automatic void tile_reset(real when);
+    tile_write_t change;
+    while (tile_writes.size() > 0 && tile_writes[$].when >= when)
+      void'(tile_writes.pop_back());
+    change.when = when;
+    change.reset = 1;
+    change.addr = '0;
+    change.data = '0;
+    tile_writes.push_back(change);
+    ack_drive();
+  endfunction
+
+  function automatic int tile_ack_pin();
+    return 8 * (window_start(BRST_ACK / 8, IN_LANES) + int'(tile_ack_field)) + BRST_ACK % 8;
+  endfunction
+
+  // A pin driven now is sampled at the next edge and read through the map as it stands after that edge.
+  function automatic void ack_drive();
+    while (tile_writes.size() > 0 && tile_writes[0].when < $realtime + fabric_ns - DRIVE_NS / 2.0) begin
+      tile_write_t change;
+      change = tile_writes.pop_front();
+      if (change.reset) begin
+        tile_ack_field = 3'(BRST_ACK / 8 - window_start(BRST_ACK / 8, IN_LANES));
+        tile_inv_in = '0;
+      end
+      else if (change.addr == ADDR_MAP_IN + 12'(4 * (BRST_ACK / 64)))
+        tile_ack_field = change.data[4 * (BRST_ACK / 8 % 8) +: 3];
+      else if (change.addr >= ADDR_INV_IN && change.addr < ADDR_INV_IN + 12'h038)
+        tile_inv_in[32 * ((change.addr - ADDR_INV_IN) >> 2) +: 32] = change.data;
+    end
+    fabric_in[tile_ack_pin()] = lin[BRST_ACK] ^ tile_inv_in[tile_ack_pin()];
   endfunction
 
   // CONTROL FROM THE TESTS
@@ -385,6 +446,8 @@ module rbit_fabric
     lin[TX1_BASE] = 0;
     lin[31:0] = irq_level;
     lin[BRST_ACK] = ack_level;
+    if (ack_pinned)
+      lin[BRST_ACK] = 1;
 
     // sink ready
     for (int channel = 0; channel < SINKS; channel++) begin
@@ -413,6 +476,7 @@ module rbit_fabric
       fabric_in = {random128(), random128(), random128(), random128()};
     else
       fabric_in = encode(lin);
+    ack_drive();
   end
 
 endmodule

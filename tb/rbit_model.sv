@@ -80,6 +80,7 @@ module rbit_model
   bit fabric_cut_pending = 0;
   real fabric_cut_time = 0.0;
   real alone_since = 0.0;
+  real lane_until = 0.0;   // the status lane may show STATUS until then
   real bus_live_since = 0.0;
   bit bus_live = 0;
   bit bus_in_reset = 1;
@@ -398,6 +399,8 @@ module rbit_model
     trace_note($sformatf("model: causes fabric %0d ahb %0d edge %0d bus %0d from %0.3f ns", cause[CAUSE_FABRIC], cause[CAUSE_AHB],
                          cause[CAUSE_EDGE], cause[CAUSE_BUS], when));
     if (now_in_reset) begin
+      if (stretching && bus_tail)
+        lane_until = when + lag;
       stretching = 0;
       if (!in_reset) begin
         in_reset = 1;
@@ -539,6 +542,7 @@ module rbit_model
 
   function automatic void ahb_reset_start(real edge_time);
     registers_reset();
+    rbit_tb.u_fabric.tile_reset(edge_time);
     cause[CAUSE_AHB] = 1;
     cause[CAUSE_EDGE] = 1;
     set_status(STATUS_RD_ERR, 0, 0.0, 0.0, edge_time, 1);
@@ -860,6 +864,10 @@ module rbit_model
       mask = '1;
       if (cause[CAUSE_BUS] || (stretching && bus_tail))
         mask = ~status_lane_pins;
+
+      // A cause that comes in the stretch after a bus reset clears the status lane only when it takes effect.
+      if ($realtime < lane_until)
+        mask = mask & ~status_lane_pins;
       // A new INV_OUT value reaches the pins a few cycles after its write.
       for (int i = 0; i < 4; i++)
         if ($realtime < inv_out_replaced[i] + 3.0 * fabric_ns)
@@ -1275,6 +1283,7 @@ module rbit_model
     else if (addr >= ADDR_MAP_IN)
       map_in_reg[(addr - ADDR_MAP_IN) >> 2] = data & 32'h77777777;
     pins_update();
+    rbit_tb.u_fabric.tile_write(addr, data, edge_time + fabric_ns);
   endfunction
 
   function automatic bit raw_accepts(logic [31:0] value, real when);

@@ -590,6 +590,8 @@ module rbit_tb;
   // Power-up. Every reset is low from time 0, and the fabric side stays held until BUS_RESET is acknowledged and
   // EDGE_EN is set.
   task automatic startup(int map_kind, bit software_ack);
+    if (test == "power_up")
+      return;
     fabric_cycles(10 + random_range(0, 6));
     #(random_range(1, 900) * 0.001);
     fabric_rst_n = 1;
@@ -1297,6 +1299,8 @@ module rbit_tb;
     for (int round = 0; round < 5; round++)
       for (int cause = CAUSE_FABRIC; cause <= CAUSE_EDGE; cause++)
         edge_requests(cause, round);
+
+    test_edge_clear();
   endtask
 
   // REQUESTS AT THE START OF A FABRIC SIDE RESET
@@ -1616,6 +1620,10 @@ module rbit_tb;
     wait_quiet(30000);
     test_mode = 0;
     fabric_cycles(4);
+
+    // BRST_ACK while another cause holds the fabric side
+    for (int cause = CAUSE_FABRIC; cause <= CAUSE_EDGE; cause++)
+      ack_held(cause);
   endtask
 
   // BURSTS BEHIND A STALLED ADDRESS CHANNEL
@@ -1810,6 +1818,7 @@ module rbit_tb;
     end
     add_mixed(4, 4, 4);
     wait_quiet(30000);
+    all_resets_ack(2);
 
     test_stalled_resets();
   endtask
@@ -1880,6 +1889,280 @@ module rbit_tb;
     note($sformatf("map positions never used: %0d of MAP_IN, %0d of MAP_OUT", unused_pairs(in_used), unused_pairs(out_used)));
     if (unused_pairs(in_used) + unused_pairs(out_used) > 0)
       fail("the map sweep left some map positions unused");
+  endtask
+
+  // BRST_ACK UNDER OTHER RESET CAUSES
+  // The tile reads BRST_ACK whatever holds the fabric side, so an acknowledge given under another cause clears
+  // BUS_RESET at once. The agent acknowledges only what the status lane shows, and the lane is 0 under these
+  // causes, so the tests below hold BRST_ACK at 1 themselves.
+  task automatic expect_bus_reset(bit value, string when);
+    logic [31:0] status;
+    ahb_read(ADDR_STATUS, status);
+    if (status[STATUS_BUS_RESET] != value)
+      fail($sformatf("STATUS %08x %s: BUS_RESET must be %0d", status, when, value));
+  endtask
+
+  task automatic wait_bus_live();
+    logic [31:0] status;
+    status = '0;
+    for (int i = 0; i < 100 && !status[STATUS_BUS_LIVE]; i++)
+      ahb_read(ADDR_STATUS, status);
+    if (!status[STATUS_BUS_LIVE])
+      fail("STATUS.BUS_LIVE never rose");
+  endtask
+
+  // Every reset at its minimum length, from power-up or with traffic in flight. BRST_ACK is a pulse of 30 cycles
+  // on the pin of the identity map while EDGE_EN is still 0, and the fabric side leaves reset 16 cycles after the
+  // write that sets EDGE_EN takes effect.
+  task automatic ack_at_start(bit powered);
+    logic [31:0] value;
+    int cycles;
+    u_fabric.auto_ack = 0;
+    reset_point(0, 0.3);
+    if (powered)
+      #(reset_minimum());
+    else begin
+      fork
+        u_ahb.reset(1);
+      join_none
+      bus_reset_assert();
+      fabric_reset_assert();
+      #(reset_minimum() - 0.002);
+    end
+    fabric_reset_release();
+    bus_reset_release();
+    @(posedge fabric_clk);
+    while (!ahb_hresetn)
+      @(posedge fabric_clk);
+    map_identity_set();
+    u_fabric.set_map(map_in, map_out, inv_in, inv_out);
+
+    // registers after the resets
+    value = '0;
+    for (int i = 0; i < 100 && !value[STATUS_BUS_LIVE]; i++)
+      ahb_read(ADDR_STATUS, value);
+    if (value !== 32'h0000_0081)
+      fail($sformatf("STATUS %08x after every reset, expected 00000081", value));
+    ahb_read(ADDR_CTRL, value);
+    if (value !== 32'h0000_0000)
+      fail($sformatf("CTRL %08x after every reset, expected 00000000", value));
+
+    // acknowledge pulse
+    fabric_cycles(10);
+    fork
+      begin
+        u_fabric.ack_pinned = 1;
+        fabric_cycles(30);
+        u_fabric.ack_pinned = 0;
+      end
+      begin
+        fabric_cycles(8);
+        expect_bus_reset(0, "8 fabric cycles into a BRST_ACK pulse with EDGE_EN 0");
+      end
+    join
+    expect_bus_reset(0, "after a BRST_ACK pulse with EDGE_EN 0");
+
+    // ahb_write returns at the edge that ends the data phase. The write takes effect one edge later, the stretch
+    // takes 16 more, the status lane two more to reach the pins, and the agent decodes it after the next edge.
+    fabric_cycles(10);
+    ahb_write(ADDR_CTRL, 32'h1);
+    cycles = 0;
+    while (!u_fabric.is_live() && cycles < 60) begin
+      @(posedge fabric_clk);
+      cycles++;
+    end
+    if (!u_fabric.is_live())
+      fail("the fabric side did not leave reset after EDGE_EN was set with BUS_RESET cleared by BRST_ACK");
+    else if (cycles != 20)
+      fail($sformatf("the fabric side left reset %0d fabric cycles after the EDGE_EN write, expected 20", cycles));
+    u_fabric.auto_ack = 1;
+    add_mixed(3, 3, 3);
+    wait_quiet(30000);
+  endtask
+
+  task automatic all_resets_ack(int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      add_mixed(2, 2, 2);
+      fabric_cycles(random_range(30, 120));
+      ack_at_start(0);
+    end
+  endtask
+
+  task automatic test_power_up();
+    agents_random();
+    ack_at_start(1);
+    all_resets_ack(3);
+  endtask
+
+  // A bus reset comes while another cause holds the fabric side, and BRST_ACK is held at 1 once BUS_LIVE is 1.
+  task automatic ack_held(int cause);
+    string what;
+    what = cause == CAUSE_FABRIC ? "fabric_rst_n" : cause == CAUSE_AHB ? "ahb_hresetn" : "EDGE_EN at 0";
+    add_mixed(2, 2, 2);
+    fabric_cycles(random_range(40, 100));
+    case (cause)
+      CAUSE_FABRIC: begin
+        reset_point(0, 0.3);
+        fabric_reset_assert();
+      end
+      CAUSE_AHB: begin
+        fork
+          u_ahb.reset(120);
+        join_none
+        @(negedge ahb_hresetn);
+        #(0.01);
+        u_fabric.go_blind();
+      end
+      default:
+        edge_off();
+    endcase
+    fabric_cycles(4);
+    reset_point(1, 0.2);
+    bus_reset(reset_minimum());
+
+    // The AHB-Lite port is held in reset, so STATUS is read after it.
+    if (cause == CAUSE_AHB) begin
+      fabric_cycles(20);
+      u_fabric.ack_pinned = 1;
+      fabric_cycles(10);
+      u_fabric.ack_pinned = 0;
+      if (!ahb_hresetn)
+        while (!ahb_hresetn)
+          @(posedge fabric_clk);
+      else
+        fail("ahb_hresetn rose before the end of the BRST_ACK test");
+      expect_bus_reset(0, $sformatf("after BRST_ACK was 1 for 10 fabric cycles while %s held the fabric side", what));
+      map_program();
+      edge_on(0);
+    end
+    else begin
+      wait_bus_live();
+      u_fabric.ack_pinned = 1;
+      fabric_cycles(6);
+      expect_bus_reset(0, $sformatf("6 fabric cycles after BRST_ACK rose while %s held the fabric side", what));
+      fabric_cycles(4);
+      u_fabric.ack_pinned = 0;
+      if (cause == CAUSE_FABRIC) begin
+        reset_point(0, 0.3);
+        fabric_reset_release();
+      end
+      else
+        ahb_write(ADDR_CTRL, 32'h1);
+      wait_live(400);
+    end
+    wait_quiet(30000);
+  endtask
+
+  task automatic test_ack_held();
+    agents_random();
+    for (int round = 0; round < 2; round++)
+      for (int cause = CAUSE_FABRIC; cause <= CAUSE_EDGE; cause++)
+        ack_held(cause);
+  endtask
+
+  // EDGE_EN CLEARED AS A STRETCH ENDS
+  // The clear takes effect at the edge on which the 16-cycle stretch of another cause ends, so the fabric side must
+  // stay in reset through that edge and s_axis must not take a beat. shift moves the clear by whole cycles around
+  // that edge, and the s_axis ports offer packets throughout.
+  bit tready_logging = 0;
+  real tready_times [$];
+  real bus_edge_time = 0.0;
+
+  always @(posedge bus_clk)
+    bus_edge_time = $realtime;
+
+  // Whether the first bus_clk edge after when falls in the given quarter of the bus cycle, any for a negative one.
+  // With commensurate clocks some quarters never come, so callers give up after 16 edges.
+  function automatic bit bus_phase_in(int quarter, real when);
+    real wait_ns;
+    wait_ns = bus_ns - (when - bus_edge_time - bus_ns * $floor((when - bus_edge_time) / bus_ns));
+    return quarter < 0 || (wait_ns >= quarter * bus_ns / 4.0 && wait_ns < (quarter + 1) * bus_ns / 4.0);
+  endfunction
+
+  always @(posedge bus_clk) begin
+    #(DRIVE_NS);
+    if (tready_logging && (s_axis0_tready || s_axis1_tready))
+      tready_times.push_back($realtime);
+  end
+
+  task automatic edge_clear_at_end(bit after_bus, int shift, int quarter);
+    string what;
+    real due;
+    real commit;
+    real back;
+    what = after_bus ? "BUS_RESET cleared by software" : "fabric_rst_n";
+    u_fabric.ready_percent[CHANNEL_RX0] = 100;
+    tready_times.delete();
+
+    // The stretch of fabric_rst_n ends 18 edges after the edge that samples its release, and that of a software
+    // clear 17 edges after the end of its data phase.
+    if (!after_bus) begin
+      reset_point(0, 0.3);
+      fabric_reset_assert();
+      add_packets(6, 1, 6, 0);
+      add_packets(6, 1, 6, 1);
+      #(reset_minimum());
+      @(posedge fabric_clk);
+      for (int i = 0; i < 16 && !bus_phase_in(quarter, $realtime + 18.0 * fabric_ns); i++)
+        @(posedge fabric_clk);
+      due = $realtime + 18.0 * fabric_ns;
+      #(0.3);
+      fabric_reset_release();
+      tready_logging = 1;
+      fabric_cycles(15 + shift);
+    end
+    else begin
+      u_fabric.auto_ack = 0;
+      reset_point(1, 0.2);
+      bus_reset(reset_minimum());
+      add_packets(6, 1, 6, 0);
+      add_packets(6, 1, 6, 1);
+      wait_bus_live();
+      u_ahb.wait_done();
+      @(posedge fabric_clk);
+      for (int i = 0; i < 16 && !bus_phase_in(quarter, $realtime + 19.0 * fabric_ns); i++)
+        @(posedge fabric_clk);
+      due = $realtime + 19.0 * fabric_ns;
+      tready_logging = 1;
+      void'(u_ahb.push_write(ADDR_STATUS, 32'h1));
+      fabric_cycles(16 + shift);
+    end
+
+    // A write pushed at an edge has its address phase in the next cycle and takes effect three edges later.
+    void'(u_ahb.push_write(ADDR_CTRL, 32'h0));
+    commit = $realtime + 3.0 * fabric_ns;
+    u_ahb.wait_done();
+    u_fabric.go_waiting(6);
+    fabric_cycles(random_range(4, 20));
+    ahb_write(ADDR_CTRL, 32'h1);
+    back = $realtime + 16.0 * fabric_ns;
+    while ($realtime < back)
+      @(posedge bus_clk);
+    tready_logging = 0;
+
+    // With the clear after the stretch the fabric side is out between the two, and the bus side sees that late.
+    foreach (tready_times[i])
+      if (tready_times[i] < back && (shift <= 0 || tready_times[i] < due || tready_times[i] > commit + 2.0 * fabric_ns
+                                     + 4.0 * bus_ns)) begin
+        fail($sformatf("s_axis: TREADY 1 at %0.3f ns, with %s and then an EDGE_EN clear %0d cycles from the end of its stretch holding the fabric side",
+                       tready_times[i], what, shift));
+        break;
+      end
+    u_fabric.auto_ack = 1;
+    wait_live(400);
+    wait_quiet(30000);
+  endtask
+
+  task automatic test_edge_clear();
+    agents_calm();
+    for (int after_bus = 0; after_bus < 2; after_bus++) begin
+      for (int shift = -3; shift <= 3; shift++)
+        edge_clear_at_end(after_bus, shift, -1);
+
+      // The bus side samples the fabric-side reset, so the end of the stretch is met at each phase of bus_clk.
+      for (int quarter = 0; quarter < 4; quarter++)
+        edge_clear_at_end(after_bus, 0, quarter);
+    end
   endtask
 
   // SLOWEST FABRIC CLOCK
@@ -1966,6 +2249,9 @@ module rbit_tb;
       "reset_sweep": test_reset_sweep();
       "edge_invert": test_edge_invert();
       "slow": test_slow();
+      "power_up": test_power_up();
+      "ack_held": test_ack_held();
+      "edge_clear": test_edge_clear();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

@@ -39,7 +39,7 @@
    typedef struct {
      int bursts;
      int done;
-@@ -163,6 +193,30 @@
+@@ -164,6 +194,30 @@
    real irq_bound [32];
    real irq_bound_before [32];
    longint irq_checks = 0;
@@ -70,7 +70,7 @@
    logic [31:0] irq_reported = '0;
    bit status_reported [2][8];
    real drain_switch_ns = -1.0;
-@@ -346,6 +400,279 @@
+@@ -347,6 +401,279 @@
      end
    endfunction
  
@@ -350,7 +350,7 @@
    // Bus-side live bits reach the fabric domain through synchronizers and the lane through two flops.
    function automatic real bus_late();
      return 5.0 * fabric_ns + 6.0 * bus_ns;
-@@ -487,6 +814,7 @@
+@@ -490,6 +817,7 @@
      end
      fabric_cut_pending = 1;
      fabric_cut_time = when + lag;
@@ -358,7 +358,7 @@
      if (when > drain_switch_ns)
        drain_switch_ns = when;
      set_drain(1, 0.0, when);
-@@ -543,11 +871,15 @@
+@@ -547,11 +875,15 @@
      cause[CAUSE_EDGE] = 1;
      set_status(STATUS_RD_ERR, 0, 0.0, 0.0, edge_time, 1);
      set_status(STATUS_WR_ERR, 0, 0.0, 0.0, edge_time, 1);
@@ -374,7 +374,7 @@
      cause[CAUSE_AHB] = 0;
      causes_update(when, 0.0);
    endfunction
-@@ -562,6 +894,7 @@
+@@ -566,6 +898,7 @@
      write_epoch_base = base;
      write_data.delete();
      bus_resets++;
@@ -382,7 +382,7 @@
      bus_in_reset = 1;
      bus_live = 0;
      ar_expect.delete();
-@@ -728,10 +1061,20 @@
+@@ -732,10 +1065,20 @@
        return;
      if (!write) begin
        read_request_t entry;
@@ -404,7 +404,7 @@
        read_beat_next += longint'(request.len) + 1;
        read_request_next++;
      end
-@@ -786,10 +1129,19 @@
+@@ -790,10 +1133,19 @@
      if (!read_beats.exists(beat))
        fail($sformatf("fabric rdata: beat %0d of a request delivered before the NoC returned it", read_delivered));
      else begin
@@ -426,7 +426,7 @@
        read_beats.delete(beat);
      end
      if (last != (read_delivered == head.count - 1))
-@@ -798,6 +1150,8 @@
+@@ -802,6 +1154,8 @@
        set_status(STATUS_RD_ERR, 1, 3.0 * fabric_ns, 2.0 * fabric_ns, $realtime);
      read_delivered++;
      if (read_delivered == head.count) begin
@@ -435,7 +435,7 @@
        void'(read_expect.pop_front());
        read_delivered = 0;
      end
-@@ -877,6 +1231,7 @@
+@@ -885,6 +1239,7 @@
               && lane_time > alone_since + 4.0 * fabric_ns && lane_time > enter_time + 20.0 * fabric_ns)
        observe_status(lane_time, lout[7:0], 8'hFF, 1);
      judge_observations();
@@ -443,7 +443,7 @@
    endfunction
  
    function automatic string first_bits(logic [327:0] bits);
-@@ -1010,7 +1365,10 @@
+@@ -1018,7 +1373,10 @@
        beat.data = data;
        beat.resp = resp;
        read_beats[burst.beat + longint'(read_position[id])] = beat;
@@ -454,7 +454,7 @@
      read_position[id]++;
      if (last) begin
        void'(read_issued[id].pop_front());
-@@ -1250,6 +1608,11 @@
+@@ -1258,6 +1616,11 @@
        end
      end
      else if (addr == ADDR_STATUS) begin
@@ -466,7 +466,7 @@
        if (data[STATUS_RD_ERR])
          set_status(STATUS_RD_ERR, 0, 0.0, 0.0, edge_time, 1);
        if (data[STATUS_WR_ERR])
-@@ -1321,9 +1684,19 @@
+@@ -1330,9 +1693,19 @@
      // read data
      if (!write) begin
        if (addr == ADDR_STATUS) begin
@@ -488,7 +488,7 @@
        end
        else if (addr == ADDR_IRQ_RAW) begin
          if (!raw_accepts(rdata, $realtime))
-@@ -1388,6 +1761,7 @@
+@@ -1397,6 +1770,7 @@
          fail($sformatf("end: m_axis%0d packet open at a fabric reset was never closed with a null beat", channel));
      end
      judge_observations();

@@ -1,6 +1,6 @@
 --- a/tb/rbit_tb.sv
 +++ b/tb/rbit_tb.sv
-@@ -939,6 +939,7 @@
+@@ -941,6 +941,7 @@
    // ERROR RESPONSES
    task automatic test_errors();
      logic [31:0] status;
@@ -8,7 +8,7 @@
      agents_random();
      u_axi.rresp_error_percent = 20;
      u_axi.bresp_error_percent = 20;
-@@ -951,13 +952,23 @@
+@@ -953,13 +954,23 @@
      wait_quiet(30000);
      ahb_read(ADDR_STATUS, status);
      if (!status[STATUS_RD_ERR] || !status[STATUS_WR_ERR])
@@ -33,7 +33,7 @@
  
      // no errors
      u_axi.rresp_error_percent = 0;
-@@ -970,12 +981,16 @@
+@@ -972,12 +983,16 @@
  
      // read errors only
      u_axi.rresp_error_percent = 50;
@@ -51,7 +51,7 @@
  
      // write errors, then reset
      u_axi.rresp_error_percent = 0;
-@@ -1909,8 +1924,559 @@
+@@ -2192,8 +2207,559 @@
          edge_requests(cause, round);
    endtask
  
@@ -611,7 +611,7 @@
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", bus_period));
-@@ -1945,29 +2511,34 @@
+@@ -2228,32 +2794,37 @@
        end
      join_none
  
@@ -639,6 +639,9 @@
 -      "reset_sweep": test_reset_sweep();
 -      "edge_invert": test_edge_invert();
 -      "slow": test_slow();
+-      "power_up": test_power_up();
+-      "ack_held": test_ack_held();
+-      "edge_clear": test_edge_clear();
 -      default: fail($sformatf("unknown test %s", test));
 -    endcase
 +    foreach (tests[i])
@@ -654,6 +657,9 @@
 +        "reset_sweep": test_reset_sweep();
 +        "edge_invert": test_edge_invert();
 +        "slow": test_slow();
++        "power_up": test_power_up();
++        "ack_held": test_ack_held();
++        "edge_clear": test_edge_clear();
 +        "split_errors": test_split_errors();
 +        "split_status": test_split_status();
 +        "split_resets": test_split_resets();
@@ -662,7 +668,7 @@
  
      u_model.final_check();
      $display("fabric sent: %0d reads, %0d writes, %0d write beats, %0d tx beats", u_fabric.presented[CHANNEL_RREQ],
-@@ -1980,6 +2551,8 @@
+@@ -2266,6 +2837,8 @@
               u_s_axis0.beats + u_s_axis1.beats);
      $display("checks: %0d AHB-Lite transfers (%0d ERROR responses), %0d status samples, %0d irq samples", u_ahb.transfers,
               u_model.ahb_errors, u_model.status_checks, u_model.irq_checks);
