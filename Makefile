@@ -19,6 +19,7 @@ test:
 # PROJECT CHECKS
 include scripts/checks.mk
 include scripts/settle.mk
+include scripts/power_up.mk
 
 # HAND-OFF VIEWS AND THE LATE CHANGE
 -include flow/views.mk
@@ -66,7 +67,7 @@ early: $(BUILD)/rancagua_bit/3_place.odb
 SIGNOFF_THREADS ?= 8
 ECO_CONFIG := signoff/rancagua_bit_eco.toml
 SIGNOFF_STEPS = signoff-command scan-shift xcheck xcheck-netlist pointer-settle clock-check vt-share check-floorplan-final \
-  check-scan-final check-pins-final liberty-check reset-sweep
+  check-scan-final check-pins-final liberty-check reset-sweep power-up power-up-bad
 ECO_SIGNOFF_STEPS = eco-signoff-command eco-scan-shift eco-xcheck eco-xcheck-netlist eco-clock-check eco-vt-share \
   eco-pointer-settle eco-check-floorplan eco-check-scan eco-check-pins eco-liberty-check eco-reset-sweep
 STEP_LINES = ^(SIGNOFF|PASS|FAIL|ERROR|N/A|figures|[a-z_]+: (pass|PASS|FAIL)|[A-Z ]+ (PASS|FAIL)|check_floorplan: (FAIL|all)|check_scan: (PASS|FAIL)|vt_share: (pass|FAIL)|scan_shift: (final|FAIL)|xcheck: .*(PASS|FAIL)|clock_check: FAIL)
