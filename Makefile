@@ -135,7 +135,7 @@ GRADE_VIEWS = $(BUILD)/views_1g
 GRADE_XCHECK_ARGUMENTS = --build $(BUILD) --design design_1g.json --folder xcheck_1g --status-reads 16 --bus-start 4
 GRADE_SIGNOFF_STEPS = grade-signoff-command grade-scan-shift grade-xcheck grade-xcheck-netlist grade-pointer-settle \
   grade-clock-check grade-vt-share grade-check-pins-final grade-check-floorplan-final grade-check-scan grade-liberty-check \
-  latency-limit grade-reset-sweep grade-release-compare
+  latency-limit grade-reset-sweep
 signoff-1g:
 	@$(MAKE) --no-print-directory grade-finish
 	@$(MAKE) --no-print-directory grade-views

@@ -342,6 +342,33 @@ netlists, SPEF and both modes' SDC to `build/views_1g`, from the constraints in 
 (1,000 ps, 400 and 450 ps budgets). The LEF and Liberty files are kept in `views/1g`, and the
 LEF's pins equal the released abstract's.
 
+Metal-only changes
+------------------
+
+The frozen and changed designs carry 43 clusters of spare cells, 16 along each macro band's
+logic, 2 in the AHB-Lite column and 9 in the channels between register-file pairs. Each holds two
+INVx2, two NAND2xp5, two NOR2xp33, an AO21x1, an OA21x2, an AOI22xp5, an XOR2xp5, a BUFx4f and
+two SDFHx1, all LVT, with every input tied low and the outputs open (*Rancagua-BIT plan*, section
+*Spare cells*). Every logic cell lies within 20 um (Manhattan) of a cluster. The spares are named
+`spare_<cluster>_<cell>`, are FIRM and dont_touch, and stand at the same places in both designs.
+
+A change that fits in these gates can be made in metal and via layers alone: the tie is cut, the
+spare's pins are joined to nets that the database already holds, and the changed nets are routed
+again. Release 2.1's change (RD_ERR and WR_ERR on interrupt 31 and IRQ_ANY) took four spares and
+left the changed registers with more than 400 ps of setup slack (metal-trial-1). A spare flop
+is on no scan chain and on neither clock tree, so a change that uses one must connect its clock
+pin to a leaf net of its clock, and that flop is not scanned.
+
+Some changes need new base layers:
+
+- Any gate on the AHB-Lite paths from the address phase to HRDATA, through the address decode and
+  the STATUS read mux. These are the frozen design's worst setup paths (+43.3 ps at SS, spares-1),
+  and a spare gate with its detour of wire takes most of that margin.
+- A change that needs more flops than a cluster near its logic holds, a new port, a new clock
+  gate, or a wider FIFO or register file.
+- Any change on a clock tree beyond connecting a spare flop, since the port registers' mean
+  arrival is what the top balances to.
+
 Open items
 ----------
 

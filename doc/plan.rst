@@ -422,8 +422,7 @@ Spare cells
 ~~~~~~~~~~~
 
 From release 2.0 the frozen and changed designs carry spare cells, so that a small function can
-later be changed in metal and via layers alone. The 1 GHz grade keeps release 1.2's layout and
-has no spare cells.
+later be changed in metal and via layers alone. The 1 GHz grade has no spare cells.
 
 A cluster holds 15 LVT cells:
 
@@ -542,7 +541,14 @@ setup and hold repairs saw the AHB-Lite read paths about 40 ps better than the e
 (spares-1: -25.5 ps read as +17.3 ps). From release 2.0 a round of the frozen design estimates
 parasitics from placement and then reads its extraction again, less the nets that took a removed
 balance pad's loads, so only the nets that a repair changes are estimated
-(`ECO_KEPT_PARASITICS`). The 1 GHz grade keeps release 1.2's rounds and layout.
+(`ECO_KEPT_PARASITICS`). The 1 GHz grade keeps release 1.2's rounds.
+
+After the second round the frozen design's layout is extracted once more, and the logic cells on
+the worst path of each setup endpoint within 25 ps of its target at SS are made SLVT
+(`eco/flow/vt_swap.tcl`, the same stage as the changed design's). A cell and its faster flavour
+share footprint and pins, so the stage routes nothing again. Registers and clock cells keep their
+flavour, and a path's swaps are taken back if hold falls below 5 ps. The 1 GHz grade leaves the
+stage out.
 
 `scan_en` and `test_mode` are held by case analysis in both modes, since the tester keeps
 `scan_en` at 1 through a whole shift and changes it only with the clocks stopped, so neither

@@ -213,7 +213,7 @@ $(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env: $(ECO_RESULTS)/%: $(ECO_START)/
 
 ECO_VIEWS = $(BUILD)/views_eco
 # The run whose ECO database gave the committed views in views/eco
-ECO_VIEWS_RUN ?= spares-1
+ECO_VIEWS_RUN ?= repair-1
 ECO_KEPT = -o $(ECO_RESULTS)/final.odb -o $(ECO_RESULTS)/final.gds -o $(ECO_RESULTS)/orfs.env -o $(ECO_RESULTS)/late.env
 ECO_CHECK = $(MAKE) --no-print-directory FLOW_RESULTS=$(ECO_RESULTS) $(ECO_KEPT)
 

@@ -37,14 +37,14 @@ ECO_LVT_FLOPS = 1
 ECO_KEPT_PARASITICS = 0
 VT_SWAP_STAGE = 0
 
-# No spare cells: the grade keeps release 1.2's layout
+# No spare cells in the grade
 SPARE_CLUSTERS = 0
 
 # Hand-off views, in a folder of their own, and the run whose final database gave the committed
 # ones in views/1g
 VIEWS = $(BUILD)/views_1g
 VIEWS_COMMITTED = views/1g
-VIEWS_RUN ?= route-1g-3
+VIEWS_RUN ?= repair-1
 else ifneq ($(GRADE),)
 $(error GRADE=$(GRADE) is not a grade; the only one besides the released designs is 1g)
 endif

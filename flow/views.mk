@@ -5,7 +5,7 @@ VIEWS ?= $(BUILD)/views
 
 # The run whose final database gave the committed views, named in their headers. A new
 # commit of the views gives its run here too, so that the views rebuilt at sign-off match.
-VIEWS_RUN ?= spares-1
+VIEWS_RUN ?= repair-1
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEW_DB = $(FLOW_RESULTS)/final.odb

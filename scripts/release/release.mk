@@ -9,7 +9,8 @@ RELEASE_VIEWS ?= $(BUILD)/views $(BUILD)/views_eco
 release-compare:
 	python3 scripts/release/compare_views.py "$(RELEASE)" $(RELEASE_VIEWS)
 
-# The grade keeps release 1.2's layout and views
+# Release 1.2's grade views, for a build of its commit 2e3205c. The grade of later commits has
+# another layout, so this is no sign-off step
 grade-release-compare:
 	@python3 scripts/release/compare_views.py "Release 1.2" $(BUILD)/views_1g
 
