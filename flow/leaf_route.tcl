@@ -15,6 +15,7 @@ foreach library [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 read_db $::env(FLOW_RESULTS)/$::env(LEAF_IN).odb
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 read_spef $::env(LEAF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
