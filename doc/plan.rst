@@ -550,12 +550,16 @@ share footprint and pins, so the stage routes nothing again. Registers and clock
 flavour, and a path's swaps are taken back if hold falls below 5 ps. The 1 GHz grade leaves the
 stage out.
 
-The last stage before finishing times the clock pins at TT on that extraction. Sign-off allows 60
-ps of clock slew, and a leaf net whose global route runs far round a crowded band can exceed it at
+Two clock guards follow on that extraction. The first takes out the balance pad nearest any
+clock pin above 347 ps at SS, up to ten stages above it through buffers and clock gates, and
+routes its input net again (`flow/late_pads.tcl`). The change rounds reach only five stages, and
+in repair-1 the AHB-Lite map registers, below a clock gate six stages under two pads in series,
+read 363.3 ps until one pad was taken out (346.5 ps after it). The second times the clock pins at
+TT. Sign-off allows 60 ps of clock slew, and a leaf net whose global route runs far round a crowded band can exceed it at
 its far pins however strong its driver (repair-1: 95.1 ps on a north-band leaf of 171.5 um of wire
 for pins within 52 um, 85.4 ps with a BUFx16f). Every net with a clock pin above 57 ps is routed
-again, globally on its own and then in detail among the kept wires (`flow/leaf_route.tcl`). The
-stage runs in every design.
+again, globally on its own and then in detail among the kept wires (`flow/leaf_route.tcl`). Both
+guards run in the frozen design and the grade, and the changed design's own stage has its own.
 
 `scan_en` and `test_mode` are held by case analysis in both modes, since the tester keeps
 `scan_en` at 1 through a whole shift and changes it only with the clocks stopped, so neither
