@@ -7,11 +7,14 @@ ports and 32 interrupts on its south edge, and has its AHB-Lite configuration po
 pins on its west edge. The ports and registers are specified in *Rancagua-BIT interface*, and the
 floorplan, clocking and budgets in *Rancagua-BIT plan*.
 
-Every figure below is marked with its run. The layout figures come from route-8, the final
-layout, and the sign-off figures from signoff-6, in which route-8 passed the sign-off command and
-the project's own checks. The views in the repository were built from route-8's final database.
-Signoff-6 did not compare them with a fresh build. That check of the sign-off command was run
-alone on the same build afterwards and found them equal.
+Every figure below is marked with its run. Most figures are release 1.2's, from route-8 and
+signoff-6 for the frozen design, eco-12 for the changed design and release-8 for the grade. The
+frozen design's views in `views/` are written from repair-1's final database, which carries the
+spare cells and the fabric-side reset repair. There its port registers' mean clock arrival at SS
+is 311.7 ps (`bus_clk`) and 326.4 ps (`fabric_clk`), and the ports keep positive setup and hold
+against the neighbours' 350 ps, with +6.9 ps of hold at worst on `m_axi_wdata[89]` at FF. The
+changed design's views in `views/eco` are eco-12's. The grade's views in `views/1g` are written
+from repair-1's grade database, which is not signed off (README).
 
 Clocks
 ------
@@ -316,8 +319,9 @@ The 1 GHz grade
 `rancagua_bit_1g` is the changed design built for `bus_clk` at 1,000 ps, with `fabric_clk` up to
 500 MHz as before, on the released outline and pins. It is signed off in release 1.2 (`SIGNOFF
 PASS` with `--release` in release-8, built from an empty build folder). Its figures are from
-release-8, which repeated route-1g-3, whose final database wrote the views in `views/1g`; the
-LEF and Liberty files of release-8 equal them byte for byte.
+release-8, which repeated route-1g-3. The views in `views/1g` are repair-1's, from the grade
+rebuilt with the fabric-side reset repair, which is not signed off; release 1.2's grade views are
+those of its commit (*Rancagua-BIT releases*).
 
 ============================================ =============== ===============
 Item                                         850 MHz grade   1 GHz grade
