@@ -539,6 +539,16 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (router)
      - 51,421, no cell changed
      - 7,436
+   * - repair-1
+     - RTL of c2f8538, flow of 17a7e02, from an empty build folder
+     - frozen design and grade from synthesis to GDS with the fabric-side reset repair; frozen: SIGNOFF PASS with --release and every project step passing; grade: clock script and timing-model check fail
+     - +154.0 / +27.4 (frozen, flow's report); grade +62.7 / +20.9
+     - 0
+     - +8.9 / +6.0 ps (frozen, FF); grade +6.7 / +6.4 ps
+     - 0
+     - 0 (deck, frozen)
+     - 50,664 (frozen), 50,397 (grade)
+     - 7,373, 7,371
 
 Records
 -------
@@ -619,3 +629,6 @@ Records
 - `metal-trial-1.rst`: release 2.1's change tried in metal alone on four spare gates of a
   stand-in database; routed clean, only metal and via layers changed, the changed registers
   over 400 ps of setup slack.
+- `repair-1.rst`: the fabric-side reset repair built from an empty build folder; two last clock
+  guards (a leaf net routed again for its slew, a balance pad six stages up taken out) close the
+  frozen design's clock targets; the grade's tree misses them; the changed design not run.

@@ -16,32 +16,57 @@ on the frozen final database (`signoff/rancagua_bit_eco.toml`, patches in `eco/`
 design, the 1 GHz speed grade `rancagua_bit_1g` (`signoff/rancagua_bit_1g.toml`), builds the
 changed design's RTL from synthesis with `bus_clk` at 1 GHz, on the released outline and pins.
 
-![routed layout of route-8 before fill](runs/layout.png)
+![routed layout of repair-1, frozen design, before fill](runs/layout.png)
 
 ## Status
 
-Release 2.0 is in progress on this branch, and release 1.2 below stays the released state. Its
-designs are rebuilt at their own commit, 2e3205c, since this branch's flow builds the frozen and
-changed designs with spare cells.
+This branch carries release 2.0's spare cells and the repair of two fabric-side reset faults. The
+repair is in the RTL of every design (commit c2f8538): BRST_ACK is read under every reset cause,
+through the pin map and inversion as they stand, and an EDGE_EN clear reaches the FIFO halves and
+the bus side at the edge that commits it. The late change's patches apply to the repaired RTL with
+no offset. The bench has tests that fail on the RTL before the repair and pass on it (`bus_reset`,
+`reset_sweep` and `fabric_reset` run `ack_held`, the acknowledge sequence and `edge_clear` as
+phases; `make power-up` runs `power_up` from time 0, and `make power-up-bad` sees it fail on a copy
+whose BRST_ACK is cleared in an edge reset).
 
-- Spare cells: 43 clusters of 15 LVT cells (645 cells, 72.7 um2) are placed after global
-  placement in the frozen design (`flow/spares.tcl`, the plan's *Spare cells*). The floorplan
-  check counts them, checks their masters, ties, supplies, status and places, and measures the
-  largest distance from a logic cell to a cluster, 18.6 um against 20 um (spares-1). The 1 GHz
-  grade keeps release 1.2's layout and has no spares.
-- Frozen design with spares (spares-1, `runs/spares-1.rst`): to GDS with setup +119.1 / +43.0 ps
-  and hold at FF +5.1 ps on the flow's report, 51,421 cells. Sign-off of its first database
-  failed on grid and IR, because the spare gates' supply pins were left open, and on the record.
-  That is fixed and the flow has been run again. The sign-off command with `--release`
-  on the new database passed 29 checks and failed only the record (setup +43.3 ps against the
-  recorded +18.5 ps), with IR drop 2.64% and 124.59 mW. The frozen views in `views/` are written
-  from that database. `--record` and the project's steps on it remain to be run.
-- Changed design with spares: not closed. Its change stage stopped in its fourth round (RSZ-0074).
-- Metal-only trial of release 2.1's change (metal-trial-1, `runs/metal-trial-1.rst`): four spare
-  gates, routed clean, only metal and via layers changed, on the frozen database as a stand-in.
-  It must run again on the changed design's database.
+The repair went in by a new run from an empty build folder, repair-1 (`runs/repair-1.rst`), which
+also built the frozen design's spares from nothing. Release 2.0 is not cut.
 
-All three designs are **signed off and released** in release 1.2 (`doc/release.rst`). Its
+| Design | Base | State (repair-1) |
+| --- | --- | --- |
+| Frozen design, with spares | new run from RTL, commit 17a7e02 (flow) | **SIGNOFF PASS** with `--release` (30 checks); every project step passes, the clock script among them |
+| Changed design | the late change as an ECO on the frozen final database | **not run** on the repaired frozen database; not signed off |
+| 1 GHz grade | new run from RTL, no spares | not signed off: the clock script fails (fabric_clk insertion 382.7 ps at SS against 350, skew 85.8 ps, port registers 54.0 ps about their mean against 29) and the timing-model check fails; the sign-off command with `--release` fails only its record (setup +19.9 ps against the recorded +69.0) |
+
+Frozen design, repair-1 (flow's report and the project's scripts on the final database; the
+sign-off command with `--release` on the same database):
+
+| Target | Specification | Frozen design (repair-1) |
+| --- | --- | --- |
+| setup at SS | bus_clk 1,176 ps, fabric_clk 2,000 ps | +28.6 ps (sign-off); +154.0 / +27.4 ps bus / fabric (flow's report) |
+| hold at FF | 8 ps uncertainty | +6.0 ps (sign-off) |
+| clock insertion | at most 350 ps | 346.5 ps (fabric_clk, SS), 340.0 ps (bus_clk, SS) |
+| port registers about their mean | within 29 ps | 24.1 ps (fabric_clk, SS), 22.4 ps (bus_clk, SS) |
+| ports against the neighbours' 350 ps | positive | worst +6.9 ps, hold of `m_axi_wdata[89]` at FF |
+| static IR drop, power | 3% per rail; recorded | 2.64% (18.5 mV); 124.53 mW |
+| SLVT share | at most 35% | 5.6%, every flop and clock cell LVT |
+| size | about 50,000 placed cells | 50,664 cells, 7,373 um2, 42,099 synthesized |
+| spares | 43 clusters, every logic cell within 20 um | 645 cells; worst 18.68 um |
+| scan | 16 chains, shift through each | 8,515 flops in 16 chains, 86 spare flops on none; shift passes |
+| four-state, pointer settle, timing models, pins | pass | RTL and netlist pass; 118 of 118 bits; SS, TT and FF within 15 ps; 1,736 pin shapes equal the released abstract |
+| bench, coverage, mutants | 90%; 26 of 30 and 14 of 20 | 16 of 16 items; 100% lines and branches; 29 of 30, 19 of 20 |
+
+Two stages were added to the end of the flow in this run, each after a miss that it names. The
+first database passed the sign-off command's timing but failed its clock slew at TT (95.1 ps on a
+north-band leaf net that the global router had sent 40 um south) and, after that was routed again,
+the project's clock script (fabric_clk insertion 363.3 ps, under two balance pads in series
+beyond the change rounds' reach). The plan's *Clocking* describes both guards.
+
+The metal-only trial (metal-trial-1) ran on a stand-in database before the repair and has not
+run again. Its scripts (`eco/metal`, `make metal-trial`) stay outside the build and CI, and ran at
+commit fe2a185; `gates.tsv` names instances of that database and must be derived again.
+
+Release 1.2 (`doc/release.rst`) is the released state: all three designs were **signed off and released** there, with the fabric-side reset faults below still in their RTL. Its
 release run, release-8 (`runs/release-8.rst`), ran `make signoff SIGNOFF_ARGS=--release` in a
 fresh clone of commit 2e3205c with an empty build folder: all three designs were built from
 nothing, each gave `SIGNOFF PASS` with `--release` and passed every project step, the reset
@@ -87,16 +112,27 @@ rail).
 
 ## Open items and known weaknesses
 
-- Release 2.0 is not cut. The frozen design with connected spares needs its record and the
-  project's steps, the changed design must be closed on it (its change stage stopped with RSZ-0074 on the
-  first database), and the metal-only trial must run on the changed design's database.
+- Release 2.0 is not cut and this branch is not signed off as a whole. The changed design must be
+  built again on repair-1's frozen final database (`make eco-stage`), and the 1 GHz grade's clock
+  tree misses its targets after the repair's new layout (fabric_clk insertion 382.7 ps, skew 85.8
+  ps and port registers 54.0 ps about their mean at SS, repair-1), so both need their own closure.
+  The grade's views in `views/1g` are written from that unclosed database; their pins equal the
+  released abstract's. A release run from a fresh clone (`make signoff SIGNOFF_ARGS=--release`)
+  follows once all three close.
+- `make grade-release-compare` compares the grade's views with release 1.2's and holds only for a
+  build of release 1.2's commit 2e3205c; it is no longer a sign-off step.
+- BRST_ACK is read through the map as it stands, so a MAP_IN or INV_IN write while BUS_RESET and
+  BUS_LIVE are 1 counts as an acknowledge if the new pin is at 1 (*Rancagua-BIT interface*,
+  *STATUS*). The bench's fabric agent drives the pin that the tile reads, so the bench never makes
+  such a write acknowledge by accident, and no test makes one on purpose.
+- The bench list holds 12 runs, its maximum, so the new reset tests run as phases of `bus_reset`,
+  `reset_sweep` and `fabric_reset`, and `power_up` from time 0 runs only in `make power-up`,
+  outside the sign-off command's bench.
+- `tests/cases/model_drain_3967c23.patch` and its late-change copy apply to the bench with line
+  offsets since the new tests; the reset sweep accepts offsets and rejects fuzz.
 - The change stage's random patterns (`eco/flow/cone_diff.py`) missed the interrupt-any register
   in the metal trial, whose new term shows in about 1 pattern in 10,000. The trial's endpoint
   comparison found it.
-- The 1 GHz grade's change-stage rounds still time their repairs on wire load models after the
-  first change, as in release 1.2 (`ECO_KEPT_PARASITICS = 0`), to keep its released layout.
-- The spare cells raised hold cells on functional inputs from 3,111 to 3,809 in the tree stage
-  (spares-1), which was not traced beyond the bus tree's wider spread.
 
 - The fabric tree missed its own targets on global routes in three tree-stage attempts
   (trial-1g-3 and its variants, port registers 44.5 to 48.1 ps about their mean); only the
@@ -162,9 +198,10 @@ rail).
 - `doc/integration.rst`: clocks, port timing, supply, pins, resets and views for the SoC top.
 - `doc/release.rst`: the releases, how each was built, and the views with their sizes and checksums.
 - `runs/`: the table of runs and a record of each run that decided something.
-- `views/`: the frozen design's LEF abstract and Liberty timing models, in `views/eco/` the
-  changed design's, and in `views/1g/` the 1 GHz grade's (route-1g-3, equal to release-8's), all
-  written by `make views` and compared by sign-off with the ones it rebuilds.
+- `views/`: the frozen design's LEF abstract and Liberty timing models (repair-1), in `views/eco/`
+  the changed design's (eco-12, from before the spares and the repair, to be written again), and in
+  `views/1g/` the 1 GHz grade's (repair-1, not signed off), all written by `make views` and
+  compared by sign-off with the ones it rebuilds.
 
 ## Tools
 
