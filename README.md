@@ -56,6 +56,9 @@ sign-off command with `--release` on the same database):
 | four-state, pointer settle, timing models, pins | pass | RTL and netlist pass; 118 of 118 bits; SS, TT and FF within 15 ps; 1,736 pin shapes equal the released abstract |
 | bench, coverage, mutants | 90%; 26 of 30 and 14 of 20 | 16 of 16 items; 100% lines and branches; 29 of 30, 19 of 20 |
 
+Every figure in these two tables is from repair-1: the RTL of c2f8538 and the flow of 17a7e02,
+from an empty build folder, signed off on the tree of a7623a2 (`runs/repair-1.rst`).
+
 Two stages were added to the end of the flow in this run, each after a miss that it names. The
 first database passed the sign-off command's timing but failed its clock slew at TT (95.1 ps on a
 north-band leaf net that the global router had sent 40 um south) and, after that was routed again,
@@ -66,7 +69,7 @@ The metal-only trial (metal-trial-1) ran on a stand-in database before the repai
 run again. Its scripts (`eco/metal`, `make metal-trial`) stay outside the build and CI, and ran at
 commit fe2a185; `gates.tsv` names instances of that database and must be derived again.
 
-Release 1.2 (`doc/release.rst`) is the released state: all three designs were **signed off and released** there, with the fabric-side reset faults below still in their RTL. Its
+Release 1.2 (`doc/release.rst`) is the released state: all three designs were **signed off and released** there, with the two fabric-side reset faults still in their RTL. Its
 release run, release-8 (`runs/release-8.rst`), ran `make signoff SIGNOFF_ARGS=--release` in a
 fresh clone of commit 2e3205c with an empty build folder: all three designs were built from
 nothing, each gave `SIGNOFF PASS` with `--release` and passed every project step, the reset
