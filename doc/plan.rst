@@ -559,7 +559,22 @@ TT. Sign-off allows 60 ps of clock slew, and a leaf net whose global route runs 
 its far pins however strong its driver (repair-1: 95.1 ps on a north-band leaf of 171.5 um of wire
 for pins within 52 um, 85.4 ps with a BUFx16f). Every net with a clock pin above 57 ps is routed
 again, globally on its own and then in detail among the kept wires (`flow/leaf_route.tcl`). Both
-guards run in the frozen design and the grade, and the changed design's own stage has its own.
+guards run in the frozen design and the grade, and in the changed design after its threshold
+swaps, on that database's extraction: the change's new and rerouted wires load the frozen clock
+nets through their coupling (repair-2: `clknet_1_0_0_fabric_clk_regs` from 14.9 to 18.3 fF on
+the same wire, and the latest fabric register from 346.5 to 358.1 ps after the change's first
+round), which the change rounds' stronger buffers do not mend.
+
+The grade's tree builder balances its clock gates against the deeper register tree with delay
+buffers of its own, on its estimate of each gated branch, and in repair-1 twenty gated AHB-Lite
+branches came out between 350 and 382.7 ps at SS on the final extraction, with no balance pad
+above them. A third guard, the grade's alone (`LATE_GATES`, `flow/late_gates.tcl`), runs between
+the two: it hangs the clock pin of each gate whose registers read above 345 ps on the output of
+another buffer of the same clock's ungated tree within 25 um (70 um in a last pass), chosen so that
+the branch's latest register comes nearest 332 ps, on a buffer whose own registers read at most
+335 ps (345 ps in the last pass). A branch that finds no such buffer has its gate or the buffers below
+it made stronger, one trial at a time on the timer, down to 335 ps. The moved branches' nets are
+routed again as in the other two guards.
 
 `scan_en` and `test_mode` are held by case analysis in both modes, since the tester keeps
 `scan_en` at 1 through a whole shift and changes it only with the clocks stopped, so neither

@@ -186,8 +186,30 @@ $(ECO_RESULTS)/5_5_eco.odb: $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_4_eco.sp
 	@$(ECO_ENV); export ECO_IN=5_4_eco ECO_OUT=5_5_eco; \
 	$(ECO_OPENROAD) eco/flow/vt_swap.tcl 2>&1 | tee $(ECO_RESULTS)/logs/vt_swap.log | grep -E "^(vt_swap|Error)"
 
-$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/5_5_eco.odb flow/finish.tcl flow/gds.py $(FLOW_SDC)
-	@$(ECO_ENV); export FINISH_DB=5_5_eco; \
+# LAST CLOCK GUARDS
+# The frozen flow's two last stages (flow/late_pads.tcl, flow/leaf_route.tcl), on the change's
+# database after its threshold swaps and that database's extraction. The change's new and
+# rerouted wires load the frozen clock nets through their coupling, which no change round
+# mends with stronger buffers: on repair-1's frozen final the latest fabric register read
+# 346.5 ps at SS, and after the change's first round 358.1 ps, with 282 fabric registers over
+# 347 ps below 28 balance pads (clknet_1_0_0_fabric_clk_regs went from 14.9 to 18.3 fF on the
+# same wire). The nets that the two stages route again are taken from their logs.
+$(ECO_RESULTS)/5_5_eco.spef: $(ECO_RESULTS)/5_5_eco.odb eco/flow/extract.tcl
+	@$(ECO_ENV); export EXTRACT_DB=$< EXTRACT_SPEF=$@; \
+	$(ECO_OPENROAD) eco/flow/extract.tcl > $(ECO_RESULTS)/logs/extract_5.log 2>&1 || { tail $(ECO_RESULTS)/logs/extract_5.log; exit 1; }
+
+$(ECO_RESULTS)/5_5_pads.odb: $(ECO_RESULTS)/5_5_eco.odb $(ECO_RESULTS)/5_5_eco.spef flow/late_pads.tcl flow/eco_route.tcl $(FLOW_SDC)
+	@$(ECO_ENV); export LEAF_IN=5_5_eco LEAF_SPEF=$(ECO_RESULTS)/5_5_eco.spef; \
+	/usr/bin/time -f "eco_late_pads: %e s, peak memory %M KB" $(ECO_OPENROAD) flow/late_pads.tcl 2>&1 | tee $(ECO_RESULTS)/logs/late_pads.log | grep -E "^(late_pads|eco_|Error|\[ERROR)"; \
+	sed -nE 's/^late_pads: .* taken out, its loads on (.*)$$/\1/p' $(ECO_RESULTS)/logs/late_pads.log > $(ECO_RESULTS)/nets_rerouted_pads.txt
+
+$(ECO_RESULTS)/5_5_leaf.odb: $(ECO_RESULTS)/5_5_pads.odb $(ECO_RESULTS)/5_5_eco.spef flow/leaf_route.tcl flow/eco_route.tcl $(FLOW_SDC)
+	@$(ECO_ENV); export LEAF_IN=5_5_pads LEAF_SPEF=$(ECO_RESULTS)/5_5_eco.spef; \
+	/usr/bin/time -f "eco_leaf_route: %e s, peak memory %M KB" $(ECO_OPENROAD) flow/leaf_route.tcl 2>&1 | tee $(ECO_RESULTS)/logs/leaf_route.log | grep -E "^(leaf_route|eco_|Error|\[ERROR)"; \
+	sed -nE 's/^leaf_route: .* ps on (.*)$$/\1/p' $(ECO_RESULTS)/logs/leaf_route.log | sort -u > $(ECO_RESULTS)/nets_rerouted_leaf.txt
+
+$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/5_5_leaf.odb flow/finish.tcl flow/gds.py $(FLOW_SDC)
+	@$(ECO_ENV); export FINISH_DB=5_5_leaf; \
 	/usr/bin/time -f "eco_finish: %e s, peak memory %M KB" $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_RESULTS)/logs/finish.log
 
 # INSTANCE REPORT
@@ -195,11 +217,12 @@ eco-report: $(ECO_RESULTS)/eco_instances.tsv
 
 $(ECO_TABLES)/final.tsv: $(ECO_RESULTS)/final.odb eco/flow/netlist_table.tcl
 
-$(ECO_RESULTS)/eco_instances.tsv: $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/5_5_eco.odb eco/flow/instance_report.py
+$(ECO_RESULTS)/eco_instances.tsv: $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/5_5_leaf.odb eco/flow/instance_report.py
 	@python3 eco/flow/instance_report.py $(ECO_TABLES)/start.tsv $(ECO_TABLES)/final.tsv $(ECO_RESULTS)/nets_rerouted.txt \
 	  $(ECO_RESULTS)/5_2_eco_extra_nets.txt $(ECO_RESULTS)/nets_rerouted_2.txt $(ECO_RESULTS)/5_3_eco_extra_nets.txt \
 	  $(ECO_ROUND3)/nets_rerouted_2.txt $(ECO_ROUND3)/5_3_eco_extra_nets.txt $(ECO_ROUND4)/nets_rerouted_2.txt \
-	  $(ECO_ROUND4)/5_3_eco_extra_nets.txt $(foreach r,slew1 slew2,$(ECO_RESULTS)/$(r)/nets_rerouted_2.txt $(ECO_RESULTS)/$(r)/5_3_eco_extra_nets.txt) > $@.part
+	  $(ECO_ROUND4)/5_3_eco_extra_nets.txt $(foreach r,slew1 slew2,$(ECO_RESULTS)/$(r)/nets_rerouted_2.txt $(ECO_RESULTS)/$(r)/5_3_eco_extra_nets.txt) \
+	  $(ECO_RESULTS)/nets_rerouted_pads.txt $(ECO_RESULTS)/nets_rerouted_leaf.txt > $@.part
 	@mv $@.part $@
 	@sed -n '/^# summary/,$$p' $@
 
@@ -213,7 +236,7 @@ $(ECO_RESULTS)/orfs.env $(ECO_RESULTS)/late.env: $(ECO_RESULTS)/%: $(ECO_START)/
 
 ECO_VIEWS = $(BUILD)/views_eco
 # The run whose ECO database gave the committed views in views/eco
-ECO_VIEWS_RUN ?= repair-1
+ECO_VIEWS_RUN ?= repair-2
 ECO_KEPT = -o $(ECO_RESULTS)/final.odb -o $(ECO_RESULTS)/final.gds -o $(ECO_RESULTS)/orfs.env -o $(ECO_RESULTS)/late.env
 ECO_CHECK = $(MAKE) --no-print-directory FLOW_RESULTS=$(ECO_RESULTS) $(ECO_KEPT)
 

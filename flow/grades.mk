@@ -37,6 +37,10 @@ ECO_LVT_FLOPS = 1
 ECO_KEPT_PARASITICS = 0
 VT_SWAP_STAGE = 0
 
+# Gates whose registers read over 345 ps at SS on the extraction hang on an earlier buffer of
+# the same clock (flow/late_gates.tcl)
+LATE_GATES = 1
+
 # No spare cells in the grade
 SPARE_CLUSTERS = 0
 
@@ -44,7 +48,7 @@ SPARE_CLUSTERS = 0
 # ones in views/1g
 VIEWS = $(BUILD)/views_1g
 VIEWS_COMMITTED = views/1g
-VIEWS_RUN ?= repair-1
+VIEWS_RUN ?= repair-2
 else ifneq ($(GRADE),)
 $(error GRADE=$(GRADE) is not a grade; the only one besides the released designs is 1g)
 endif
@@ -62,6 +66,7 @@ CTS_STRAY_UM ?=
 CTS_RF_ADDRESS_SPLIT ?=
 HOLD_SETUP_ROOM_PS ?=
 CLOCK_ECO ?=
+LATE_GATES ?=
 ECO_LVT_FLOPS ?=
 # Spare cell clusters placed after global placement (flow/spares.tcl)
 SPARE_CLUSTERS ?= 1

@@ -94,16 +94,15 @@ set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 # LATE CLOCK PINS
 # From the second round on, on the routed change's parasitics, ahead of repair, so that repair
 # mends what the stronger clock buffers do to hold
-# A cell swapped after the SPEF was read leaves the parasitics in a state that repair refuses
-# (EST-0104), so where the guard made a buffer stronger they are set up again as above.
+# A cell swapped after the SPEF was read, even one swapped back after a trial, leaves the
+# parasitics in a state that repair refuses (EST-0104), so they are set up again as above once
+# the guard has run.
 set clock_resized {}
 if {$eco_round == 2} {
   source eco/flow/clock_latency.tcl
-  if {[llength $clock_resized]} {
-    estimate_parasitics -placement
-    foreach corner {SS FF} {
-      read_spef -corner $corner $kept_spef
-    }
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $kept_spef
   }
 }
 

@@ -24,6 +24,28 @@ proc net_named {name} {
   return $net
 }
 
+# PORT BUFFERS
+# A new load of an input port gets a buffer of its own, since every port meets the logic through
+# a buffer or pad (sign-off's port_buffers). The plan names the synthesized netlist's nets, and
+# there a port's net drives logic directly: in repair-2 the plan connected eco_cell_22 straight
+# to ahb_haddr[6], beside the hold buffer that the frozen flow had put at that port.
+set port_buffers [dict create]
+proc port_buffer_net {net} {
+  global port_buffers db
+  set block [ord::get_db_block]
+  set name [$net getName]
+  if {![dict exists $port_buffers $name]} {
+    set index [dict size $port_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] eco_port_buffer_$index]
+    set output [odb::dbNet_create $block eco_port_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    dict set port_buffers $name $output
+    puts "patch: eco_port_buffer_$index at input port $name"
+  }
+  return [dict get $port_buffers $name]
+}
+
 # PLAN FROM THE CONE COMPARISON
 set seeds {}
 set clocks {}
@@ -50,7 +72,12 @@ foreach line [split [string trimright [read $file] "\n"] "\n"] {
         lappend seeds [[$iterm getNet] getName]
         $iterm disconnect
       }
-      $iterm connect [net_named $net_name]
+      set net [net_named $net_name]
+      set port [$block findBTerm $net_name]
+      if {$port ne "NULL" && [$port getIoType] eq "INPUT"} {
+        set net [port_buffer_net $net]
+      }
+      $iterm connect $net
     }
     port {
       lassign $fields - name net_name
