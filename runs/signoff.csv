@@ -45,11 +45,11 @@ rancagua_bit_1g,core_area_um2,19709.5
 rancagua_bit_1g,die_area_um2,20477.6
 rancagua_bit_1g,excepted_endpoints,706
 rancagua_bit_1g,exceptions,17
-rancagua_bit_1g,hold_slack_ns,0.005917
+rancagua_bit_1g,hold_slack_ns,0.005937
 rancagua_bit_1g,max_delays_ns,1
 rancagua_bit_1g,period_ns,1
 rancagua_bit_1g,power_mw,134.861
-rancagua_bit_1g,setup_slack_ns,0.068965
+rancagua_bit_1g,setup_slack_ns,0.028297
 rancagua_bit_1g,synth_cells,42994
 rancagua_bit_1g,timed_endpoints,41482
 rancagua_bit_1g,wire_length_um,400321
