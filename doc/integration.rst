@@ -10,11 +10,14 @@ floorplan, clocking and budgets in *Rancagua-BIT plan*.
 Every figure below is marked with its run. Most figures are release 1.2's, from route-8 and
 signoff-6 for the frozen design, eco-12 for the changed design and release-8 for the grade. The
 frozen design's views in `views/` are written from repair-1's final database, which carries the
-spare cells and the fabric-side reset repair. There its port registers' mean clock arrival at SS
-is 311.7 ps (`bus_clk`) and 326.4 ps (`fabric_clk`), and the ports keep positive setup and hold
+spare cells and the fabric-side reset repair. There its port registers' mean clock arrival at SS is
+311.7 ps (`bus_clk`) and 326.4 ps (`fabric_clk`), and the ports keep positive setup and hold
 against the neighbours' 350 ps, with +6.9 ps of hold at worst on `m_axi_wdata[89]` at FF. The
-changed design's views in `views/eco` are eco-12's. The grade's views in `views/1g` are written
-from repair-1's grade database, which is not signed off (README).
+changed design's views in `views/eco` are written from repair-2's ECO database on repair-1's frozen
+final, whose port registers' mean at SS is 313.0 ps (`bus_clk`) and 326.1 ps (`fabric_clk`), with
++6.9 ps of hold at worst on `m_axi_wdata[89]` at FF. The grade's views in `views/1g` are written
+from repair-2's grade database, whose port registers' mean at SS is 307.8 ps (`bus_clk`) and 323.3
+ps (`fabric_clk`), with +6.5 ps of hold at worst on `m_axi_araddr[12]` at FF.
 
 Clocks
 ------
@@ -309,8 +312,8 @@ fabric_clk  FF     188.7                        190.1                        17.
 =========== ====== ============================ ============================ ==============
 
 A top that takes the changed design balances to the right-hand means. Against the neighbours'
-350 ps, its fabric edge and NoC ports keep positive setup and hold at every corner, with +6.0 ps
-of hold at worst on `m_axis1_tkeep[0]` at FF (eco-12). STATUS bit 8 is in the AHB-Lite STATUS
+350 ps, its fabric edge and NoC ports keep positive setup and hold at every corner, with +6.9 ps
+of hold at worst on `m_axi_wdata[89]` at FF (repair-2; +6.0 ps on `m_axis1_tkeep[0]` in eco-12). STATUS bit 8 is in the AHB-Lite STATUS
 register at the address that *Rancagua-BIT interface* gives, and reads 0 in the frozen design.
 
 The 1 GHz grade
@@ -319,9 +322,9 @@ The 1 GHz grade
 `rancagua_bit_1g` is the changed design built for `bus_clk` at 1,000 ps, with `fabric_clk` up to
 500 MHz as before, on the released outline and pins. It is signed off in release 1.2 (`SIGNOFF
 PASS` with `--release` in release-8, built from an empty build folder). Its figures are from
-release-8, which repeated route-1g-3. The views in `views/1g` are repair-1's, from the grade
-rebuilt with the fabric-side reset repair, which is not signed off; release 1.2's grade views are
-those of its commit (*Rancagua-BIT releases*).
+release-8, which repeated route-1g-3. The views in `views/1g` are repair-2's, from the grade
+rebuilt with the fabric-side reset repair; release 1.2's grade views are those of its commit
+(*Rancagua-BIT releases*).
 
 ============================================ =============== ===============
 Item                                         850 MHz grade   1 GHz grade

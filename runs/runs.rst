@@ -549,6 +549,16 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (deck, frozen)
      - 50,664 (frozen), 50,397 (grade)
      - 7,373, 7,371
+   * - repair-2
+     - RTL of c2f8538, flow of 6f9ed51, on repair-1's build folder
+     - changed design as an ECO on repair-1's frozen final, with the last two clock guards: SIGNOFF PASS with --release and every project step passing; grade from repair-1's late-pad stage with the late-gate guard and a repair round: SIGNOFF PASS with --release, every project step passing but the timing-model check (15.1 ps against 15)
+     - changed +64.8 / +54.7; grade +62.7 / +28.5 (flow's report)
+     - 0
+     - changed +5.6 / +5.1 ps, grade +6.7 / +5.9 ps (FF)
+     - 0
+     - 0 (deck)
+     - 51,508 (changed), 50,393 (grade)
+     - 7,495, 7,370
 
 Records
 -------
@@ -632,3 +642,7 @@ Records
 - `repair-1.rst`: the fabric-side reset repair built from an empty build folder; two last clock
   guards (a leaf net routed again for its slew, a balance pad six stages up taken out) close the
   frozen design's clock targets; the grade's tree misses them; the changed design not run.
+- `repair-2.rst`: the changed design on repair-1's frozen final, whose new wires slowed the frozen
+  clock nets, closed by the frozen flow's last two clock guards at the end of its stage; the
+  grade's late clock gates hung on earlier buffers (eight trials of the guard), a repair round
+  after them; the grade's timing-model check misses by 0.1 ps.

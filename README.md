@@ -29,14 +29,17 @@ no offset. The bench has tests that fail on the RTL before the repair and pass o
 phases; `make power-up` runs `power_up` from time 0, and `make power-up-bad` sees it fail on a copy
 whose BRST_ACK is cleared in an edge reset).
 
-The repair went in by a new run from an empty build folder, repair-1 (`runs/repair-1.rst`), which
-also built the frozen design's spares from nothing. Release 2.0 is not cut.
+The repair went in by two runs. repair-1 (`runs/repair-1.rst`) built the frozen design and the
+grade from an empty build folder, with the frozen design's spares, and signed off the frozen
+design. repair-2 (`runs/repair-2.rst`) built the changed design on repair-1's frozen final
+database, which it left unchanged, and closed the grade's clock tree on repair-1's grade
+database from its late-pad stage on. Release 2.0 is not cut.
 
-| Design | Base | State (repair-1) |
+| Design | Base | State |
 | --- | --- | --- |
-| Frozen design, with spares | new run from RTL, commit 17a7e02 (flow) | **SIGNOFF PASS** with `--release` (30 checks); every project step passes, the clock script among them |
-| Changed design | the late change as an ECO on the frozen final database | **not run** on the repaired frozen database; not signed off |
-| 1 GHz grade | new run from RTL, no spares | not signed off: the clock script fails (fabric_clk insertion 382.7 ps at SS against 350, skew 85.8 ps, port registers 54.0 ps about their mean against 29) and the timing-model check fails; the sign-off command with `--release` fails only its record (setup +19.9 ps against the recorded +69.0) |
+| Frozen design, with spares | repair-1: new run from RTL, flow of 17a7e02 | **SIGNOFF PASS** with `--release` (30 checks); every project step passes (repair-1) |
+| Changed design | repair-2: the late change as an ECO on repair-1's frozen final database, flow of 6f9ed51 | **SIGNOFF PASS** with `--release` (31 checks); every project step passes, the clock script among them |
+| 1 GHz grade | repair-1 from RTL to its late-pad stage, repair-2 from there with two added stages, flow of 6f9ed51; no spares | **SIGNOFF PASS** with `--release` (30 checks, record renewed in a run of its own); every project step passes but the timing-model check, which misses its 15 ps tolerance by 0.1 ps (input hold of 16 fabric ports at SS, model up to 15.1 ps above flat timing) |
 
 Frozen design, repair-1 (flow's report and the project's scripts on the final database; the
 sign-off command with `--release` on the same database):
@@ -59,11 +62,38 @@ sign-off command with `--release` on the same database):
 Every figure in these two tables is from repair-1: the RTL of c2f8538 and the flow of 17a7e02,
 from an empty build folder, signed off on the tree of a7623a2 (`runs/repair-1.rst`).
 
-Two stages were added to the end of the flow in this run, each after a miss that it names. The
-first database passed the sign-off command's timing but failed its clock slew at TT (95.1 ps on a
-north-band leaf net that the global router had sent 40 um south) and, after that was routed again,
-the project's clock script (fabric_clk insertion 363.3 ps, under two balance pads in series
-beyond the change rounds' reach). The plan's *Clocking* describes both guards.
+Changed design and 1 GHz grade, repair-2 (the sign-off command with `--release`, the flow's
+report and the project's scripts on each final database):
+
+| Target | Specification | Changed design (repair-2) | 1 GHz grade (repair-2) |
+| --- | --- | --- | --- |
+| setup at SS | bus_clk 1,176 ps (grade 1,000 ps), fabric_clk 2,000 ps | +56.1 ps (sign-off); +64.8 / +54.7 ps bus / fabric (flow's report) | +28.3 ps (sign-off); +62.7 / +28.5 ps bus / fabric (flow's report) |
+| hold at FF | 8 ps uncertainty | +5.1 ps (sign-off); +5.6 / +5.1 ps bus / fabric | +5.9 ps (sign-off); +6.7 / +5.9 ps bus / fabric |
+| clock insertion | at most 350 ps | 346.3 ps (fabric_clk, SS), 348.8 ps (bus_clk, SS) | 346.8 ps (fabric_clk, SS), 343.9 ps (bus_clk, SS) |
+| port registers about their mean | within 29 ps | 22.9 ps (fabric_clk, SS), 22.5 ps (bus_clk, SS) | 26.6 ps (fabric_clk, SS), 16.3 ps (bus_clk, SS) |
+| ports against the neighbours' 350 ps | positive | worst +6.9 ps, hold of `m_axi_wdata[89]` at FF | worst +6.5 ps, hold of `m_axi_araddr[12]` at FF |
+| static IR drop, power | 3% per rail (grade 2.7%); recorded | 2.64% (18.5 mV); 124.89 mW | 2.44% (17.1 mV); 134.87 mW |
+| SLVT share | at most 35% | 5.7%, every flop LVT | 5.9%, every flop and clock cell LVT |
+| size | about 50,000 placed cells | 51,508 cells, 7,495 um2; 898 added, 54 removed, 77 resized, 0 moved | 50,393 cells, 7,370 um2 |
+| spares | changed design: 645 kept, none used | 645 kept in place and master, 0 used; worst distance 18.68 um | no spares |
+| scan | 16 chains, shift through each | 8,653 flops in 16 chains, 86 spare flops on none; shift passes | 8,653 flops in 16 chains; shift passes |
+| timing models | within 15 ps of flat timing | SS, TT and FF within 15 ps | **missed**: SS input hold of 16 fabric ports up to 15.1 ps from flat timing; TT and FF within 15 ps |
+| bench, coverage, mutants | 90%; 26 of 30 and 14 of 20 | 16 of 16 items; 100% lines and branches; 29 of 30, 19 of 20 | 16 of 16 items; 100% lines and branches; 29 of 30, 19 of 20 |
+
+Every figure in this table is from repair-2 (`runs/repair-2.rst`): the RTL of c2f8538 and the
+flow of 6f9ed51, the changed design signed off on the tree of COMMIT_ECO and the grade on the
+tree of 235b80d.
+
+Each design's last stages are clock guards, each added after a miss that it names; the plan's
+*Clocking* describes them. repair-1's first frozen database failed the sign-off command's clock
+slew at TT (a north-band leaf net sent 40 um south) and then the project's clock script (two
+balance pads in series beyond the change rounds' reach): `flow/leaf_route.tcl` and
+`flow/late_pads.tcl`. The changed design's new wires load the frozen clock nets through their
+coupling (the latest fabric register from 346.5 to 358.1 ps after the change's first round), so
+its stage now ends with the same two guards. The grade's tree builder had put its own delay
+buffers in front of twenty gated AHB-Lite branches (fabric_clk 382.7 ps in repair-1):
+`flow/late_gates.tcl` hangs each late gate on an earlier buffer of its clock, and a repair round
+follows it for the hold that the earlier launch takes (one scan hop at -3.6 ps at FF before it).
 
 The metal-only trial (metal-trial-1) ran on a stand-in database before the repair and has not
 run again. Its scripts (`eco/metal`, `make metal-trial`) stay outside the build and CI, and ran at
@@ -80,7 +110,7 @@ with the grade beside the released designs on 4 threads.
   their netlists, LEF, Liberty and SDC files have release 1.1's checksums, and their GDS and
   SPEF files its sizes (`make release-compare`).
 - The 1 GHz grade repeats route-1g-3 (`runs/route-1g-3.rst`, built from release-7's routed
-  database) in every figure below, and its LEF and Liberty files equal the committed `views/1g`.
+  database) in every figure below, and its LEF and Liberty files equal `views/1g` of that commit.
   Its coverage passes with the bench model's DRAIN history fixed at its cause (commit 23906d6,
   `runs/reset-sweep-1.rst`, design review G16).
 
@@ -115,13 +145,22 @@ rail).
 
 ## Open items and known weaknesses
 
-- Release 2.0 is not cut and this branch is not signed off as a whole. The changed design must be
-  built again on repair-1's frozen final database (`make eco-stage`), and the 1 GHz grade's clock
-  tree misses its targets after the repair's new layout (fabric_clk insertion 382.7 ps, skew 85.8
-  ps and port registers 54.0 ps about their mean at SS, repair-1), so both need their own closure.
-  The grade's views in `views/1g` are written from that unclosed database; their pins equal the
-  released abstract's. A release run from a fresh clone (`make signoff SIGNOFF_ARGS=--release`)
-  follows once all three close.
+- Release 2.0 is not cut. The three designs were signed off in two runs (repair-1, repair-2) on one
+  machine whose build folder kept repair-1's results; no release run from a fresh clone of this
+  branch (`make signoff SIGNOFF_ARGS=--release`) has been made.
+- The grade's timing-model check fails: at SS the model reads the input hold of 16 fabric ports
+  (`fabric_in[426]` to `fabric_in[432]` among them) up to 15.1 ps above flat timing, against the
+  check's 15 ps (`fabric_in[427]`: flat +96.1 ps, model +111.3 ps); TT and FF are within 5.6 ps.
+  It read the same 15.1 ps on repair-1's database before the last clock guard, so the guard's
+  gates do not cause it. The cause is not traced. The hold at those ports is far from binding.
+- The grade's clock targets are met with little room: fabric_clk 346.8 ps against 350, port
+  registers 26.6 ps about their mean against 29. The last guard's choices rest on its timer with
+  placement estimates for the moved gates' nets, which read -15.7 to +6.7 ps from the routed
+  extraction in gates-1g-3, and on stronger-cell trials that the routed layout gave about half of
+  (`runs/repair-2.rst`). The changed design's bus_clk reads 348.8 ps at SS.
+- The change stage's late-clock guard judges a trial by the latest of all late pins, so with
+  several late branches no single stronger buffer improves that figure and it stops (316 pins in
+  the second round of repair-2); the two last guards at the end of the stage mend them instead.
 - `make grade-release-compare` compares the grade's views with release 1.2's and holds only for a
   build of release 1.2's commit 2e3205c; it is no longer a sign-off step.
 - BRST_ACK is read through the map as it stands, so a MAP_IN or INV_IN write while BUS_RESET and
@@ -202,9 +241,8 @@ rail).
 - `doc/release.rst`: the releases, how each was built, and the views with their sizes and checksums.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `views/`: the frozen design's LEF abstract and Liberty timing models (repair-1), in `views/eco/`
-  the changed design's (eco-12, from before the spares and the repair, to be written again), and in
-  `views/1g/` the 1 GHz grade's (repair-1, not signed off), all written by `make views` and
-  compared by sign-off with the ones it rebuilds.
+  the changed design's (repair-2), and in `views/1g/` the 1 GHz grade's (repair-2), all written by
+  `make views` and compared by sign-off with the ones it rebuilds.
 
 ## Tools
 
