@@ -81,7 +81,7 @@ report and the project's scripts on each final database):
 | bench, coverage, mutants | 90%; 26 of 30 and 14 of 20 | 16 of 16 items; 100% lines and branches; 29 of 30, 19 of 20 | 16 of 16 items; 100% lines and branches; 29 of 30, 19 of 20 |
 
 Every figure in this table is from repair-2 (`runs/repair-2.rst`): the RTL of c2f8538 and the
-flow of 6f9ed51, the changed design signed off on the tree of COMMIT_ECO and the grade on the
+flow of 6f9ed51, the changed design signed off on the tree of bb23712 and the grade on the
 tree of 235b80d.
 
 Each design's last stages are clock guards, each added after a miss that it names; the plan's
