@@ -62,10 +62,15 @@ $(VIEW_SPEFS): $(VIEWS)/rancagua_bit_%.spef: $(VIEWS)/extracted.spef
 	cp $< $@
 
 # TIMING MODELS
+# Each corner's input slews come first, from the functional SDC's drivers in a session of their own
 define timing_model
+$(VIEWS)/port_slews_$(1).tcl: $(VIEW_DB) $(VIEWS)/rancagua_bit_$(1).spef flow/views/port_slews.tcl $(VIEW_CONSTRAINTS)
+	@export VIEWS_CORNER=$(1) VIEWS_SPEF=$(VIEWS)/rancagua_bit_$(1).spef VIEWS_PORT_SLEWS=$$@; \
+	$$(VIEW_SESSION) flow/views/port_slews.tcl 2>&1 | tee $(VIEWS)/logs/port_slews_$(1).log | grep "^views:"
+
 $(VIEWS)/rancagua_bit_$(1).lib $(VIEWS)/rancagua_bit_$(1)_early.lib &: $(VIEW_DB) $(VIEWS)/rancagua_bit_$(1).spef \
-    flow/views/timing_model.tcl $(VIEW_CONSTRAINTS)
-	@export VIEWS_CORNER=$(1) VIEWS_SPEF=$(VIEWS)/rancagua_bit_$(1).spef \
+    $(VIEWS)/port_slews_$(1).tcl flow/views/timing_model.tcl $(VIEW_CONSTRAINTS)
+	@export VIEWS_CORNER=$(1) VIEWS_SPEF=$(VIEWS)/rancagua_bit_$(1).spef VIEWS_PORT_SLEWS=$(VIEWS)/port_slews_$(1).tcl \
 	  VIEWS_LIBERTY=$(VIEWS)/rancagua_bit_$(1).lib VIEWS_EARLY_LIBERTY=$(VIEWS)/rancagua_bit_$(1)_early.lib; \
 	$$(VIEW_SESSION) flow/views/timing_model.tcl 2>&1 | tee $(VIEWS)/logs/liberty_$(1).log | grep "^views:"
 endef
@@ -90,11 +95,13 @@ views-commit: $(VIEW_LEF) $(VIEW_LIBERTY)
 # with the functional SDC, and every port's setup and hold slack must agree
 LIBERTY_CHECK = $(VIEWS)/liberty_check
 
-# The models are written with an ideal edge at the clock pins, and the BUFx2 in front of them
-# delays the tree a little. Input setup then reads up to 8.0 ps pessimistic and input hold up
-# to 10.7 ps optimistic at SS, and the tables at the port loads move outputs by up to 7.1 ps
-# (route-8). 15 ps covers both, and a shift of an arc by a corner's clock-to-output spread
-# or a missing derate (20 ps and more) stays outside it.
+# The models are written without the SDC's drivers and loads (constraints/views.sdc), each input
+# switching with its driver's slew into the pin's lumped capacitance (flow/views/port_slews.tcl).
+# The top then drives that lumped capacitance, where flat timing drives the net's resistance as
+# well, and the models differ from flat timing by up to 5.4 ps in either direction at any port
+# and corner (repair-3; 2.7 ps on the released designs). 15 ps covers that with room, and a shift
+# of an arc by a corner's clock-to-output spread or a missing derate (20 ps and more) stays
+# outside it.
 LIBERTY_TOLERANCE ?= 15
 CHECK_SESSION = mkdir -p $(LIBERTY_CHECK); set -o pipefail; $(FLOW_ENV); . $(FLOW_RESULTS)/late.env; \
   export CHECK_THREADS=$(FLOW_THREADS) CHECK_WORK=$(LIBERTY_CHECK) CHECK_NETLIST=$(VIEWS)/rancagua_bit.v; \

@@ -14,9 +14,11 @@ read_db $::env(FLOW_RESULTS)/final.odb
 read_spef $::env(VIEWS_SPEF)
 
 # CONSTRAINTS
-# As in finishing, the SPEF is read again after the SDC
+# The functional SDC without its driving cells, and each input's slew from those drivers at this
+# corner (flow/views/port_slews.tcl). As in finishing, the SPEF is read again after the SDC.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_DIR)/views.sdc
+source $::env(VIEWS_PORT_SLEWS)
 read_spef $::env(VIEWS_SPEF)
 foreach clock {bus_clk fabric_clk} {
   puts [format "views: %s %s mean arrival at the registers %.1f ps" $corner $clock [mean_clock_arrival $clock]]
