@@ -37,8 +37,9 @@ proc load {file kind} {
       continue
     } elseif {[regexp {^group (\w+) ([0-9]+)$} $line -> group count]} {
       dict set slacks $group {}
-    } elseif {$group ne "" && [regexp "^port (\\S+) setup $value hold $value\$" $line -> port setup hold]} {
-      dict set slacks $group $port [list $setup $hold]
+    } elseif {$group ne "" && [regexp "^port (\\S+) setup_rise $value setup_fall $value hold_rise $value hold_fall $value\$" \
+        $line -> port setup_rise setup_fall hold_rise hold_fall]} {
+      dict set slacks $group $port [list $setup_rise $setup_fall $hold_rise $hold_fall]
     } elseif {$line eq "end"} {
       set ended 1
     } else {
@@ -66,29 +67,31 @@ foreach group $groups {
     continue
   }
   set summary {}
-  foreach check {setup hold} index {0 1} {
+  foreach check {setup hold} indices {{0 1} {2 3}} {
     set worst_flat Inf
     set worst_model Inf
     set low Inf
     set high -Inf
     set misses {}
     dict for {port slacks} $flat_ports {
-      set flat_slack [lindex $slacks $index]
-      set model_slack [lindex [dict get $model_ports $port] $index]
-      if {$flat_slack eq "none" && $model_slack eq "none"} {
-        continue
-      }
-      if {$flat_slack eq "none" || $model_slack eq "none"} {
-        lappend misses "$port flat $flat_slack, model $model_slack"
-        continue
-      }
-      set difference [expr {$model_slack - $flat_slack}]
-      set worst_flat [expr {min($worst_flat, $flat_slack)}]
-      set worst_model [expr {min($worst_model, $model_slack)}]
-      set low [expr {min($low, $difference)}]
-      set high [expr {max($high, $difference)}]
-      if {abs($difference) > $tolerance} {
-        lappend misses [format "%s flat %+.1f ps, model %+.1f ps" $port $flat_slack $model_slack]
+      foreach index $indices edge {rise fall} {
+        set flat_slack [lindex $slacks $index]
+        set model_slack [lindex [dict get $model_ports $port] $index]
+        if {$flat_slack eq "none" && $model_slack eq "none"} {
+          continue
+        }
+        if {$flat_slack eq "none" || $model_slack eq "none"} {
+          lappend misses "$port $edge flat $flat_slack, model $model_slack"
+          continue
+        }
+        set difference [expr {$model_slack - $flat_slack}]
+        set worst_flat [expr {min($worst_flat, $flat_slack)}]
+        set worst_model [expr {min($worst_model, $model_slack)}]
+        set low [expr {min($low, $difference)}]
+        set high [expr {max($high, $difference)}]
+        if {abs($difference) > $tolerance} {
+          lappend misses [format "%s %s flat %+.1f ps, model %+.1f ps" $port $edge $flat_slack $model_slack]
+        }
       }
     }
     if {$worst_flat == Inf} {

@@ -1,7 +1,9 @@
 # PORT SLACK BY GROUP
-# The groups of the SDC with port budgets. Clocks, resets and test ports have none. A port
-# that reaches no pin, or no timing check, is reported as none. The timer is brought up to
-# date first, since a property read before can come back stale.
+# The groups of the SDC with port budgets. Clocks, resets and test ports have none. Each port's
+# setup and hold slack is reported for a rising and a falling edge at the port, as the models
+# keep an arc for each. An edge that reaches no timing check, and a port that reaches no pin,
+# is reported as none. The timer is brought up to date first, since a property read before can
+# come back stale.
 report_worst_slack -max
 report_worst_slack -min
 foreach group {fabric_inputs fabric_outputs ahb_inputs ahb_outputs axi_inputs axi_outputs
@@ -10,16 +12,18 @@ foreach group {fabric_inputs fabric_outputs ahb_inputs ahb_outputs axi_inputs ax
   puts $report "group $group [llength $ports]"
   foreach port [lsort -dictionary [lmap object $ports {get_full_name $object}]] {
     set object [get_ports $port]
-    set slacks {}
-    foreach side {max min} {
-      set slack [get_property $object slack_$side]
-      if {![string is double -strict $slack] || abs($slack) > 1e6 ||
-          ![llength [get_pins -quiet -of_objects [get_nets -quiet $port]]]} {
-        set slack none
+    set connected [llength [get_pins -quiet -of_objects [get_nets -quiet $port]]]
+    set fields {}
+    foreach check {setup hold} side {max min} {
+      foreach edge {rise fall} {
+        set slack [get_property $object slack_${side}_$edge]
+        if {!$connected || ![string is double -strict $slack] || abs($slack) > 1e6} {
+          set slack none
+        }
+        lappend fields ${check}_$edge $slack
       }
-      lappend slacks $slack
     }
-    puts $report "port $port setup [lindex $slacks 0] hold [lindex $slacks 1]"
+    puts $report "port $port $fields"
   }
 }
 puts $report "end"
