@@ -8,16 +8,18 @@ pins on its west edge. The ports and registers are specified in *Rancagua-BIT in
 floorplan, clocking and budgets in *Rancagua-BIT plan*.
 
 Every figure below is marked with its run. Most figures are release 1.2's, from route-8 and
-signoff-6 for the frozen design, eco-12 for the changed design and release-8 for the grade. The
-frozen design's views in `views/` are written from repair-1's final database, which carries the
-spare cells and the fabric-side reset repair. There its port registers' mean clock arrival at SS is
-311.7 ps (`bus_clk`) and 326.4 ps (`fabric_clk`), and the ports keep positive setup and hold
-against the neighbours' 350 ps, with +6.9 ps of hold at worst on `m_axi_wdata[89]` at FF. The
-changed design's views in `views/eco` are written from repair-2's ECO database on repair-1's frozen
-final, whose port registers' mean at SS is 313.0 ps (`bus_clk`) and 326.1 ps (`fabric_clk`), with
-+6.9 ps of hold at worst on `m_axi_wdata[89]` at FF. The grade's views in `views/1g` are written
-from repair-2's grade database, whose port registers' mean at SS is 307.8 ps (`bus_clk`) and 323.3
-ps (`fabric_clk`), with +6.5 ps of hold at worst on `m_axi_araddr[12]` at FF.
+signoff-6 for the frozen design, eco-12 for the changed design and release-8 for the grade. All
+timing models were written again in repair-3 by the present scripts, each from the same final
+database as before. The frozen design's views in `views/` are written from repair-1's final
+database, which carries the spare cells and the fabric-side reset repair. There its port registers'
+mean clock arrival at SS is 311.7 ps (`bus_clk`) and 326.4 ps (`fabric_clk`), and the ports keep
+positive setup and hold against the neighbours' 350 ps, with +6.9 ps of hold at worst on
+`m_axi_wdata[89]` at FF. The changed design's views in `views/eco` are written from repair-2's ECO
+database on repair-1's frozen final, whose port registers' mean at SS is 313.0 ps (`bus_clk`) and
+326.1 ps (`fabric_clk`), with +6.9 ps of hold at worst on `m_axi_wdata[89]` at FF. The grade's
+views in `views/1g` are written from repair-2's grade database, whose port registers' mean at SS is
+307.8 ps (`bus_clk`) and 323.3 ps (`fabric_clk`), with +6.5 ps of hold at worst on
+`m_axi_araddr[12]` at FF.
 
 Clocks
 ------
@@ -41,8 +43,10 @@ The port budgets count from the mean clock arrival at the block's port registers
 registers must therefore be clocked at that mean, which is the figure to balance to. The table
 gives it per corner, counted from the clock source through the BUFx2 that the specification puts
 in front of each clock pin (20 to 25 ps of it at SS). The last column is the spread over every
-register and register-file clock pin that the timing models carry in their clock-tree arcs,
-counted from the pin with an ideal edge and without OCV.
+register and register-file clock pin that route-8's timing models carried in their clock-tree
+arcs, counted from the pin with an ideal edge and without OCV; the present models count from the
+driver's slew at the pin (see *Hand-off views*), which puts their trees 10 to 15 ps later at SS
+(repair-3).
 
 =========== ====== ============================ ===================== ==========================
 Clock       Corner Port registers, mean (ps)    Skew, all sinks (ps)  Model clock tree, rise (ps)
@@ -239,9 +243,14 @@ rancagua_bit_func.sdc, _shift   the project's SDC of each mode as `write_sdc` gi
 
 The timing models come from `write_timing_model`, one session a corner with only that corner's
 Liberty loaded. With several corners loaded, the fast model gets the slow clock-to-output. The
-SDC for the models (`constraints/views.sdc`) is the functional one without its driving cells,
-because `write_timing_model` adds the clock pin's driver into every arc and the SoC times its own
-drivers. Two changes are made to what the command writes.
+SDC for the models (`constraints/views.sdc`) is the functional one without its driving cells and
+output loads. `write_timing_model` adds the clock pin's driver into every arc, and the SoC times
+its own drivers. It also builds each output's table along the load axis from the output's own
+net, so a load that the net's parasitics already hold would be counted twice. Each input instead
+switches with the slew that the specification's driver (a BUFx2, a BUFx4 on AHB-Lite inputs)
+gives it into the pin's capacitance as a lumped load, which is how the SoC top sees the pin; a
+session of its own at each corner finds those slews (`flow/views/port_slews.tcl`). Two changes
+are made to what the command writes.
 
 - It sets the derates aside, and no timer derates a setup or hold value, so each input's setup
   and hold values are replaced by the ones that the block's derated slack gives. They include
@@ -259,22 +268,24 @@ corner reads them as follows.
   read_liberty -corner ss -min views/rancagua_bit_SS_early.lib
 
 `make liberty-check` times each model in a small top with the functional SDC and compares every
-port's setup and hold slack with flat timing of the block's netlist and SPEF at the same corner.
-They agree within 15 ps at every port (route-8).
+port's setup and hold slack, for a rising and a falling edge at the port, with flat timing of the
+block's netlist and SPEF at the same corner. The frozen design's models (`views/`) agree within
+2.7 ps (repair-3):
 
 ====== ======================== ======================== ======================== ========================
 Corner Input setup, model-flat  Input hold, model-flat   Output setup, model-flat Output hold, model-flat
 ====== ======================== ======================== ======================== ========================
-SS     -8.0 to -4.4 ps          +5.3 to +10.7 ps         -7.1 to +4.1 ps          -3.8 to +5.8 ps
-TT     -6.8 to -1.7 ps          +3.0 to +8.4 ps          -5.3 to +0.9 ps          -0.8 to +5.8 ps
-FF     -5.1 to -0.2 ps          +1.0 to +5.1 ps          -5.3 to -0.5 ps          +0.7 to +5.1 ps
+SS     +0.3 to +2.6 ps          -1.2 to +0.9 ps          -1.3 to +1.2 ps          +0.2 to +2.7 ps
+TT     -0.0 to +2.1 ps          -1.3 to +0.6 ps          -1.3 to +0.9 ps          -0.0 to +2.0 ps
+FF     -0.1 to +2.0 ps          -1.6 to +0.2 ps          -1.6 to +1.2 ps          -0.6 to +2.0 ps
 ====== ======================== ======================== ======================== ========================
 
-The models are written with an ideal edge at the clock pins, and the slower edge of a real driver
-delays the block's tree by a few picoseconds. The models therefore read input setup slightly
-pessimistic and input hold slightly optimistic. The SoC should keep the input hold difference of
-the table as margin on the block's inputs, or time the fabric and AHB-Lite inputs flat, where
-hold is thin. The check's tolerance of 15 ps covers these differences.
+The changed design's models agree within 2.7 ps as well, and the grade's within 5.4 ps
+(repair-3). What remains comes from the clock pins' nets: the top times its driver into the
+pin's lumped capacitance and the model times the net's wire from the pin, where flat timing
+takes both in one driver delay. The models' clock trees therefore start slightly late, by up to
+about 5 ps in the grade, so inputs read slightly optimistic in setup and pessimistic in hold,
+and outputs the reverse. The check's tolerance of 15 ps covers these differences.
 
 The SDC views refer their port delays to a register clock pin inside the block, so they serve
 timing of the block alone. The SoC top uses the budgets above.

@@ -559,6 +559,16 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (deck)
      - 51,508 (changed), 50,393 (grade)
      - 7,495, 7,370
+   * - repair-3
+     - RTL of c2f8538, flow of 6f9ed51, views and Liberty check of 57c6470, on repair-2's build folder
+     - timing models of all three designs written again (input slews from the drivers, output loads left to the top), checked per edge; all three designs: SIGNOFF PASS with --release and every project step passing
+     - as repair-1 and repair-2 (no stage ran again)
+     - 0
+     - as repair-1 and repair-2
+     - 0
+     - 0 (deck)
+     - as repair-1 and repair-2
+     - as repair-1 and repair-2
 
 Records
 -------
@@ -646,3 +656,6 @@ Records
   clock nets, closed by the frozen flow's last two clock guards at the end of its stage; the
   grade's late clock gates hung on earlier buffers (eight trials of the guard), a repair round
   after them; the grade's timing-model check misses by 0.1 ps.
+- `repair-3.rst`: the timing models' differences from flat timing traced to the clock pins' ideal
+  edge and to output loads counted twice; every design's models written again, within 5.4 ps of
+  flat timing on every edge, and all three designs signed off on them.

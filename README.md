@@ -29,17 +29,19 @@ no offset. The bench has tests that fail on the RTL before the repair and pass o
 phases; `make power-up` runs `power_up` from time 0, and `make power-up-bad` sees it fail on a copy
 whose BRST_ACK is cleared in an edge reset).
 
-The repair went in by two runs. repair-1 (`runs/repair-1.rst`) built the frozen design and the
+The repair went in by three runs. repair-1 (`runs/repair-1.rst`) built the frozen design and the
 grade from an empty build folder, with the frozen design's spares, and signed off the frozen
 design. repair-2 (`runs/repair-2.rst`) built the changed design on repair-1's frozen final
 database, which it left unchanged, and closed the grade's clock tree on repair-1's grade
-database from its late-pad stage on. Release 2.0 is not cut.
+database from its late-pad stage on. repair-3 (`runs/repair-3.rst`) wrote every design's timing
+models again, each input with its driver's slew and the output loads left to the top, and signed
+off all three designs on those databases and views. Release 2.0 is not cut.
 
 | Design | Base | State |
 | --- | --- | --- |
-| Frozen design, with spares | repair-1: new run from RTL, flow of 17a7e02 | **SIGNOFF PASS** with `--release` (30 checks); every project step passes (repair-1) |
-| Changed design | repair-2: the late change as an ECO on repair-1's frozen final database, flow of 6f9ed51 | **SIGNOFF PASS** with `--release` (31 checks); every project step passes, the clock script among them |
-| 1 GHz grade | repair-1 from RTL to its late-pad stage, repair-2 from there with two added stages, flow of 6f9ed51; no spares | **SIGNOFF PASS** with `--release` (30 checks, record renewed in a run of its own); every project step passes but the timing-model check, which misses its 15 ps tolerance by 0.1 ps (input hold of 16 fabric ports at SS, model up to 15.1 ps above flat timing) |
+| Frozen design, with spares | repair-1: new run from RTL, flow of 17a7e02 | **SIGNOFF PASS** with `--release` (30 checks); every project step passes (repair-1, and again in repair-3 on its new timing models) |
+| Changed design | repair-2: the late change as an ECO on repair-1's frozen final database, flow of 6f9ed51 | **SIGNOFF PASS** with `--release` (31 checks); every project step passes, the clock script among them (repair-2, and again in repair-3 on its new timing models) |
+| 1 GHz grade | repair-1 from RTL to its late-pad stage, repair-2 from there with two added stages, flow of 6f9ed51; no spares | **SIGNOFF PASS** with `--release` (30 checks, record renewed in a run of its own); every project step passes (repair-3, timing models of 57c6470) |
 
 Frozen design, repair-1 (flow's report and the project's scripts on the final database; the
 sign-off command with `--release` on the same database):
@@ -56,11 +58,14 @@ sign-off command with `--release` on the same database):
 | size | about 50,000 placed cells | 50,664 cells, 7,373 um2, 42,099 synthesized |
 | spares | 43 clusters, every logic cell within 20 um | 645 cells; worst 18.68 um |
 | scan | 16 chains, shift through each | 8,515 flops in 16 chains, 86 spare flops on none; shift passes |
-| four-state, pointer settle, timing models, pins | pass | RTL and netlist pass; 118 of 118 bits; SS, TT and FF within 15 ps; 1,736 pin shapes equal the released abstract |
+| four-state, pointer settle, timing models, pins | pass; models within 15 ps of flat timing | RTL and netlist pass; 118 of 118 bits; SS, TT and FF within 2.7 ps on every port and edge (repair-3); 1,736 pin shapes equal the released abstract |
 | bench, coverage, mutants | 90%; 26 of 30 and 14 of 20 | 16 of 16 items; 100% lines and branches; 29 of 30, 19 of 20 |
 
 Every figure in these two tables is from repair-1: the RTL of c2f8538 and the flow of 17a7e02,
-from an empty build folder, signed off on the tree of a7623a2 (`runs/repair-1.rst`).
+from an empty build folder, signed off on the tree of a7623a2 (`runs/repair-1.rst`), but the
+timing models' figure, which is repair-3's. repair-3 wrote the timing models again from the same
+database and signed the design off again on the tree of 6827d59 with the same figures
+(`runs/repair-3.rst`).
 
 Changed design and 1 GHz grade, repair-2 (the sign-off command with `--release`, the flow's
 report and the project's scripts on each final database):
@@ -77,12 +82,14 @@ report and the project's scripts on each final database):
 | size | about 50,000 placed cells | 51,508 cells, 7,495 um2; 898 added, 54 removed, 77 resized, 0 moved | 50,393 cells, 7,370 um2 |
 | spares | changed design: 645 kept, none used | 645 kept in place and master, 0 used; worst distance 18.68 um | no spares |
 | scan | 16 chains, shift through each | 8,653 flops in 16 chains, 86 spare flops on none; shift passes | 8,653 flops in 16 chains; shift passes |
-| timing models | within 15 ps of flat timing | SS, TT and FF within 15 ps | **missed**: SS input hold of 16 fabric ports up to 15.1 ps from flat timing; TT and FF within 15 ps |
+| timing models | within 15 ps of flat timing | SS, TT and FF within 2.7 ps on every port and edge (repair-3) | SS, TT and FF within 5.4 ps on every port and edge (repair-3) |
 | bench, coverage, mutants | 90%; 26 of 30 and 14 of 20 | 16 of 16 items; 100% lines and branches; 29 of 30, 19 of 20 | 16 of 16 items; 100% lines and branches; 29 of 30, 19 of 20 |
 
 Every figure in this table is from repair-2 (`runs/repair-2.rst`): the RTL of c2f8538 and the
 flow of 6f9ed51, the changed design signed off on the tree of bb23712 and the grade on the
-tree of 235b80d.
+tree of 235b80d; the timing models' figures are repair-3's. repair-3 wrote both designs' timing
+models again from the same databases and signed both off again on the tree of 6827d59, with the
+same sign-off figures and every project step passing (`runs/repair-3.rst`).
 
 Each design's last stages are clock guards, each added after a miss that it names; the plan's
 *Clocking* describes them. repair-1's first frozen database failed the sign-off command's clock
@@ -145,14 +152,15 @@ rail).
 
 ## Open items and known weaknesses
 
-- Release 2.0 is not cut. The three designs were signed off in two runs (repair-1, repair-2) on one
-  machine whose build folder kept repair-1's results; no release run from a fresh clone of this
-  branch (`make signoff SIGNOFF_ARGS=--release`) has been made.
-- The grade's timing-model check fails: at SS the model reads the input hold of 16 fabric ports
-  (`fabric_in[426]` to `fabric_in[432]` among them) up to 15.1 ps above flat timing, against the
-  check's 15 ps (`fabric_in[427]`: flat +96.1 ps, model +111.3 ps); TT and FF are within 5.6 ps.
-  It read the same 15.1 ps on repair-1's database before the last clock guard, so the guard's
-  gates do not cause it. The cause is not traced. The hold at those ports is far from binding.
+- Release 2.0 is not cut. The three designs were signed off in three runs (repair-1 to repair-3)
+  on one machine whose build folder kept repair-1's results; no release run from a fresh clone of
+  this branch (`make signoff SIGNOFF_ARGS=--release`) has been completed.
+- The timing models' check arcs are scalar: each input is timed with the slew that the
+  specification's driver (BUFx2, BUFx4 on AHB-Lite inputs) gives it into the pin's capacitance,
+  106.9 ps rising on `fabric_clk` at SS in the grade. A top that drives the clock pins with a
+  sharper edge clocks the block a little earlier than the models say (the models' clock-tree arcs
+  moved 10 to 15 ps at SS between an ideal edge and that slew, repair-3). The models differ from
+  flat timing by up to 5.4 ps (grade) because the top drives the pin as a lumped load.
 - The grade's clock targets are met with little room: fabric_clk 346.8 ps against 350, port
   registers 26.6 ps about their mean against 29. The last guard's choices rest on its timer with
   placement estimates for the moved gates' nets, which read -15.7 to +6.7 ps from the routed
@@ -240,9 +248,10 @@ rail).
 - `doc/integration.rst`: clocks, port timing, supply, pins, resets and views for the SoC top.
 - `doc/release.rst`: the releases, how each was built, and the views with their sizes and checksums.
 - `runs/`: the table of runs and a record of each run that decided something.
-- `views/`: the frozen design's LEF abstract and Liberty timing models (repair-1), in `views/eco/`
-  the changed design's (repair-2), and in `views/1g/` the 1 GHz grade's (repair-2), all written by
-  `make views` and compared by sign-off with the ones it rebuilds.
+- `views/`: the frozen design's LEF abstract and Liberty timing models (from repair-1's database),
+  in `views/eco/` the changed design's and in `views/1g/` the 1 GHz grade's (from repair-2's), all
+  written by `make views` (the timing models by repair-3's scripts) and compared by sign-off with
+  the ones it rebuilds.
 
 ## Tools
 
@@ -267,7 +276,8 @@ signed off. `make model` also needs Debian's rumur, which it installs.
     make signoff-1g  # the grade alone: its flow to GDS and its checks
     make signoff-frozen  # the frozen design's views and checks alone
     make views       # GDS, LEF, Liberty per corner, netlists, SPEF and SDC in build/views
-    make liberty-check   # the timing models against flat timing of the final layout
+    make liberty-check   # the timing models against flat timing of the final layout, each port and edge
+    make liberty-check-bad   # the same check on an altered arc and on a cut and a garbled report
     make model       # the Murphi models (outside CI)
     make grade-test grade-place grade-early   # the 1 GHz grade: lock, design and bench; the flow to
                      # detailed placement on 4 threads (GRADE=1g); signoff's early checks on it
