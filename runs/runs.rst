@@ -569,6 +569,16 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (deck)
      - as repair-1 and repair-2
      - as repair-1 and repair-2
+   * - metal-trial-2
+     - a8a8a2f with the gate table re-derived for repair-2's changed design
+     - release 2.1's change on four spare gates of the changed design's final database of repair-2: proof, metal-only check and layer comparison pass, routed clean
+     - changed registers +157.3 and +185.5 at SS; whole design +65.0 / +54.8
+     - 0
+     - +5.6 / +5.9 ps (FF)
+     - 
+     - 0 (router)
+     - 51,508, no cell changed
+     - 7,495
 
 Records
 -------
@@ -659,3 +669,6 @@ Records
 - `repair-3.rst`: the timing models' differences from flat timing traced to the clock pins' ideal
   edge and to output loads counted twice; every design's models written again, within 5.4 ps of
   flat timing on every edge, and all three designs signed off on them.
+- `metal-trial-2.rst`: the same change on the changed design's final database of repair-2, the
+  start that the plan names; routed clean in one attempt, only metal and via layers changed,
+  the changed registers over 150 ps of setup slack.

@@ -1,11 +1,12 @@
 # GATES ON SPARE MASTERS
 # An input row takes the output of the gate that it names, or the net that the named pin has
 # in the start database. An output row moves that register pin onto the gate's output.
-# _71215_ is the OR3 in front of masked_q[31], and its C input carries channel_rst.
+# _70552_ is the OR3 in front of masked_q[31] in repair-2's changed design, and its C input
+# carries channel_rst.
 # gate	master	pin	net
 bus_error	NAND2xp5	A	u_ahb_regs.rd_err_q$_SDFF_PN0_/QN
 bus_error	NAND2xp5	B	u_ahb_regs.wr_err_q$_SDFF_PN0_/QN
-line_enable	NOR2xp33	A	_71215_/C
+line_enable	NOR2xp33	A	_70552_/C
 line_enable	NOR2xp33	B	u_ahb_regs.irq_enable[31]$_DFF_P_/QN
 line_31	AO21x1	A1	line_enable
 line_31	AO21x1	A2	bus_error

@@ -102,9 +102,12 @@ buffers in front of twenty gated AHB-Lite branches (fabric_clk 382.7 ps in repai
 `flow/late_gates.tcl` hangs each late gate on an earlier buffer of its clock, and a repair round
 follows it for the hold that the earlier launch takes (one scan hop at -3.6 ps at FF before it).
 
-The metal-only trial (metal-trial-1) ran on a stand-in database before the repair and has not
-run again. Its scripts (`eco/metal`, `make metal-trial`) stay outside the build and CI, and ran at
-commit fe2a185; `gates.tsv` names instances of that database and must be derived again.
+The metal-only trial ran again on the changed design's final database of repair-2
+(metal-trial-2, `runs/metal-trial-2.rst`): the four spare gates routed clean, only metal and via
+layers differ, the proof of the changed cones passes on the routed result, and the two changed
+registers keep +157.3 and +185.5 ps of setup at SS. Its scripts (`eco/metal`, `make metal-trial`,
+`make metal-bad`) stay outside the build and CI and ran at commit a8a8a2f with the gate table of
+the commit that records that run; the table names one instance of that database (`_70552_`).
 
 Release 1.2 (`doc/release.rst`) is the released state: all three designs were **signed off and released** there, with the two fabric-side reset faults still in their RTL. Its
 release run, release-8 (`runs/release-8.rst`), ran `make signoff SIGNOFF_ARGS=--release` in a
