@@ -579,6 +579,16 @@ parasitics, so hold, overflow and DRC are not measured there.
      - 0 (router)
      - 51,508, no cell changed
      - 7,495
+   * - release-10
+     - 59a3b07, fresh clone, empty build folder, on a machine whose stages take 1.4 to 2.4 times release-8's
+     - `make signoff SIGNOFF_ARGS=--release`: frozen design from synthesis to GDS, SIGNOFF PASS with --release (30 checks) and every project step passing, views equal to the committed ones; the grade's part ended in its detailed route and the changed design's in its second ECO round, neither signed off
+     - frozen as repair-1 (+154.0 / +27.4, flow's report; +28.6 sign-off)
+     - 0
+     - frozen +6.0 ps (sign-off, FF)
+     - 0
+     - 0 (deck, frozen)
+     - 50,664 (frozen)
+     - 7,373
 
 Records
 -------
@@ -672,3 +682,7 @@ Records
 - `metal-trial-2.rst`: the same change on the changed design's final database of repair-2, the
   start that the plan names; routed clean in one attempt, only metal and via layers changed,
   the changed registers over 150 ps of setup slack.
+- `release-10.rst`: the whole sign-off command from an empty build folder at 59a3b07 on a slower
+  machine: the frozen design repeats repair-1 and gives SIGNOFF PASS with --release and every
+  project step; the grade's and the changed design's parts ended before sign-off, so release 2.0
+  is not cut.

@@ -37,9 +37,17 @@ database from its late-pad stage on. repair-3 (`runs/repair-3.rst`) wrote every 
 models again, each input with its driver's slew and the output loads left to the top, and signed
 off all three designs on those databases and views. Release 2.0 is not cut.
 
+release-10 (`runs/release-10.rst`) ran `make signoff SIGNOFF_ARGS=--release` in a fresh clone of
+59a3b07 with an empty build folder, on a machine whose stages take 1.4 to 2.4 times release-8's. The
+frozen design, built again from nothing, wrote a LEF abstract and timing models byte for byte equal
+to the committed `views/` and gave **SIGNOFF PASS** with `--release` (30 checks) and every project
+step, with repair-1's figures. The grade's part was ended in its detailed route and the changed
+design's in its ECO stage's second round, since neither could end within the time that the run had;
+neither was signed off in release-10.
+
 | Design | Base | State |
 | --- | --- | --- |
-| Frozen design, with spares | repair-1: new run from RTL, flow of 17a7e02 | **SIGNOFF PASS** with `--release` (30 checks); every project step passes (repair-1, and again in repair-3 on its new timing models) |
+| Frozen design, with spares | repair-1: new run from RTL, flow of 17a7e02 | **SIGNOFF PASS** with `--release` (30 checks); every project step passes (repair-1, again in repair-3 on its new timing models, and from an empty build folder at 59a3b07 in release-10) |
 | Changed design | repair-2: the late change as an ECO on repair-1's frozen final database, flow of 6f9ed51 | **SIGNOFF PASS** with `--release` (31 checks); every project step passes, the clock script among them (repair-2, and again in repair-3 on its new timing models) |
 | 1 GHz grade | repair-1 from RTL to its late-pad stage, repair-2 from there with two added stages, flow of 6f9ed51; no spares | **SIGNOFF PASS** with `--release` (30 checks, record renewed in a run of its own); every project step passes (repair-3, timing models of 57c6470) |
 
@@ -65,7 +73,8 @@ Every figure in these two tables is from repair-1: the RTL of c2f8538 and the fl
 from an empty build folder, signed off on the tree of a7623a2 (`runs/repair-1.rst`), but the
 timing models' figure, which is repair-3's. repair-3 wrote the timing models again from the same
 database and signed the design off again on the tree of 6827d59 with the same figures
-(`runs/repair-3.rst`).
+(`runs/repair-3.rst`). release-10 built the design again from an empty build folder at 59a3b07
+and repeated every figure in these tables (`runs/release-10.rst`).
 
 Changed design and 1 GHz grade, repair-2 (the sign-off command with `--release`, the flow's
 report and the project's scripts on each final database):
@@ -156,8 +165,15 @@ rail).
 ## Open items and known weaknesses
 
 - Release 2.0 is not cut. The three designs were signed off in three runs (repair-1 to repair-3)
-  on one machine whose build folder kept repair-1's results; no release run from a fresh clone of
-  this branch (`make signoff SIGNOFF_ARGS=--release`) has been completed.
+  on one machine whose build folder kept repair-1's results. The release run from a fresh clone
+  (release-10) rebuilt and signed off the frozen design only; the changed design's part and the
+  grade's part were ended before their sign-off. On this machine the whole command takes longer
+  than one run can have here (the whole command, whose longest part is the grade's, took 3 h 49 min
+  in release-8 and scales to 5 to 9 hours by release-10's stage times), so release 2.0 needs the
+  grade's part
+  (`make signoff-1g SIGNOFF_ARGS=--release`) and the released designs' part
+  (`make signoff-released SIGNOFF_ARGS=--release`) run from empty build folders at one commit in
+  runs of their own, or a faster machine.
 - The timing models' check arcs are scalar: each input is timed with the slew that the
   specification's driver (BUFx2, BUFx4 on AHB-Lite inputs) gives it into the pin's capacitance,
   106.9 ps rising on `fabric_clk` at SS in the grade. A top that drives the clock pins with a
@@ -238,9 +254,10 @@ rail).
 - The pointer settling check is far from binding (22 to 29 ns of room against arrivals under
   0.5 ns). It confirms the structure, the bit count and the handshake timing, and computes no
   MTBF.
-- `make signoff` from an empty build folder takes about 3 h 50 min on this machine with the grade
-  beside the released designs (release-8; 4 h 16 min in release-7); the grade's part is the
-  longest.
+- `make signoff` from an empty build folder took 3 h 49 min with the grade beside the released
+  designs on release-8's machine (4 h 16 min in release-7). On the present machine (15 cores at
+  2.0 GHz) the frozen flow alone took 2 h 50 min to its final database in release-10, its global
+  and detailed routes 1.8 to 2.4 times release-8's; the grade's part is the longest.
 
 ## Documents
 
