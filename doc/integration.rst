@@ -394,4 +394,3 @@ Open items
   gives them no layout. Figures through them are estimates, and the GDS has no cells inside them.
 - The SoC's share of the IR drop has about 0.36% left with the released designs (signoff-6), and
   0.3% with the 1 GHz grade (2.44% measured against its 2.7%, release-8).
-- The timing models read input hold up to 10.7 ps better than flat timing at SS (route-8).
