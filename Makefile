@@ -28,6 +28,7 @@ include scripts/power_up.mk
 -include eco/xcheck.mk
 -include eco/bench_cases.mk
 -include tests/latency_limit/latency_limit.mk
+include tests/ahb_ctrl/ahb_ctrl.mk
 -include eco/metal/metal.mk
 include scripts/reset_sweep/reset_sweep.mk
 include scripts/release/release.mk

@@ -122,7 +122,9 @@ got the same review from the requirements, the plan and the change itself, and a
        HWDATA is captured at its pin and the register changes a cycle later.
      - serious
      - Such a read takes exactly one wait state and returns the forwarded HWDATA.
-     - `ahb`: write then read of every writable register back to back
+     - `ahb`: write then read of every writable register back to back, CTRL only with EDGE_EN
+       unchanged; `make ahb-ctrl`: CTRL read back to back, one idle cycle and two after writes
+       that change EDGE_EN (`make ahb-ctrl-bad` sees it fail when the CTRL write is not forwarded)
    * - R15
      - After a fabric-side reset the read and write paths drained on their own, so a new AR left
        while old write bursts were still outstanding. The fabric can no longer order a new read

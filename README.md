@@ -197,6 +197,14 @@ rail).
 - The bench list holds 12 runs, its maximum, so the new reset tests run as phases of `bus_reset`,
   `reset_sweep` and `fabric_reset`, and `power_up` from time 0 runs only in `make power-up`,
   outside the sign-off command's bench.
+- The locked bench's `ahb` run writes CTRL only with values that leave EDGE_EN as it was before a
+  read of CTRL, so it does not see a read of CTRL that returns the old EDGE_EN at the edge that
+  commits its write. `make ahb-ctrl` (a CI step) runs `ctrl_forward`, a bench run that
+  `tests/ahb_ctrl/ctrl_forward.patch` adds to a copy of the frozen bench, on `rtl/`, and
+  `make ahb-ctrl-bad` sees it fail on a copy whose commit decode no longer marks CTRL writable.
+  It runs outside the sign-off command's bench (whose list is full and whose files are locked),
+  and only on the frozen design's RTL; the changed design and the grade share the AHB-Lite slave's
+  CTRL decode, but the run is not built on their bench.
 - `tests/cases/model_drain_3967c23.patch` and its late-change copy apply to the bench with line
   offsets since the new tests; the reset sweep accepts offsets and rejects fuzz.
 - The change stage's random patterns (`eco/flow/cone_diff.py`) missed the interrupt-any register
@@ -316,6 +324,8 @@ signed off. `make model` also needs Debian's rumur, which it installs.
     make check-pins-lef GRADE=1g check-pins-lef-bad GRADE=1g   # the grade's LEF against the released one
     make groups GRADE=1g GROUPS_DB=... GROUPS_PARASITICS=...   # the run records' path groups of one database
     make latency-limit latency-limit-bad   # the workload with every NoC latency at the limit, and past it
+    make ahb-ctrl ahb-ctrl-bad   # CTRL read as a write that changes EDGE_EN commits, on rtl/
+                     # and on a copy whose CTRL write is not forwarded to the read
     make reset-sweep eco-reset-sweep grade-reset-sweep   # reset_sweep seeds 1 to 30 in the plain and
                      # coverage builds of each bench, then its named runs on a sticking DRAIN and on the
                      # model before the DRAIN fix (records in build/reset_sweep); make reset-sweeps runs all three
